@@ -1,0 +1,513 @@
+Ilkeston-SRQ specification
+==========================
+
+The soft-readout likelihood quantizer (SRQ) converts running-integrated IQ
+points from the readout matched-filter bank into log-likelihood ratios (LLRs)
+for the syndrome decoder. Each point is scored against three Gaussian class
+models of its qubit (ground, excited, leakage). The block emits a 4-bit
+excited-versus-ground LLR and a 3-bit leakage LLR for every point, one point
+per tile per cycle. Once per error-correction round it collects the last point
+of every qubit, accumulates decayed class statistics, refits the class models
+and loads them back into the tiles.
+
+The design is built on ASAP7 and closes at 1.0625 GHz (941 ps) at the SS
+corner (0.63 V, 100 C). It has two levels. ``srq_tile`` serves one feedline of
+eight qubits and is hardened once and placed sixteen times. ``srq_top`` holds
+the tiles, the control spine, nine SRAM macros and an AHB-Lite slave.
+
+The ports, registers, resets and ordering rules are in ``interface.rst``. The
+review table is in ``design_review.rst``. The reference model in ``model/`` is
+bit-exact to the arithmetic given here.
+
+Sizing
+------
+
+``QUBITS_PER_TILE`` (Q) in ``rtl/srq_pkg.sv`` is the only source of the tile
+size. The tile count is ceil(128 / Q) and every tile port width follows from
+Q. ``srq_tile`` and ``srq_top`` both import the package, and elaboration
+assertions in ``srq_tile`` hold its port widths and its shot record count to
+it. Q is 8 unless the first synthesized tile at Q = 8 is under about 26,700
+cells. The count at the first synthesis and the choice of Q are recorded in
+``design_review.rst``.
+
+=========================  ==========  =====================================
+Quantity                   Q = 8       Derivation
+=========================  ==========  =====================================
+Tiles                      16          ceil(128 / Q)
+Parameter file flops       1,584       Q x (3 x 64 + 6)
+Shot records per tile      8           Q
+Points per cycle           16          one per tile
+Throughput                 17.0 G/s    16 x 1.0625 GHz
+=========================  ==========  =====================================
+
+Number formats
+--------------
+
+All arithmetic is two's complement on integers. ``x >>> n`` is an arithmetic
+right shift (floor division by 2^n) and ``x >> n`` a logical one on a value
+known to be non-negative. ``msb(x)`` is the index of the highest set bit of a
+positive integer. Every intermediate value below is computed without overflow
+at the widths that the RTL uses, unless a saturation or clamp is stated.
+
+IQ samples are 12-bit signed integers in ADC units (LSB). Scores and
+log-likelihoods are signed integers in units of 1/32 nat.
+
+Class record
+~~~~~~~~~~~~
+
+A class record is one 64-bit word. The tile's parameter file, the top's
+parameter SRAMs and the update bus all carry this word unchanged.
+
+========  ==========  ======  ====================================================
+Bits      Field       Type    Meaning
+========  ==========  ======  ====================================================
+11:0      ``mean_i``  signed  class mean of I, LSB
+23:12     ``mean_q``  signed  class mean of Q, LSB
+33:24     ``inv_a``   uint    inverse covariance (I, I), 2^-18 per LSB^2
+43:34     ``inv_b``   signed  inverse covariance (I, Q), 2^-18 per LSB^2
+53:44     ``inv_c``   uint    inverse covariance (Q, Q), 2^-18 per LSB^2
+63:54     ``const``   signed  constant term, 1/32 nat
+========  ==========  ======  ====================================================
+
+The inverse covariance is the matrix [[a, b], [b, c]] x 2^-18. The constant
+term is
+
+    const = round(32 x (ln(w) + 0.5 x ln(a x c - b^2)))
+
+where w is the class weight as a fraction of the qubit's total weight and a,
+b, c are the integer fields. The terms of the log-density that are equal for
+all three classes (ln 2 pi and 18 ln 2 from the field scaling) are left out,
+because only differences between classes are used.
+
+Each qubit also has a 6-bit unsigned LLR scale (``scale``), in units of 1/8
+output LSB per nat.
+
+Tile datapath
+-------------
+
+A point is (qubit, I, Q). For each class k of that qubit, with record fields
+(mu_i, mu_q, a, b, c, K):
+
+1. dI = I - mu_i and dQ = Q - mu_q, 13-bit signed.
+2. u = a x dI + b x dQ and v = b x dI + c x dQ (24-bit signed).
+   ut = u >>> 6 and vt = v >>> 6 (18-bit signed).
+3. p = dI x ut + dQ x vt (32-bit signed).
+4. q = p >>> 8, clamped to [-2^18, 2^18 - 1].
+5. The score is s_k = K - q (20-bit signed).
+
+The truncation in step 2 keeps the second multipliers at 13 x 18 bits. Its
+error is below 1/32 nat within about 300 LSB of the mean, and it only grows
+where the LLR has long since saturated.
+
+Log-sum-exp
+~~~~~~~~~~~
+
+The correction table holds T[i] = round(32 x ln(1 + exp(-(i + 0.5) / 4))) for
+i = 0 to 15, and T[16] = 0.
+
+==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+20  17  14  11  9   7   6   5   4   3   2   2   1   1   1   1
+==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+LSE2(x, y) = max(x, y) + T[min(|x - y| >>> 3, 16)], so each table step is a
+quarter of a nat. With s_g, s_e and s_l the scores of ground, excited and
+leakage:
+
+- L_ge = LSE2(s_g, s_e)
+- L = LSE2(L_ge, s_l)
+- the log-posterior of class k is lp_k = s_k - L.
+
+Responsibilities
+~~~~~~~~~~~~~~~~
+
+The responsibility of class k is a 4-bit count, r_k = the number of j in 1 to
+15 with lp_k >= theta_j, where theta_j = round(32 x ln((j - 0.5) / 15)). This
+rounds 15 x p to the nearest integer through fifteen comparisons.
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+j=1   2     3     4     5     6     7     8     9     10    11    12    13    14    15
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+-109  -74   -57   -47   -39   -32   -27   -22   -18   -15   -11   -9    -6    -3    -1
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The three responsibilities need not add up to 15.
+
+Quantizer
+~~~~~~~~~
+
+- e = s_e - s_g (the excited-versus-ground LLR) and l = s_l - L_ge (leakage
+  against the other two), both in 1/32 nat.
+- Each is saturated to 12 bits signed, [-2048, 2047], and multiplied by the
+  qubit's scale: y = sat12(x) x scale.
+- The output is round(y / 256), rounded half away from zero, so that
+  o = (|y| + 128) >> 8 with the sign of y. It is then saturated to
+  [-7, 7] for ``llr_excited`` and [-3, 3] for ``llr_leakage``.
+
+The saturation to 12 bits loses nothing, because |x| >= 2048 saturates the
+output for every scale of 1 or more. Both LLRs are symmetric, and the codes
+-8 and -4 are never produced.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+The tile accepts one point every cycle and has no backpressure. Each stage
+carries a valid bit, a round marker bit and a discard bit in ungated flops.
+Data registers are clock-gated by the valid bit of the stage that loads them.
+
+======  ====================================================================
+Reg     Work ahead of it
+======  ====================================================================
+R1      IQ input register, qubit index in four copies
+R2      8:1 read of the qubit's record, dI and dQ of three classes
+R3      partial products of u and v (operands split into low and high parts)
+R4      u and v, truncated to ut and vt
+R5      partial products of dI x ut and dQ x vt
+R6      p
+R7      q, clamp, score s_k
+R8      L_ge, excited LLR e
+R9      L, leakage LLR l
+R10     lp_k, responsibilities, 12-bit saturation (shot buffer write)
+R11     product with the scale
+R12     rounding and saturation
+R13     LLR output register
+======  ====================================================================
+
+A point at the tile's IQ pins in cycle c is in R1 in cycle c + 1 and its LLR
+is at the LLR pins in cycle c + 13. The top adds no register on either path,
+so the block's latency is 13 cycles against the limit of 14. The fourteenth
+stage is kept in reserve for a path that the placed timing shows. The point's
+I and Q ride along to R10 for the shot buffer.
+
+Parameter file and updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parameter file holds Q records of three class words and one scale. An
+update is three beats on the update port, classes 0, 1 and 2 in that order,
+with ``upd_last`` on the third. A beat without ``upd_last`` writes
+``upd_data`` into the staging slot ``upd_class`` (0 or 1), and a non-last
+beat of class 2 is ignored. The beat with ``upd_last`` writes the whole
+record of ``upd_qubit`` in one cycle: staging slot 0, staging slot 1,
+``upd_data`` as class 2, and ``upd_scale``. A point that reads the record in
+the commit cycle (the point is in R1) sees the old record, and the next point
+sees the new one. No point sees a mix of old and new words. Each qubit's
+record is behind its own clock gate.
+
+Round end and shot forwarding
+-----------------------------
+
+A round end at the top is a cycle in which ``round_end`` is 1 and was 0 in
+the cycle before, so a strobe held for several cycles counts once. The top
+sends it to every tile through a registered path of equal depth, so that the
+tile's ``round_end`` pin is high for one cycle exactly D_round = 4 cycles
+after the top's strobe cycle. A point belongs to the ending round if it stood
+at the IQ ports no later than the strobe cycle plus D_round.
+
+The top also sends ``round_end_discard`` with the strobe. It is set when the
+round's shots will not be accumulated: the refresh of an earlier round is
+still running (an overrun), or accumulation is suspended (``CTRL.suspend``).
+
+In the tile, a ``round_end`` in cycle c puts a marker beside the point of
+cycle c in R1, whether that point is valid or not. The marker moves through
+the stages in ungated flops, beside the valid bits.
+
+The shot buffer holds two sets of Q records: the live set and the send set.
+A record is (I, Q, r_g, r_e, r_l, seen). When a valid point stands at R10,
+the live record of its qubit takes its I, Q and responsibilities and sets
+seen. When the marker stands at R10:
+
+- without discard, and with send-full clear, the send set takes the live set
+  merged with that cycle's write, send-full is set, and every live seen bit
+  clears;
+- otherwise (discard, or send-full set) only the live seen bits clear.
+
+The next round's first point reaches R10 one cycle after the marker, so no
+point is counted in the wrong round. A record that has not been sent is never
+overwritten.
+
+On ``shot_req`` (one cycle high in cycle c) the tile sends its Q records in
+cycles c + 1 to c + Q, qubit 0 first, with ``shot_valid`` set. A record's
+seen bit is the send set's seen bit and send-full. Send-full clears after the
+last record. ``shot_req`` during a send is ignored. ``shot_data`` is zero in
+every cycle without ``shot_valid``, so the spine's OR chain needs no further
+gating.
+
+Shot record (``shot_data``, 40 bits at Q = 8):
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+11:0       I of the last point
+23:12      Q of the last point
+27:24      r_g
+31:28      r_e
+35:32      r_l
+38:36      qubit index within the tile
+39         seen
+=========  ==============================================
+
+Statistics
+----------
+
+Each qubit has two statistics words per class, held in the six 1R1W SRAMs
+(word A and word B of classes 0, 1 and 2, address = global qubit index).
+
+====  ========  ======  =========================================
+Word  Bits      Type    Field
+====  ========  ======  =========================================
+A     15:0      uint    W, weight in units of 1/15 point
+A     39:16     signed  S_I, sum of r x I
+A     63:40     signed  S_Q, sum of r x Q
+B     20:0      uint    S_II, sum of (r x I x I + 2048) >> 12
+B     41:21     signed  S_IQ, sum of (r x I x Q + 2048) >>> 12
+B     62:42     uint    S_QQ, sum of (r x Q x Q + 2048) >> 12
+B     63              zero
+====  ========  ======  =========================================
+
+E-step
+~~~~~~
+
+At every accepted round end, each of the 128 qubits gets one record from the
+shot collection. With the decay shift s (``CTRL.decay``, 0 to 6) and r = r_k
+for a seen record and r = 0 for an unseen one, every field X of both words of
+each class is updated as
+
+    X' = X - (X >>> s) + t_X
+
+with t_W = r, t_SI = r x I, t_SQ = r x Q, t_SII = (r x I x I + 2048) >> 12,
+t_SIQ = (r x I x Q + 2048) >>> 12 and t_SQQ = (r x Q x Q + 2048) >> 12.
+The sums wrap at their field widths. From cleared statistics and s <= 6 no
+field can reach its limit, because the steady state of each field is about
+2^s times its largest term. The statistics are cleared only by the clear
+command, so software must clear them after power-up.
+
+M-step
+------
+
+The M-step computes one class record a cycle, qubit-major (qubit 0 classes 0,
+1, 2, then qubit 1), 384 records in all. For class k of qubit n it reads word
+A of all three classes, word B of class k, and the previous record P from the
+parameter SRAM of class k. The tables are:
+
+- RECIP[f] = round(2^23 / (128 + f + 0.5)), f = 0 to 127 (16-bit values).
+- E64[e] = round(64 x e x ln 2), e = 0 to 23.
+- LT64[f] = round(64 x ln(1 + (f + 0.5) / 64)), f = 0 to 63.
+
+The reciprocal of a positive integer x is taken from m = msb(x) and the seven
+bits below its leading one, f = ((x << 7) >> m) & 127, as
+RECIP[f] x 2^-(16 + m). The natural logarithm of a positive integer x in
+units of 1/64 nat is LN64(x) = E64[m] + LT64[((x << 6) >> m) & 63].
+
+The steps for one record, with W_tot = W_0 + W_1 + W_2:
+
+1. If W_k is 0 or below ``WFLOOR``, keep P.
+2. n = msb(W_k), r = RECIP[f] of W_k.
+3. mu_i = (S_I x r + 2^(15 + n)) >>> (16 + n), clamped to [-2048, 2047], and
+   mu_q likewise.
+4. m_II = (S_II x r + 2^(3 + n)) >> (4 + n), clamped to [0, 2^24 - 1], and
+   m_QQ likewise. m_IQ = (S_IQ x r + 2^(3 + n)) >>> (4 + n), clamped to
+   [-2^23, 2^23 - 1].
+5. v_I = m_II - mu_i^2 + ``VFLOOR``, clamped to [1, 2^24 - 1], and v_Q
+   likewise. cov = m_IQ - mu_i x mu_q.
+6. D = v_I x v_Q - cov^2. If D <= 0, keep P.
+7. m = msb(D), rD = RECIP[f] of D. For a value z, let
+   R(z) = (z x rD + 2^(m - 3)) >>> (m - 2) when m >= 3, and
+   R(z) = (z x rD) << (2 - m) otherwise. Then a = R(v_Q), b = R(-cov) and
+   c = R(v_I).
+8. If a or c is outside [1, 1023], b is outside [-512, 511], or
+   a x c <= b^2, keep P.
+9. E = a x c - b^2. K = (2 x (LN64(W_k) - LN64(W_tot)) + LN64(E) + 2) >>> 2.
+   If K is outside [-512, 511], keep P.
+10. Otherwise the new record is (mu_i, mu_q, a, b, c, K).
+
+The variance floor in step 5 bounds the inverse terms for a class whose
+points are clipped at full scale. Step 8 checks the rounded integers, because
+rounding can turn a barely positive-definite form into an indefinite one
+(for example a = 1.4, b = 1.6, c = 2.4 rounds to 1, 2, 2). The log-weight in
+step 9 is the class's share of the qubit's total weight, so refitted and
+kept records compare on the same footing however the total grows after a
+clear.
+
+Each record, new or kept, is written back to its parameter SRAM and sent to
+its tile as one update beat. The scale of qubit n goes with class 2. The
+M-step pipeline is at most 64 cycles deep. Each parameter SRAM is read in one
+cycle of every three and written in another, so the single port never serves
+both in one cycle.
+
+Round-end sequence
+------------------
+
+The sequencer (``srq_update_seq``) runs one job at a time: a statistics
+clear, a push of the master copy, or the refresh of an accepted round end. A
+job owns the SRAMs and the scale file while it runs, and AHB accesses to them
+wait with ``ahb_hreadyout`` low.
+
+A round end is accepted when no refresh is running or waiting and
+``CTRL.suspend`` is 0. It is then sent to the tiles without discard. A round
+end that comes while a refresh is running or waiting is an overrun. It is
+counted in ``OVERRUN`` and sent with discard, so its shots are never
+accumulated and the tiles keep their parameters. A round end while
+``CTRL.suspend`` is 1 is sent with discard and not counted.
+
+The refresh of an accepted round end:
+
+================================================================  ========
+Step                                                              Cycles
+================================================================  ========
+strobe to the tiles (D_round)                                     4
+marker through R1 to R10, send set loaded                         11
+shot collection and E-step, tiles requested Q cycles apart        about 150
+M-step, one class record a cycle                                  384
+M-step pipeline depth                                             64 at most
+update beat to the farthest tile and commit                       12 at most
+total, against the limit of 1,000                                 about 625
+================================================================  ========
+
+If a push is running at the accepted round end, the shot collection and
+E-step start at once and the M-step waits for the push to end. If a clear is
+running, the whole refresh waits for it. The worst case is a push that starts
+one cycle before the round end: the M-step then starts about 400 cycles late
+and the last commit lands about 900 cycles after the round end. A push or
+clear command while any job runs or waits is refused with an AHB ERROR.
+
+The shot collection requests the tiles one after another, Q cycles apart.
+Every tile has the same number of registers from ``shot_req`` to its records'
+arrival at the sequencer (the requests to the near rows are delayed to
+match), so the records arrive one a cycle with no gap and no overlap. The
+E-step reads and writes all six statistics SRAMs for each record, one qubit a
+cycle.
+
+Push and clear
+~~~~~~~~~~~~~~
+
+A push reads the three parameter SRAMs for all 128 qubits and sends 384
+update beats, qubit-major, with each qubit's scale on its class 2 beat. A
+clear writes zero to every word of the six statistics SRAMs in 128 cycles.
+
+Loading a calibration
+~~~~~~~~~~~~~~~~~~~~~
+
+Software sets ``CTRL.suspend``, waits for ``STATUS.busy`` to read 0, writes
+the parameter words and scales, clears the statistics if it wishes, pushes,
+and clears ``CTRL.suspend``. Rounds may run throughout. While suspended, round
+markers only clear the tiles' live buffers, so no refit can overwrite the new
+records.
+
+Spine
+-----
+
+The spine carries two buses per tile column, each passed through one spine
+stage (``srq_spine_stage``) per tile row. The update bus (valid, tile index,
+qubit, class, last, data and scale, 80 bits) runs from the sequencer to the
+rows, and each stage raises ``upd_valid`` for its own tile when the bus's tile
+index matches its row and column. The shot bus (valid and record, 41 bits)
+runs the other way as an OR chain, and each stage ORs in its tile's record
+only when ``shot_valid`` is set. The update path needs no padding, because a
+beat is addressed to one tile and beats to different tiles never need to
+arrive together. The round-end strobe and the shot requests do need equal
+depth, and their one-bit paths are padded at the near rows.
+
+Clocks and resets
+-----------------
+
+==============  ==============  ========  ========================================
+Clock           Source port     Period    Domain
+==============  ==============  ========  ========================================
+``core_clk``    ``core_clk``    0.941 ns  tiles, spine, SRAMs, sequencer, M-step
+``fabric_clk``  ``fabric_clk``  4.0 ns    AHB-Lite slave, asynchronous to core
+==============  ==============  ========  ========================================
+
+In scan shift mode (``scan_en`` = 1) both clocks run at 5.0 ns. Uncertainty is
+28 ps for setup and 8 ps for hold in both modes. Derates are 5% early and late
+on cells and nets, and 10% on the SRAM macros, whose only timing view is
+typical. Hold is met at SS and FF.
+
+Resets are active low and synchronous inside the design. ``core_rst_n`` and
+``fabric_rst_n`` enter the top asynchronously, and each passes a two-flop
+reset synchronizer in its own domain. The core reset then reaches the tiles
+through two more registers, so a tile's ``core_rst_n`` pin follows the top's
+port by D_reset = 4 core cycles. Data registers have no reset. Valid bits,
+seen bits, markers, state and control registers do. A register with a reset
+is on an ungated clock, or behind a clock gate whose enable includes the
+reset.
+
+The two domains meet only in the AHB crossing (``interface.rst``), where each
+side synchronizes the other side's reset.
+
+Scan
+----
+
+Every flop is a scan flop. Chains never mix clock domains and never end on
+the first stage of a synchronizer. The tile has four chains of about 1,000
+flops. At the top, the four tiles of each half-column are joined in row order,
+chain by chain, into sixteen chains of about 4,000 flops. The top's own core
+flops form three chains and its fabric flops one. Clock gates are the kit's
+ICG cell behind ``srq_clock_gate``, with the test enable on ``scan_en``, so
+every gated register shifts.
+
+Timing budgets
+--------------
+
+==================  ======  ======================================
+Interface           Mode    Budget
+==================  ======  ======================================
+``iq_*``            func    350 ps input delay of 941 ps
+``llr_*``           func    470 ps output delay
+``round_end``       func    470 ps input delay
+``ahb_*``           func    2.0 ns each way of 4.0 ns
+every port          shift   2.5 ns each way of 5.0 ns
+==================  ======  ======================================
+
+Budgets count from the mean clock arrival at the registers, so the top's
+tree is balanced to the tiles' insertion delay as their Liberty views give it.
+
+The tile's own budgets follow from the top's. An IQ input has 941 - 350 - 28
+= 563 ps at the top for the port buffer, the wire to the tile pin and the
+tile's input path to R1. The strip buffer and about 10 um of wire take about
+40 ps, so the tile gets an input delay of 390 ps. An LLR output has 471 ps
+after the clock, less the uncertainty, for R13's clock-to-output, the tile's
+output wire and the strip buffer, so the tile gets an output delay of 510 ps.
+The pins toward the spine (update, shot, round end, reset) are registered on
+both sides at the spine stage, and the tile gives them 50% of the period each
+way.
+
+Floorplan
+---------
+
+The tile is square at 58% starting utilization of the synthesized scan
+netlist's cell area. IQ pins are on the lower half of its west edge and LLR
+pins on the upper half. Every other pin is on the east edge. The point flows
+east from R1 through the parameter read and the three evaluator lanes and
+returns west through the log-sum-exp and quantizer to R13. The parameter file
+stands in the middle with its staging register toward the east edge, and the
+shot buffer is near the east edge. The tile routes on M1 to M6 and its supply
+pins are its M6 straps.
+
+The top is two columns of eight tiles around a central spine. West-column
+tiles are placed R0 and east-column tiles MY, so that every tile's IQ and LLR
+pins face the die edge and its other pins face the spine. Tile t stands in
+row t mod 8, west for t < 8. Channels between tiles are 6 um against the limit
+of 12. A strip about 5 um wide between each tile column and the die edge
+holds the IQ and LLR port buffers. The spine runs the full height. The nine
+SRAMs stand along its west side over the middle rows, about one every 50 um,
+with their pins (all on one edge, M4) facing the spine's logic column. The
+sequencer, E-step and M-step sit in the logic column beside them, a spine
+stage beside each tile row, and the AHB slave at the south end next to its
+pins.
+
+The top routes signals on M1 to M7. A third of the M7 tracks is reserved for
+the decoder's syndrome bus as bands of 8 tracks in every 24 across the die.
+The bands are M7 routing blockages in the database, and the top's LEF
+obstructs all of M7 except the bands. The power grid is M8 and M9, joined to
+the tiles' M6 straps through M7 straps in the spans between the bands. The
+static IR drop of 3% per rail is shared as 0.5% in the tile and 2.5% at the
+top, with 3 mW per SRAM macro.
+
+Vt mix
+------
+
+Cells are mapped with SLVT, LVT and RVT available, flops and clock buffers
+RVT. The mix is recovered after closure by a scripted swap to RVT by slack,
+and measured before and after with the TT leakage. Each tile and the top must
+have SLVT at most 28% and RVT at least 30% of their cells, with timing met.
