@@ -111,10 +111,14 @@ Offset            Name          Access  Function
 ================  ============  ======  ==============================================
 
 Reset values: ``CTRL`` 0x31 (suspended, decay 3), ``OVERRUN`` 0,
-``REFRESHES`` 0, ``WFLOOR`` 150 (ten points), ``VFLOOR`` 64. Register bits
+``REFRESHES`` 0, ``WFLOOR`` 30 (two points), ``VFLOOR`` 300. Register bits
 not listed read 0 and ignore writes. A write of 7 to the decay shift stores 6.
-``STATUS.busy`` is 1 while any job runs or a refresh waits, and the other
-status bits name the job. ``OVERRUN`` saturates at 0xFFFF.
+``STATUS.busy`` is 1 while any job runs or a refresh waits, and each other
+status bit is 1 while its job runs or waits, so a refresh beside a push shows
+both. ``OVERRUN`` saturates at 0xFFFF, and a write to it in the cycle of an
+overrun wins. A class steadily given a share p of the points settles at
+W >> 10 of about 15 x p x 2^s, so ``WFLOOR`` must stay below that for the
+class to be refitted.
 
 The parameter, statistics and scale memories, the SRAMs and the scale file
 have no reset. Their contents after power-up are unknown, so software clears
@@ -134,15 +138,18 @@ effect, when any of these hold:
 - ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
 - the address is unmapped, or outside the windows above;
 - it writes ``ID``, ``STATUS``, ``REFRESHES`` or the statistics window;
-- it writes ``CMD`` with both bits set, or with a bit set while ``STATUS.busy``
-  is 1;
+- it writes ``CMD`` with both bits set, or with a bit set while a job runs or
+  waits (decided on the core side when the write arrives there);
 - it writes the high half of a parameter word with no staged low half of the
   same word;
 - it reaches the core side while the core is in reset, as the fabric sees it.
 
-``ID`` and ERROR responses are served on the fabric side. Every other access
-crosses to the core side and holds ``ahb_hreadyout`` low until it is done.
-``ahb_hrdata`` is zero outside the last cycle of a read's data phase.
+``ID`` and most ERROR responses are served on the fabric side. Every other
+access crosses to the core side and holds ``ahb_hreadyout`` low until it is
+done. The core side decides the busy check on ``CMD`` and returns an error
+flag with ``ack``. ``ahb_hrdata`` is zero outside the last cycle of a read's
+data phase. A write that gets ERROR has no effect, with one exception: a
+high-half write with no matching staged low half also clears the staging.
 
 64-bit words
 ~~~~~~~~~~~~
@@ -158,8 +165,8 @@ and high half at offset 4.
 - A read of a low half reads the whole word, returns the low half and keeps
   the high half with its address. A following read of that high half returns
   the kept half without reading the SRAM, so the two halves are always from
-  one read. Any other high-half read reads the SRAM. Every write clears the
-  kept half.
+  one read. Any other high-half read reads the SRAM. Every write that gets
+  OKAY clears the kept half.
 
 Reads and writes between a staged low half and its high half are served
 normally and do not disturb the staging.
@@ -177,6 +184,16 @@ A new request waits until the fabric sees ``ack`` low. A transfer completes
 only when ``ack`` rises while ``req`` is high. Reset leaves both levels low.
 An access to a register takes about four fabric cycles.
 
+Three rules keep a reset on either side from completing the wrong transfer.
+
+- The core side carries out an access only in a cycle in which it sees
+  ``req`` high. An access that waits for a job is dropped if ``req`` falls
+  first.
+- After its own reset, the core side takes a request only once it has seen
+  ``req`` low.
+- The fabric side lowers ``req`` in the cycle in which it first sees the core
+  reset, and ends the pending transfer with ERROR.
+
 Where requests meet
 -------------------
 
@@ -192,7 +209,7 @@ Round end while ``CTRL.suspend`` is 1                 sent with discard, not cou
 Round end while a push runs                           accepted; collection and E-step at once, M-step after push
 Round end while a clear runs                          accepted; the whole refresh waits for the clear
 Update commit and a point reading the record          the point in R1 in the commit cycle sees the old record
-Second round end while the send set is full           the tile clears its live buffer only
+Marker while the send set is full or a send runs      the tile clears its live buffer only
 ``shot_req`` while the tile is sending                ignored
 ``CTRL``, ``WFLOOR`` or ``VFLOOR`` write during a     may apply to part of that refresh; software changes them
 refresh                                               while suspended and idle
@@ -244,7 +261,10 @@ Fabric reset alone
   while it is in reset.
 - A master must not start a transfer before the fourth rising edge of
   ``fabric_clk`` after ``fabric_rst_n`` rises. A transfer whose address phase
-  ends on that edge or later is served.
+  ends on that edge or later is served. One whose address phase ends on the
+  first or second edge is ignored (OKAY, no effect, read data 0), and one
+  that ends on the third edge is either ignored or served, depending on the
+  synchronizer.
 - A write whose request had reached the core side when the fabric reset came
   is carried out completely or not at all.
 - The tiles, the rounds and the sequencer run on undisturbed.

@@ -27,7 +27,9 @@ size. The tile count is ceil(128 / Q) and every tile port width follows from
 Q. ``srq_tile`` and ``srq_top`` both import the package, and elaboration
 assertions in ``srq_tile`` hold its port widths and its shot record count to
 it. Q is 8 unless the first synthesized tile at Q = 8 is under about 26,700
-cells. The count at the first synthesis and the choice of Q are recorded in
+cells. Only Q = 8 divides 128. Any other Q leaves unused qubit slots in the
+last tile, changes the tile count and the floorplan rows, and would be
+decided at the first synthesis with a new review. The count at the first synthesis and the choice of Q are recorded in
 ``design_review.rst``.
 
 =========================  ==========  =====================================
@@ -96,8 +98,8 @@ A point is (qubit, I, Q). For each class k of that qubit, with record fields
 5. The score is s_k = K - q (20-bit signed).
 
 The truncation in step 2 keeps the second multipliers at 13 x 18 bits. Its
-error is below 1/32 nat within about 300 LSB of the mean, and it only grows
-where the LLR has long since saturated.
+error is below 1/32 nat while |dI| + |dQ| < 256, and it only grows where the
+LLR has long since saturated.
 
 Log-sum-exp
 ~~~~~~~~~~~
@@ -160,7 +162,7 @@ Data registers are clock-gated by the valid bit of the stage that loads them.
 Reg     Work ahead of it
 ======  ====================================================================
 R1      IQ input register, qubit index in four copies
-R2      8:1 read of the qubit's record, dI and dQ of three classes
+R2      8:1 read of the qubit's record and scale, dI and dQ of three classes
 R3      partial products of u and v (operands split into low and high parts)
 R4      u and v, truncated to ut and vt
 R5      partial products of dI x ut and dQ x vt
@@ -178,7 +180,8 @@ A point at the tile's IQ pins in cycle c is in R1 in cycle c + 1 and its LLR
 is at the LLR pins in cycle c + 13. The top adds no register on either path,
 so the block's latency is 13 cycles against the limit of 14. The fourteenth
 stage is kept in reserve for a path that the placed timing shows. The point's
-I and Q ride along to R10 for the shot buffer.
+I and Q ride along to R10 for the shot buffer, and the scale read at R2 rides
+along to R11, so a point uses the class words and the scale of one record.
 
 Parameter file and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,10 +220,14 @@ A record is (I, Q, r_g, r_e, r_l, seen). When a valid point stands at R10,
 the live record of its qubit takes its I, Q and responsibilities and sets
 seen. When the marker stands at R10:
 
-- without discard, and with send-full clear, the send set takes the live set
-  merged with that cycle's write, send-full is set, and every live seen bit
-  clears;
-- otherwise (discard, or send-full set) only the live seen bits clear.
+- without discard, with send-full clear and no send in progress, the send set
+  takes the live set merged with that cycle's write, send-full is set, and
+  every live seen bit clears;
+- otherwise (discard, send-full set, or a send in progress) only the live
+  seen bits clear.
+
+In the marker cycle the clear wins for every qubit, the point at R10 included,
+so that point goes to the send set or nowhere.
 
 The next round's first point reaches R10 one cycle after the marker, so no
 point is counted in the wrong round. A record that has not been sent is never
@@ -228,10 +235,11 @@ overwritten.
 
 On ``shot_req`` (one cycle high in cycle c) the tile sends its Q records in
 cycles c + 1 to c + Q, qubit 0 first, with ``shot_valid`` set. A record's
-seen bit is the send set's seen bit and send-full. Send-full clears after the
-last record. ``shot_req`` during a send is ignored. ``shot_data`` is zero in
-every cycle without ``shot_valid``, so the spine's OR chain needs no further
-gating.
+seen bit is the send set's seen bit and send-full. A record that is not seen
+is sent with its other fields zero. Send-full clears after the last record.
+A send is in progress in cycles c + 1 to c + Q, and a ``shot_req`` during a
+send is ignored. ``shot_data`` is zero in every cycle without ``shot_valid``,
+so the spine's OR chain needs no further gating.
 
 Shot record (``shot_data``, 40 bits at Q = 8):
 
@@ -253,17 +261,21 @@ Statistics
 Each qubit has two statistics words per class, held in the six 1R1W SRAMs
 (word A and word B of classes 0, 1 and 2, address = global qubit index).
 
-====  ========  ======  =========================================
+====  ========  ======  ================================================
 Word  Bits      Type    Field
-====  ========  ======  =========================================
-A     15:0      uint    W, weight in units of 1/15 point
-A     39:16     signed  S_I, sum of r x I
-A     63:40     signed  S_Q, sum of r x Q
-B     20:0      uint    S_II, sum of (r x I x I + 2048) >> 12
-B     41:21     signed  S_IQ, sum of (r x I x Q + 2048) >>> 12
-B     62:42     uint    S_QQ, sum of (r x Q x Q + 2048) >> 12
-B     63              zero
-====  ========  ======  =========================================
+====  ========  ======  ================================================
+A     19:0      uint    W, sum of r x 1024 (units of 1/15360 point)
+A     41:20     signed  S_I, sum of r x I
+A     63:42     signed  S_Q, sum of r x Q
+B     20:0      uint    S_II, sum of (r x I x I + 1024) >> 11
+B     42:21     signed  S_IQ, sum of (r x I x Q + 1024) >>> 11
+B     63:43     uint    S_QQ, sum of (r x Q x Q + 1024) >> 11
+====  ========  ======  ================================================
+
+W carries ten fraction bits because its terms (0 to 15) are small against the
+decay's rounding step. Without them the weight is off by up to 2^(s-1) units
+against the other sums, and the refitted mean and variance are biased by the
+same ratio.
 
 E-step
 ~~~~~~
@@ -273,13 +285,16 @@ shot collection. With the decay shift s (``CTRL.decay``, 0 to 6) and r = r_k
 for a seen record and r = 0 for an unseen one, every field X of both words of
 each class is updated as
 
-    X' = X - (X >>> s) + t_X
+    X' = X - ((X + 2^(s-1)) >>> s) + t_X     for s >= 1
+    X' = t_X                                 for s = 0
 
-with t_W = r, t_SI = r x I, t_SQ = r x Q, t_SII = (r x I x I + 2048) >> 12,
-t_SIQ = (r x I x Q + 2048) >>> 12 and t_SQQ = (r x Q x Q + 2048) >> 12.
-The sums wrap at their field widths. From cleared statistics and s <= 6 no
-field can reach its limit, because the steady state of each field is about
-2^s times its largest term. The statistics are cleared only by the clear
+with t_W = r x 1024, t_SI = r x I, t_SQ = r x Q,
+t_SII = (r x I x I + 1024) >> 11, t_SIQ = (r x I x Q + 1024) >>> 11 and
+t_SQQ = (r x Q x Q + 1024) >> 11. The decay rounds to nearest so that it adds
+no bias. The sums wrap at their field widths. From cleared statistics and
+s <= 6 no field can reach its limit, because each field settles within
+2^(s-1) of 2^s times its term, and the largest terms (15,360 for W, 30,720
+for the others) then stay below 2^20 and 2^21. The statistics are cleared only by the clear
 command, so software must clear them after power-up.
 
 M-step
@@ -294,22 +309,29 @@ parameter SRAM of class k. The tables are:
 - E64[e] = round(64 x e x ln 2), e = 0 to 23.
 - LT64[f] = round(64 x ln(1 + (f + 0.5) / 64)), f = 0 to 63.
 
-The reciprocal of a positive integer x is taken from m = msb(x) and the seven
-bits below its leading one, f = ((x << 7) >> m) & 127, as
-RECIP[f] x 2^-(16 + m). The natural logarithm of a positive integer x in
-units of 1/64 nat is LN64(x) = E64[m] + LT64[((x << 6) >> m) & 63].
+A reciprocal from the table alone, RECIP[((x << 7) >> m) & 127] x
+2^-(16 + m) with m = msb(x), is good to 0.4%. That is enough for the inverse
+terms but not for the weight, because the variance is a difference of two
+large moments. The weight's reciprocal therefore takes one Newton step. The
+natural logarithm of a positive integer x in units of 1/64 nat is
+LN64(x) = E64[m] + LT64[((x << 6) >> m) & 63].
 
 The steps for one record, with W_tot = W_0 + W_1 + W_2:
 
-1. If W_k is 0 or below ``WFLOOR``, keep P.
-2. n = msb(W_k), r = RECIP[f] of W_k.
-3. mu_i = (S_I x r + 2^(15 + n)) >>> (16 + n), clamped to [-2048, 2047], and
+1. If W_k is 0, or W_k >> 10 is below ``WFLOOR``, keep P.
+2. n = msb(W_k) and M = (W_k << 15) >> n, so that 2^15 <= M < 2^16.
+   y0 = RECIP[(M >> 8) & 127] and y1 = (y0 x (2^32 - M x y0)) >> 23, which
+   is 2^39 / M to about 2 x 10^-5.
+3. The means with eight fraction bits are
+   x_I = (S_I x y1 + 2^(5 + n)) >>> (6 + n), clamped to [-2^19, 2^19 - 1],
+   and x_Q likewise. mu_i = (x_I + 128) >>> 8, clamped to [-2048, 2047], and
    mu_q likewise.
-4. m_II = (S_II x r + 2^(3 + n)) >> (4 + n), clamped to [0, 2^24 - 1], and
-   m_QQ likewise. m_IQ = (S_IQ x r + 2^(3 + n)) >>> (4 + n), clamped to
+4. m_II = (S_II x y1 + 2^(2 + n)) >> (3 + n), clamped to [0, 2^24 - 1], and
+   m_QQ likewise. m_IQ = (S_IQ x y1 + 2^(2 + n)) >>> (3 + n), clamped to
    [-2^23, 2^23 - 1].
-5. v_I = m_II - mu_i^2 + ``VFLOOR``, clamped to [1, 2^24 - 1], and v_Q
-   likewise. cov = m_IQ - mu_i x mu_q.
+5. v_I = m_II - ((x_I^2 + 2^15) >> 16) + ``VFLOOR``, clamped to
+   [1, 2^24 - 1], and v_Q likewise.
+   cov = m_IQ - ((x_I x x_Q + 2^15) >>> 16).
 6. D = v_I x v_Q - cov^2. If D <= 0, keep P.
 7. m = msb(D), rD = RECIP[f] of D. For a value z, let
    R(z) = (z x rD + 2^(m - 3)) >>> (m - 2) when m >= 3, and
@@ -318,11 +340,14 @@ The steps for one record, with W_tot = W_0 + W_1 + W_2:
 8. If a or c is outside [1, 1023], b is outside [-512, 511], or
    a x c <= b^2, keep P.
 9. E = a x c - b^2. K = (2 x (LN64(W_k) - LN64(W_tot)) + LN64(E) + 2) >>> 2.
-   If K is outside [-512, 511], keep P.
+   K always fits its field: LN64(E) is at most 887 and LN64(W_tot) at most
+   957, so K lies in [-478, 222].
 10. Otherwise the new record is (mu_i, mu_q, a, b, c, K).
 
 The variance floor in step 5 bounds the inverse terms for a class whose
-points are clipped at full scale. Step 8 checks the rounded integers, because
+points are clipped at full scale. The fields can hold standard deviations
+from about 16 to 512 LSB, so the floor must be at least 257 LSB^2 for a class
+with no spread to refit. Step 8 checks the rounded integers, because
 rounding can turn a barely positive-definite form into an indefinite one
 (for example a = 1.4, b = 1.6, c = 2.4 rounds to 1, 2, 2). The log-weight in
 step 9 is the class's share of the qubit's total weight, so refitted and
@@ -332,23 +357,31 @@ clear.
 Each record, new or kept, is written back to its parameter SRAM and sent to
 its tile as one update beat. The scale of qubit n goes with class 2. The
 M-step pipeline is at most 64 cycles deep. Each parameter SRAM is read in one
-cycle of every three and written in another, so the single port never serves
-both in one cycle.
+cycle of every three and written in another: the depth L from the read of P
+to the write of its record satisfies L mod 3 != 0, so the single port never
+serves both in one cycle.
 
 Round-end sequence
 ------------------
 
-The sequencer (``srq_update_seq``) runs one job at a time: a statistics
-clear, a push of the master copy, or the refresh of an accepted round end. A
-job owns the SRAMs and the scale file while it runs, and AHB accesses to them
-wait with ``ahb_hreadyout`` low.
+The sequencer (``srq_update_seq``) runs three kinds of job: a statistics
+clear, a push of the master copy, and the refresh of an accepted round end.
+Only one job uses a resource at a time. The one overlap allowed is a refresh's
+shot collection and E-step beside a push, because they use the shot bus and
+the statistics SRAMs, which a push does not. Jobs own the SRAMs and the scale
+file while they run, and AHB accesses to them wait with ``ahb_hreadyout``
+low.
 
 A round end is accepted when no refresh is running or waiting and
 ``CTRL.suspend`` is 0. It is then sent to the tiles without discard. A round
-end that comes while a refresh is running or waiting is an overrun. It is
-counted in ``OVERRUN`` and sent with discard, so its shots are never
-accumulated and the tiles keep their parameters. A round end while
-``CTRL.suspend`` is 1 is sent with discard and not counted.
+end while ``CTRL.suspend`` is 1 is sent with discard and not counted, whether
+or not a refresh runs. Otherwise a round end that comes while a refresh is
+running or waiting is an overrun. It is counted in ``OVERRUN`` and sent with
+discard, so its shots are never accumulated and the tiles keep their
+parameters. A refresh runs from its round end until its last update beat
+leaves the sequencer, when ``REFRESHES`` increments. The round-end edge
+detector resets to "high", so a strobe held high through a reset is not a
+round end.
 
 The refresh of an accepted round end:
 
@@ -399,14 +432,17 @@ Spine
 
 The spine carries two buses per tile column, each passed through one spine
 stage (``srq_spine_stage``) per tile row. The update bus (valid, tile index,
-qubit, class, last, data and scale, 80 bits) runs from the sequencer to the
+qubit, class, last, data and scale, 81 bits) runs from the sequencer to the
 rows, and each stage raises ``upd_valid`` for its own tile when the bus's tile
 index matches its row and column. The shot bus (valid and record, 41 bits)
 runs the other way as an OR chain, and each stage ORs in its tile's record
 only when ``shot_valid`` is set. The update path needs no padding, because a
 beat is addressed to one tile and beats to different tiles never need to
-arrive together. The round-end strobe and the shot requests do need equal
-depth, and their one-bit paths are padded at the near rows.
+arrive together. The shot requests do need equal round trips, and their
+one-bit paths are padded at the near rows. The round-end strobe and its
+discard bit do not pass through the row chain. They take a registered fan-out
+of their own, four registers from the port to every tile including the edge
+detector.
 
 Clocks and resets
 -----------------
@@ -462,7 +498,7 @@ every port          shift   2.5 ns each way of 5.0 ns
 Budgets count from the mean clock arrival at the registers, so the top's
 tree is balanced to the tiles' insertion delay as their Liberty views give it.
 
-The tile's own budgets follow from the top's. An IQ input has 941 - 350 - 28
+The tile's own maximum budgets follow from the top's. An IQ input has 941 - 350 - 28
 = 563 ps at the top for the port buffer, the wire to the tile pin and the
 tile's input path to R1. The strip buffer and about 10 um of wire take about
 40 ps, so the tile gets an input delay of 390 ps. An LLR output has 471 ps
@@ -470,7 +506,9 @@ after the clock, less the uncertainty, for R13's clock-to-output, the tile's
 output wire and the strip buffer, so the tile gets an output delay of 510 ps.
 The pins toward the spine (update, shot, round end, reset) are registered on
 both sides at the spine stage, and the tile gives them 50% of the period each
-way.
+way. Every minimum input and output delay of the tile is 0, because an
+abutting flop at the FF corner can drive a pin within a few picoseconds of the
+clock, so the tile meets hold on its own pins with no credit from outside.
 
 Floorplan
 ---------
