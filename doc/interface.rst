@@ -111,7 +111,7 @@ Offset            Name          Access  Function
 ================  ============  ======  ==============================================
 
 Reset values: ``CTRL`` 0x31 (suspended, decay 3), ``OVERRUN`` 0,
-``REFRESHES`` 0, ``WFLOOR`` 30 (two points), ``VFLOOR`` 300. Register bits
+``REFRESHES`` 0, ``WFLOOR`` 16 (about one point), ``VFLOOR`` 400. Register bits
 not listed read 0 and ignore writes. A write of 7 to the decay shift stores 6.
 ``STATUS.busy`` is 1 while any job runs or a refresh waits, and each other
 status bit is 1 while its job runs or waits, so a refresh beside a push shows

@@ -237,8 +237,8 @@ On ``shot_req`` (one cycle high in cycle c) the tile sends its Q records in
 cycles c + 1 to c + Q, qubit 0 first, with ``shot_valid`` set. A record's
 seen bit is the send set's seen bit and send-full. A record that is not seen
 is sent with its other fields zero. Send-full clears after the last record.
-A send is in progress in cycles c + 1 to c + Q, and a ``shot_req`` during a
-send is ignored. ``shot_data`` is zero in every cycle without ``shot_valid``,
+A send is in progress from its request to its last record, in cycles c to
+c + Q, and a ``shot_req`` in cycles c + 1 to c + Q is ignored. ``shot_data`` is zero in every cycle without ``shot_valid``,
 so the spine's OR chain needs no further gating.
 
 Shot record (``shot_data``, 40 bits at Q = 8):
@@ -346,8 +346,14 @@ The steps for one record, with W_tot = W_0 + W_1 + W_2:
 
 The variance floor in step 5 bounds the inverse terms for a class whose
 points are clipped at full scale. The fields can hold standard deviations
-from about 16 to 512 LSB, so the floor must be at least 257 LSB^2 for a class
-with no spread to refit. Step 8 checks the rounded integers, because
+from about 16 to 512 LSB. A class with no spread needs a floor of about
+350 LSB^2 to refit, 257 for the field and the rest for the error below.
+
+The refitted variance still carries a small error from the decay's rounding,
+which leaves W up to 2^(s-1) units off the value that matches the other sums.
+The variance is then off by that fraction of the squared mean, about
+3 x 10^-5 x mu^2, or about 70 LSB^2 at a mean of 1,500 LSB. It is below the
+floor's own share, and the means are unaffected to within 0.5 LSB. Step 8 checks the rounded integers, because
 rounding can turn a barely positive-definite form into an indefinite one
 (for example a = 1.4, b = 1.6, c = 2.4 rounds to 1, 2, 2). The log-weight in
 step 9 is the class's share of the qubit's total weight, so refitted and

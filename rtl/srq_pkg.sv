@@ -18,6 +18,11 @@ package srq_pkg;
   localparam int RESP_BITS = 4;
   localparam int SCALE_BITS = 6;
 
+  // tile datapath
+  localparam int SCORE_BITS = 20;
+  localparam int RATIO_BITS = 12;
+  localparam int SHOT_RECORDS = QUBITS_PER_TILE;
+
   // class record fields, least significant first
   localparam int WORD_BITS = 64;
   localparam int MEAN_BITS = 12;
