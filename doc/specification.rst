@@ -194,8 +194,11 @@ beat of class 2 is ignored. The beat with ``upd_last`` writes the whole
 record of ``upd_qubit`` in one cycle: staging slot 0, staging slot 1,
 ``upd_data`` as class 2, and ``upd_scale``. A point that reads the record in
 the commit cycle (the point is in R1) sees the old record, and the next point
-sees the new one. No point sees a mix of old and new words. Each qubit's
-record is behind its own clock gate.
+sees the new one. No point sees a mix of old and new words. The staging
+slots are written only by non-last beats, so a last beat of any class leaves
+them as they are. Beats are ignored while ``core_rst_n`` is low, and the
+record and staging contents are kept through a reset. Each qubit's record is
+behind its own clock gate.
 
 Round end and shot forwarding
 -----------------------------

@@ -39,6 +39,99 @@ def pack_line(values):
     return line
 
 
+def realistic_qubit(rng):
+    """Three class records and a scale of a plausible dispersive readout."""
+    ground = (rng.randint(-700, 700), rng.randint(-700, 700))
+    angle = rng.uniform(0, 2 * math.pi)
+    distance = rng.uniform(60, 260)
+    excited = (ground[0] + distance * math.cos(angle), ground[1] + distance * math.sin(angle))
+    side = angle + rng.choice((-1, 1)) * rng.uniform(0.3, 1.2)
+    leakage = (excited[0] + distance * math.cos(side), excited[1] + distance * math.sin(side))
+    words = []
+    for mean, weight in ((ground, 0.55), (excited, 0.4), (leakage, 0.05)):
+        sigma_i = rng.uniform(22, 70)
+        sigma_q = sigma_i * rng.uniform(0.8, 1.25)
+        rho = rng.uniform(-0.3, 0.3)
+        words.append(m.record_from_moments(round(mean[0]), round(mean[1]), sigma_i ** 2, sigma_q ** 2,
+                                           rho * sigma_i * sigma_q, weight))
+    return words, rng.randint(3, 24)
+
+
+def with_const(word, const):
+    return m.pack_record(m.unpack_record(word)._replace(const=const))
+
+
+# quadratic form as the tile splits its multipliers: dI and dQ into 7 low bits and the rest,
+# ut and vt into 9 low bits and the rest
+OFFSET_LOW_BITS = 7
+TRUNCATED_LOW_BITS = 9
+
+
+def split_product(record, i, q, edit=None):
+    """p from the split partial products, with edit = (product, bit, level) forcing one bit."""
+    def product(name, value):
+        if edit is not None and edit[0] == name:
+            _, bit, level = edit
+            value = value & ~(1 << bit) | level << bit
+        return value
+
+    di = i - record.mean_i
+    dq = q - record.mean_q
+    low = (1 << OFFSET_LOW_BITS) - 1
+    u = (((product("u_high_i", record.inv_a * (di >> OFFSET_LOW_BITS))
+           + product("u_high_q", record.inv_b * (dq >> OFFSET_LOW_BITS))) << OFFSET_LOW_BITS)
+         + product("u_low_i", record.inv_a * (di & low)) + product("u_low_q", record.inv_b * (dq & low)))
+    v = (((product("v_high_i", record.inv_b * (di >> OFFSET_LOW_BITS))
+           + product("v_high_q", record.inv_c * (dq >> OFFSET_LOW_BITS))) << OFFSET_LOW_BITS)
+         + product("v_low_i", record.inv_b * (di & low)) + product("v_low_q", record.inv_c * (dq & low)))
+    ut = u >> 6
+    vt = v >> 6
+    low = (1 << TRUNCATED_LOW_BITS) - 1
+    p = (((product("p_high_i", di * (ut >> TRUNCATED_LOW_BITS))
+           + product("p_high_q", dq * (vt >> TRUNCATED_LOW_BITS))) << TRUNCATED_LOW_BITS)
+         + product("p_low_i", di * (ut & low)) + product("p_low_q", dq * (vt & low)))
+    return p
+
+
+def quotient(p):
+    return m.clamp(p >> 8, -2 ** 18, 2 ** 18 - 1)
+
+
+def find_sensitive_point(rng, lane, edit):
+    """Class words, a scale, a point and its p at which the edit in one lane's products changes an LLR.
+
+    The edit moves the lane's score by some step. Moving the lane's constant by the same step
+    gives the same score, so the model decides whether the step shows at the LLR pins.
+    """
+    while True:
+        words, _ = realistic_qubit(rng)
+        record = m.unpack_record(words[lane])
+        det = record.inv_a * record.inv_c - record.inv_b ** 2
+        sigma_i = math.sqrt(2 ** 18 * record.inv_c / det)
+        sigma_q = math.sqrt(2 ** 18 * record.inv_a / det)
+        for _ in range(2000):
+            spread = rng.uniform(0.5, 3.0)
+            i = m.clamp(round(rng.gauss(record.mean_i, spread * sigma_i)), -2048, 2047)
+            q = m.clamp(round(rng.gauss(record.mean_q, spread * sigma_q)), -2048, 2047)
+            p = split_product(record, i, q)
+            assert record.const - quotient(p) == m.class_score(record, i, q)
+            step = quotient(p) - quotient(split_product(record, i, q, edit))
+            if step == 0:
+                continue
+            scale = rng.randint(40, 63)
+            consts = list(range(max(-512, -512 - step), min(512, 512 - step)))
+            rng.shuffle(consts)
+            for const in consts[:256]:
+                trial = list(words)
+                trial[lane] = with_const(words[lane], const)
+                moved = list(words)
+                moved[lane] = with_const(words[lane], const + step)
+                before = m.evaluate_point(trial, scale, i, q)
+                after = m.evaluate_point(moved, scale, i, q)
+                if (before.excited, before.leakage) != (after.excited, after.leakage):
+                    return trial, scale, (i, q), p
+
+
 class Case:
     """Stimulus and expected outputs of one bench run, built cycle by cycle against the model."""
 
@@ -58,7 +151,6 @@ class Case:
 
     def cycle(self, **pins):
         inputs = m.TileInputs(**pins)
-        assert not (inputs.upd_valid and not inputs.core_rst_n), "update beat during reset"
         tile = self.tile
         if inputs.core_rst_n:
             if self.marker_loads():
@@ -116,22 +208,7 @@ class Case:
     # records
 
     def realistic_qubit(self):
-        """Three class records and a scale of a plausible dispersive readout."""
-        rng = self.rng
-        ground = (rng.randint(-700, 700), rng.randint(-700, 700))
-        angle = rng.uniform(0, 2 * math.pi)
-        distance = rng.uniform(60, 260)
-        excited = (ground[0] + distance * math.cos(angle), ground[1] + distance * math.sin(angle))
-        side = angle + rng.choice((-1, 1)) * rng.uniform(0.3, 1.2)
-        leakage = (excited[0] + distance * math.cos(side), excited[1] + distance * math.sin(side))
-        words = []
-        for mean, weight in ((ground, 0.55), (excited, 0.4), (leakage, 0.05)):
-            sigma_i = rng.uniform(22, 70)
-            sigma_q = sigma_i * rng.uniform(0.8, 1.25)
-            rho = rng.uniform(-0.3, 0.3)
-            words.append(m.record_from_moments(round(mean[0]), round(mean[1]), sigma_i ** 2, sigma_q ** 2,
-                                               rho * sigma_i * sigma_q, weight))
-        return words, rng.randint(3, 24)
+        return realistic_qubit(self.rng)
 
     def load(self, qubit, words, scale, gaps=0):
         for klass, word in enumerate(words):
@@ -147,6 +224,21 @@ class Case:
             words, scale = self.realistic_qubit()
             self.scales[qubit] = scale
             self.load(qubit, words, scale)
+
+    def probe(self, qubit, others, points=16):
+        """Points on qubit that tell its record from each of the other (words, scale) records."""
+        words = self.tile.params[qubit]
+        scale = self.tile.scales[qubit]
+        assert words == self.words[qubit]
+        told = [0] * len(others)
+        for _ in range(points):
+            pins = self.random_point(qubit)
+            mine = m.evaluate_point(words, scale, pins["iq_i"], pins["iq_q"])
+            for n, (other_words, other_scale) in enumerate(others):
+                other = m.evaluate_point(other_words, other_scale, pins["iq_i"], pins["iq_q"])
+                told[n] += (mine.excited, mine.leakage) != (other.excited, other.leakage)
+            self.cycle(**pins)
+        assert all(told), f"{self.name}: points on qubit {qubit} miss a wrong record in cycle {self.now}"
 
     # points
 
@@ -311,6 +403,36 @@ def case_updates():
         if rng.random() < 0.3:
             case.round_trip()
     case.round_trip()
+
+    # fields on an idle update port leave the staging slots alone
+    stray, _ = case.realistic_qubit()
+    for klass in (0, 1, 2, 1, 0):
+        case.cycle(upd_qubit=rng.randrange(Q), upd_class=klass, upd_last=rng.randrange(2), upd_data=stray[klass],
+                   upd_scale=rng.randrange(64), **case.traffic())
+    qubit = rng.randrange(Q)
+    word, scale = case.realistic_qubit()[0][2], rng.randint(3, 24)
+    staging = list(case.tile.staging)
+    case.cycle(upd_valid=1, upd_qubit=qubit, upd_class=2, upd_last=1, upd_data=word, upd_scale=scale)
+    case.words[qubit] = [*staging, word]
+    case.probe(qubit, [([stray[0], staging[1], word], scale), ([staging[0], stray[1], word], scale)])
+    case.stream(10)
+
+    # a last beat of class 0 or 1 commits and leaves its staging slot alone
+    for klass in (0, 1):
+        words, scale = case.realistic_qubit()
+        qubit, other = rng.sample(range(Q), 2)
+        staging = list(case.tile.staging)
+        case.cycle(upd_valid=1, upd_qubit=qubit, upd_class=klass, upd_last=1, upd_data=words[klass], upd_scale=scale,
+                   **case.traffic())
+        case.words[qubit] = [*staging, words[klass]]
+        case.cycle(upd_valid=1, upd_qubit=other, upd_class=2, upd_last=1, upd_data=words[2], upd_scale=scale,
+                   **case.traffic())
+        case.words[other] = [*staging, words[2]]
+        wrong = list(staging)
+        wrong[klass] = words[klass]
+        case.probe(other, [([*wrong, words[2]], scale)])
+        case.probe(qubit, [([*wrong, words[klass]], scale)])
+        case.stream(10)
     case.traffic_rate = 0.0
     case.idle(m.PIPELINE_DEPTH + 2)
     return case
@@ -413,7 +535,18 @@ def case_rounds():
             case.request()
     case.stream(30)
     case.round_trip()
+
+    # idle cycles after a round's last point keep its qubit index at R10, and must not mark that
+    # qubit seen in the following empty round
     case.traffic_rate = 0.0
+    case.idle(m.PIPELINE_DEPTH)
+    for qubit in range(Q):
+        case.cycle(**case.random_point(qubit))
+        for _ in range(2):
+            case.round_end()
+            case.idle(m.SHOT_STAGE + 2)
+            case.request()
+            case.idle(Q + 3)
     case.idle(m.PIPELINE_DEPTH + 2)
     return case
 
@@ -521,6 +654,21 @@ def case_reset():
     case.traffic_rate = 1.0
     case.stream(rng.randint(20, 40))
     case.round_trip()
+
+    # update beats in reset are refused, staging and commit alike
+    qubit, other = rng.sample(range(Q), 2)
+    words, scale = case.realistic_qubit()
+    case.reset(4)
+    for klass, word in enumerate(words):
+        case.cycle(core_rst_n=0, upd_valid=1, upd_qubit=qubit, upd_class=klass, upd_last=int(klass == 2),
+                   upd_data=word, upd_scale=scale)
+    case.reset(RESET_CYCLES - 7)
+    case.probe(qubit, [(words, scale)])
+    word, other_scale = case.realistic_qubit()[0][2], rng.randint(3, 24)
+    staging = list(case.tile.staging)
+    case.cycle(upd_valid=1, upd_qubit=other, upd_class=2, upd_last=1, upd_data=word, upd_scale=other_scale)
+    case.words[other] = [*staging, word]
+    case.probe(other, [([words[0], staging[1], word], other_scale), ([staging[0], words[1], word], other_scale)])
     case.traffic_rate = 0.0
     case.idle(m.PIPELINE_DEPTH + 2)
     return case
@@ -589,6 +737,20 @@ def case_edges():
         case.stream(rng.randint(10, 30))
         case.round_trip()
     case.traffic_rate = 0.0
+
+    # low bits of the partial products of every class, each forced high and low at a point where
+    # the step it makes in the score shows at an LLR
+    edits = [(name, bit, level) for name in ("p_low_i", "p_low_q") for bit in range(4) for level in (0, 1)]
+    edits += [(name, bit, level) for name in ("u_low_i", "u_low_q", "v_low_i", "v_low_q") for bit in range(3)
+              for level in (0, 1)]
+    targets = [(lane, edit) for lane in range(m.CLASSES) for edit in edits]
+    for n, (lane, edit) in enumerate(targets):
+        words, scale, (i, q), p = find_sensitive_point(rng, lane, edit)
+        if edit[0].startswith("p_low") and edit[1] == 0:
+            assert p % 256 in (0, 255)
+        qubit = n % Q
+        case.load(qubit, words, scale)
+        case.cycle(iq_valid=1, iq_qubit=qubit, iq_i=i, iq_q=q)
     case.idle(m.PIPELINE_DEPTH + 2)
     return case
 
