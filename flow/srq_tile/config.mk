@@ -1,0 +1,42 @@
+export DESIGN_NAME = srq_tile
+export DESIGN_NICKNAME = srq_tile
+export PLATFORM = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+# libraries and corners
+# The first Vt gives the flops, ties and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/srq_tile.func.sdc
+export SRQ_FLOW_SDC = $(SDC_FILE)
+
+# synthesis
+DESIGN_JSON = $(PROJECT_ROOT)/designs/srq_tile.json
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON)))
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# floorplan
+export CORE_UTILIZATION = 58
+export CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/srq_tile/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/srq_tile/place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/srq_tile/clock.tcl
+export HOLD_SLACK_MARGIN = 10
