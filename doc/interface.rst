@@ -3,7 +3,7 @@ Ilkeston-SRQ interface
 
 This page gives what is seen at the ports and registers of ``srq_top`` and
 ``srq_tile``. Arithmetic, formats and the round-end sequence are in
-``specification.rst``. Widths are given at Q = 8 and 16 tiles.
+*Ilkeston-SRQ specification*. Widths are given at Q = 8 and 16 tiles.
 
 Top ports
 ---------

@@ -15,9 +15,9 @@ corner (0.63 V, 100 C). It has two levels. ``srq_tile`` serves one feedline of
 eight qubits and is hardened once and placed sixteen times. ``srq_top`` holds
 the tiles, the control spine, nine SRAM macros and an AHB-Lite slave.
 
-The ports, registers, resets and ordering rules are in ``interface.rst``. The
-review table is in ``design_review.rst``. The reference model in ``model/`` is
-bit-exact to the arithmetic given here.
+The ports, registers, resets and ordering rules are in *Ilkeston-SRQ
+interface*, and the review's findings in *Design review*. The reference model
+is bit-exact to the arithmetic given here.
 
 Sizing
 ------
@@ -30,7 +30,7 @@ it. Q is 8 unless the first synthesized tile at Q = 8 is under about 26,700
 cells. Only Q = 8 divides 128. Any other Q leaves unused qubit slots in the
 last tile, changes the tile count and the floorplan rows, and would be
 decided at the first synthesis with a new review. The count at the first synthesis and the choice of Q are recorded in
-``design_review.rst``.
+*Design review*.
 
 =========================  ==========  =====================================
 Quantity                   Q = 8       Derivation
@@ -477,8 +477,8 @@ seen bits, markers, state and control registers do. A register with a reset
 is on an ungated clock, or behind a clock gate whose enable includes the
 reset.
 
-The two domains meet only in the AHB crossing (``interface.rst``), where each
-side synchronizes the other side's reset.
+The two domains meet only in the AHB crossing, where each side synchronizes
+the other side's reset (*Ilkeston-SRQ interface*, Crossing).
 
 Scan
 ----
