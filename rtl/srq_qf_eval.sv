@@ -55,38 +55,58 @@ module srq_qf_eval
   assign constant = class_word[CONST_LSB +: CONST_BITS];
 
   // R2 offsets from the mean
-  logic signed [DIFF_BITS-1:0]  delta_i_r2;
-  logic signed [DIFF_BITS-1:0]  delta_q_r2;
-  logic [INV_BITS-1:0]          inv_a_r2;
-  logic signed [INV_BITS-1:0]   inv_b_r2;
-  logic [INV_BITS-1:0]          inv_c_r2;
+  logic signed [DIFF_BITS-1:0]  delta_i;
+  logic signed [DIFF_BITS-1:0]  delta_q;
+
+  assign delta_i = DIFF_BITS'(sample_i) - DIFF_BITS'(mean_i);
+  assign delta_q = DIFF_BITS'(sample_q) - DIFF_BITS'(mean_q);
+
+  logic [1:0][DIFF_BITS-1:0]    delta_i_r2;
+  logic [1:0][DIFF_BITS-1:0]    delta_q_r2;
+  logic [1:0][INV_BITS-1:0]     inv_a_r2;
+  logic [1:0][INV_BITS-1:0]     inv_b_r2;
+  logic [1:0][INV_BITS-1:0]     inv_c_r2;
   logic signed [CONST_BITS-1:0] constant_r2;
 
   always_ff @(posedge stage_clk[1]) begin
-    delta_i_r2 <= DIFF_BITS'(sample_i) - DIFF_BITS'(mean_i);
-    delta_q_r2 <= DIFF_BITS'(sample_q) - DIFF_BITS'(mean_q);
-    inv_a_r2 <= inv_a;
-    inv_b_r2 <= inv_b;
-    inv_c_r2 <= inv_c;
     constant_r2 <= constant;
   end
 
-  // R3 partial products of u and v
-  logic signed [INV_BITS:0]             factor_a;
-  logic signed [INV_BITS:0]             factor_b;
-  logic signed [INV_BITS:0]             factor_c;
-  logic signed [DELTA_LOW_BITS:0]       delta_i_low;
-  logic signed [DELTA_LOW_BITS:0]       delta_q_low;
-  logic signed [DELTA_HIGH_BITS-1:0]    delta_i_high;
-  logic signed [DELTA_HIGH_BITS-1:0]    delta_q_high;
+  // each register that feeds more than one product is held in two copies to halve its fanout, and keep stops synthesis from merging them
+  // copy 0 of an offset feeds u and copy 1 feeds v, while copy 0 of an inverse term feeds the low products and copy 1 the high ones
+  (* keep *) always_ff @(posedge stage_clk[1]) begin
+    delta_i_r2 <= {2{delta_i}};
+    delta_q_r2 <= {2{delta_q}};
+    inv_a_r2 <= {2{inv_a}};
+    inv_b_r2 <= {2{inv_b}};
+    inv_c_r2 <= {2{inv_c}};
+  end
 
-  assign factor_a = {1'b0, inv_a_r2};
-  assign factor_b = {inv_b_r2[INV_BITS-1], inv_b_r2};
-  assign factor_c = {1'b0, inv_c_r2};
-  assign delta_i_low = {1'b0, delta_i_r2[DELTA_LOW_BITS-1:0]};
-  assign delta_q_low = {1'b0, delta_q_r2[DELTA_LOW_BITS-1:0]};
-  assign delta_i_high = delta_i_r2[DIFF_BITS-1:DELTA_LOW_BITS];
-  assign delta_q_high = delta_q_r2[DIFF_BITS-1:DELTA_LOW_BITS];
+  // R3 partial products of u and v
+  logic signed [INV_BITS:0]             factor_a_low;
+  logic signed [INV_BITS:0]             factor_a_high;
+  logic signed [INV_BITS:0]             factor_b_low;
+  logic signed [INV_BITS:0]             factor_b_high;
+  logic signed [INV_BITS:0]             factor_c_low;
+  logic signed [INV_BITS:0]             factor_c_high;
+  logic [1:0][DELTA_LOW_BITS:0]         delta_i_low;
+  logic [1:0][DELTA_LOW_BITS:0]         delta_q_low;
+  logic [1:0][DELTA_HIGH_BITS-1:0]      delta_i_high;
+  logic [1:0][DELTA_HIGH_BITS-1:0]      delta_q_high;
+
+  assign factor_a_low = {1'b0, inv_a_r2[0]};
+  assign factor_a_high = {1'b0, inv_a_r2[1]};
+  assign factor_b_low = {inv_b_r2[0][INV_BITS-1], inv_b_r2[0]};
+  assign factor_b_high = {inv_b_r2[1][INV_BITS-1], inv_b_r2[1]};
+  assign factor_c_low = {1'b0, inv_c_r2[0]};
+  assign factor_c_high = {1'b0, inv_c_r2[1]};
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    assign delta_i_low[copy] = {1'b0, delta_i_r2[copy][DELTA_LOW_BITS-1:0]};
+    assign delta_q_low[copy] = {1'b0, delta_q_r2[copy][DELTA_LOW_BITS-1:0]};
+    assign delta_i_high[copy] = delta_i_r2[copy][DIFF_BITS-1:DELTA_LOW_BITS];
+    assign delta_q_high[copy] = delta_q_r2[copy][DIFF_BITS-1:DELTA_LOW_BITS];
+  end
 
   logic signed [FIRST_LOW_BITS-1:0]  u_low_i_r3;
   logic signed [FIRST_LOW_BITS-1:0]  u_low_q_r3;
@@ -101,16 +121,16 @@ module srq_qf_eval
   logic signed [CONST_BITS-1:0]      constant_r3;
 
   always_ff @(posedge stage_clk[2]) begin
-    u_low_i_r3 <= FIRST_LOW_BITS'(factor_a * delta_i_low);
-    u_low_q_r3 <= FIRST_LOW_BITS'(factor_b * delta_q_low);
-    u_high_i_r3 <= FIRST_HIGH_BITS'(factor_a * delta_i_high);
-    u_high_q_r3 <= FIRST_HIGH_BITS'(factor_b * delta_q_high);
-    v_low_i_r3 <= FIRST_LOW_BITS'(factor_b * delta_i_low);
-    v_low_q_r3 <= FIRST_LOW_BITS'(factor_c * delta_q_low);
-    v_high_i_r3 <= FIRST_HIGH_BITS'(factor_b * delta_i_high);
-    v_high_q_r3 <= FIRST_HIGH_BITS'(factor_c * delta_q_high);
-    delta_i_r3 <= delta_i_r2;
-    delta_q_r3 <= delta_q_r2;
+    u_low_i_r3 <= FIRST_LOW_BITS'(factor_a_low * $signed(delta_i_low[0]));
+    u_low_q_r3 <= FIRST_LOW_BITS'(factor_b_low * $signed(delta_q_low[0]));
+    u_high_i_r3 <= FIRST_HIGH_BITS'(factor_a_high * $signed(delta_i_high[0]));
+    u_high_q_r3 <= FIRST_HIGH_BITS'(factor_b_high * $signed(delta_q_high[0]));
+    v_low_i_r3 <= FIRST_LOW_BITS'(factor_b_low * $signed(delta_i_low[1]));
+    v_low_q_r3 <= FIRST_LOW_BITS'(factor_c_low * $signed(delta_q_low[1]));
+    v_high_i_r3 <= FIRST_HIGH_BITS'(factor_b_high * $signed(delta_i_high[1]));
+    v_high_q_r3 <= FIRST_HIGH_BITS'(factor_c_high * $signed(delta_q_high[1]));
+    delta_i_r3 <= delta_i_r2[0];
+    delta_q_r3 <= delta_q_r2[0];
     constant_r3 <= constant_r2;
   end
 
@@ -123,16 +143,20 @@ module srq_qf_eval
 
   logic signed [UT_BITS-1:0]    ut_r4;
   logic signed [UT_BITS-1:0]    vt_r4;
-  logic signed [DIFF_BITS-1:0]  delta_i_r4;
-  logic signed [DIFF_BITS-1:0]  delta_q_r4;
+  logic [1:0][DIFF_BITS-1:0]    delta_i_r4;
+  logic [1:0][DIFF_BITS-1:0]    delta_q_r4;
   logic signed [CONST_BITS-1:0] constant_r4;
 
   always_ff @(posedge stage_clk[3]) begin
     ut_r4 <= UT_BITS'(sum_u >>> U_SHIFT);
     vt_r4 <= UT_BITS'(sum_v >>> U_SHIFT);
-    delta_i_r4 <= delta_i_r3;
-    delta_q_r4 <= delta_q_r3;
     constant_r4 <= constant_r3;
+  end
+
+  // the offsets are held in two copies in the same way, copy 0 for the low products
+  (* keep *) always_ff @(posedge stage_clk[3]) begin
+    delta_i_r4 <= {2{delta_i_r3}};
+    delta_q_r4 <= {2{delta_q_r3}};
   end
 
   // R5 partial products of dI x ut and dQ x vt
@@ -153,10 +177,10 @@ module srq_qf_eval
   logic signed [CONST_BITS-1:0]       constant_r5;
 
   always_ff @(posedge stage_clk[4]) begin
-    p_low_i_r5 <= SECOND_LOW_BITS'(delta_i_r4 * ut_low);
-    p_low_q_r5 <= SECOND_LOW_BITS'(delta_q_r4 * vt_low);
-    p_high_i_r5 <= SECOND_HIGH_BITS'(delta_i_r4 * ut_high);
-    p_high_q_r5 <= SECOND_HIGH_BITS'(delta_q_r4 * vt_high);
+    p_low_i_r5 <= SECOND_LOW_BITS'($signed(delta_i_r4[0]) * ut_low);
+    p_low_q_r5 <= SECOND_LOW_BITS'($signed(delta_q_r4[0]) * vt_low);
+    p_high_i_r5 <= SECOND_HIGH_BITS'($signed(delta_i_r4[1]) * ut_high);
+    p_high_q_r5 <= SECOND_HIGH_BITS'($signed(delta_q_r4[1]) * vt_high);
     constant_r5 <= constant_r4;
   end
 
