@@ -92,23 +92,21 @@ Register map
 The slave decodes a 16 KiB map at ``ahb_haddr[13:0]``. An address with
 ``ahb_haddr[15:14]`` not zero is unmapped.
 
-================  ============  ======  ==============================================
-Offset            Name          Access  Function
-================  ============  ======  ==============================================
-0x0000            ``ID``        R       [31:16] 0x5352, [15:8] tile count, [7:0] Q
-0x0004            ``CTRL``      RW      [0] suspend, [6:4] decay shift
-0x0008            ``CMD``       W       [0] push, [1] clear; reads 0
-0x000C            ``STATUS``    R       [0] busy, [1] refresh, [2] push, [3] clear,
-                                        [4] suspend
-0x0010            ``OVERRUN``   RW      [15:0] overrun round ends; a write clears it
-0x0014            ``REFRESHES`` R       [15:0] completed refreshes, wraps
-0x0018            ``WFLOOR``    RW      [15:0] weight floor, units of 1/15 point
-0x001C            ``VFLOOR``    RW      [15:0] variance floor, LSB^2
-0x1000 to 0x1BFF  parameters    RW      class k at 0x1000 + 0x400 k, qubit n at + 8 n
-0x2000 to 0x37FF  statistics    R       word A of class k at 0x2000 + 0x800 k,
-                                        word B at 0x2400 + 0x800 k, qubit n at + 8 n
-0x3800 to 0x39FF  scales        RW      qubit n at 0x3800 + 4 n, bits [5:0]
-================  ============  ======  ==============================================
+================  =============  ======  ===================================================================================
+Offset            Name           Access  Function
+================  =============  ======  ===================================================================================
+0x0000            ``ID``         R       [31:16] 0x5352, [15:8] tile count, [7:0] Q
+0x0004            ``CTRL``       RW      [0] suspend, [6:4] decay shift
+0x0008            ``CMD``        W       [0] push, [1] clear; reads 0
+0x000C            ``STATUS``     R       [0] busy, [1] refresh, [2] push, [3] clear, [4] suspend
+0x0010            ``OVERRUN``    RW      [15:0] overrun round ends; a write clears it
+0x0014            ``REFRESHES``  R       [15:0] completed refreshes, wraps
+0x0018            ``WFLOOR``     RW      [15:0] weight floor, units of 1/15 point
+0x001C            ``VFLOOR``     RW      [15:0] variance floor, LSB^2
+0x1000 to 0x1BFF  parameters     RW      class k at 0x1000 + 0x400 k, qubit n at + 8 n
+0x2000 to 0x37FF  statistics     R       word A of class k at 0x2000 + 0x800 k, word B at 0x2400 + 0x800 k, qubit n at + 8 n
+0x3800 to 0x39FF  scales         RW      qubit n at 0x3800 + 4 n, bits [5:0]
+================  =============  ======  ===================================================================================
 
 Reset values: ``CTRL`` 0x31 (suspended, decay 3), ``OVERRUN`` 0,
 ``REFRESHES`` 0, ``WFLOOR`` 16 (about one point), ``VFLOOR`` 400. Register bits

@@ -98,7 +98,7 @@ A point is (qubit, I, Q). For each class k of that qubit, with record fields
 5. The score is s_k = K - q (20-bit signed).
 
 The truncation in step 2 keeps the second multipliers at 13 x 18 bits. Its
-error is below 1/32 nat while |dI| + |dQ| < 256, and it only grows where the
+error is below 1/32 nat while abs(dI) + abs(dQ) < 256, and it only grows where the
 LLR has long since saturated.
 
 Log-sum-exp
@@ -113,7 +113,7 @@ i = 0 to 15, and T[16] = 0.
 20  17  14  11  9   7   6   5   4   3   2   2   1   1   1   1
 ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
-LSE2(x, y) = max(x, y) + T[min(|x - y| >>> 3, 16)], so each table step is a
+LSE2(x, y) = max(x, y) + T[min(abs(x - y) >>> 3, 16)], so each table step is a
 quarter of a nat. With s_g, s_e and s_l the scores of ground, excited and
 leakage:
 
@@ -144,10 +144,10 @@ Quantizer
 - Each is saturated to 12 bits signed, [-2048, 2047], and multiplied by the
   qubit's scale: y = sat12(x) x scale.
 - The output is round(y / 256), rounded half away from zero, so that
-  o = (|y| + 128) >> 8 with the sign of y. It is then saturated to
+  o = (abs(y) + 128) >> 8 with the sign of y. It is then saturated to
   [-7, 7] for ``llr_excited`` and [-3, 3] for ``llr_leakage``.
 
-The saturation to 12 bits loses nothing, because |x| >= 2048 saturates the
+The saturation to 12 bits loses nothing, because abs(x) >= 2048 saturates the
 output for every scale of 1 or more. Both LLRs are symmetric, and the codes
 -8 and -4 are never produced.
 
@@ -413,6 +413,14 @@ one cycle before the round end: the M-step then starts about 400 cycles late
 and the last commit lands about 900 cycles after the round end. A push or
 clear command while any job runs or waits is refused with an AHB ERROR.
 
+The RTL's M-step has 34 stages. A record's previous word P is read two
+cycles before the record is written, 36 cycles after its statistics are read
+(L mod 3 = 2). The E-step has five stages and reads the statistics one cycle
+after a record arrives. The first shot request leaves the sequencer eight
+cycles after the port strobe. With these depths a refresh from idle takes 582
+cycles at the ports and one behind a push 818 cycles (top testbench, runs
+workload and overlap).
+
 The shot collection requests the tiles one after another, Q cycles apart.
 Every tile has the same number of registers from ``shot_req`` to its records'
 arrival at the sequencer (the requests to the near rows are delayed to
@@ -448,7 +456,10 @@ runs the other way as an OR chain, and each stage ORs in its tile's record
 only when ``shot_valid`` is set. The update path needs no padding, because a
 beat is addressed to one tile and beats to different tiles never need to
 arrive together. The shot requests do need equal round trips, and their
-one-bit paths are padded at the near rows. The round-end strobe and its
+one-bit paths are padded at the near rows. The update bus enters both columns
+at row 0 and runs north, and the shot OR chain runs from row 7 south to row 0.
+Row r delays its request by 8 - r registers, so every round trip from request
+to record is 11 cycles. The round-end strobe and its
 discard bit do not pass through the row chain. They take a registered fan-out
 of their own, four registers from the port to every tile including the edge
 detector.

@@ -1,0 +1,253 @@
+Design review
+=============
+
+The plan was reviewed three times before the RTL was written, each time by
+reviewers who saw only the statement of work and the plan of the day. Each
+row below is a fault that a reviewer showed with a failing case, the fix that
+the plan or the specification took, and the test or run that covers it. Rows
+DR-1 to DR-14 come from the review of the architecture plan, DR-15 to DR-19
+from a second review of it, and DR-20 onward from the review of this
+specification. Test names are bench runs (``tile:NAME`` is
+``+test=NAME`` of the tile testbench, ``top:NAME`` of the top testbench,
+``model`` is ``model/test_model.py``).
+
+Faults and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The round cut was taken when the marker left R13, but the live buffer is
+       written at R10, so up to three points of the next round were copied as
+       final points. A strobe in a cycle without a point was never clocked
+       through gated stages.
+     - high
+     - The copy is made in the cycle the marker stands at R10, merged with that
+       cycle's write. Markers ride in ungated flops.
+     - tile:rounds, tile:random1, top:rounds
+   * - DR-2
+     - A round end 100 cycles into a push drove the parameter SRAMs and update
+       buses from two jobs, and tiles committed mixed records.
+     - high
+     - One job per resource. A refresh behind a push lands within 1,000 cycles,
+       and a push or clear asked for during a job gets ERROR.
+     - top:overlap
+   * - DR-3
+     - Idle tiles drove random shot data into the spine's OR chain after reset.
+     - medium
+     - A tile drives ``shot_data`` to zero without ``shot_valid``, and each
+       spine stage ORs in only valid records.
+     - tile:sends, top:rounds, four-state reset simulation (not yet built)
+   * - DR-4
+     - Requests Q cycles apart made near and far tiles' records collide in the
+       shot chain.
+     - medium
+     - Equal request-to-record depth for every tile, the near rows padded on
+       the one-bit request path.
+     - top:rounds
+   * - DR-5
+     - A top parameter Q of 9 against a tile hardened at 8 aliased qubit 8 onto
+       qubit 0.
+     - medium
+     - One constant in ``srq_pkg``, elaboration checks in ``srq_tile``.
+     - every elaboration (CI)
+   * - DR-6
+     - A core reset alone completed a pending AHB transfer OKAY for a write
+       that never happened.
+     - high
+     - A four-phase level handshake that reset leaves idle, the fabric's copy
+       of the core reset taken from the flop that clears ``ack``, reset
+       winning over a same-cycle acknowledge.
+     - top:reset_core, top:reset_fabric, top:reset_both
+   * - DR-7
+     - A second strobe during collection overwrote records that had not been
+       sent.
+     - high
+     - Send-full bit, and a round end taken from the strobe's rising edge.
+     - tile:rounds, top:overrun
+   * - DR-8
+     - The rule that sets Q moved it to 9 for a tile 2.3% over its estimate.
+     - medium
+     - Q is set from the tile's own count. The first synthesis is recorded
+       below.
+     - first synthesis (below)
+   * - DR-9
+     - Points clipped at full scale gave a variance 427 times smaller than the
+       other axis, so the 10-bit inverse term wrapped.
+     - medium
+     - A variance floor before the inversion, and the previous record kept
+       when a field would not fit.
+     - model, top:refit
+   * - DR-10
+     - Resets behind clock gates did not act with no traffic during reset.
+     - medium
+     - Registers with a reset are ungated, or their gate's enable includes the
+       reset.
+     - tile:reset, four-state reset simulation (not yet built)
+   * - DR-11
+     - An M7 reservation on one track in three left no room for power straps
+       and inverted the LEF.
+     - high
+     - Bands of 8 tracks in 24, blocked in the database, and a LEF that
+       obstructs all of M7 except the bands.
+     - top floorplan check
+   * - DR-12
+     - Nine SRAMs stacked in 266 um of spine put 7.5 mW in one bump cell.
+     - high
+     - SRAMs spread one per 50 um, bumps given at their width, IR split 0.5%
+       tile and 2.5% top.
+     - ``signoff`` ir at both levels (not yet run)
+   * - DR-13
+     - A 70 um tile could not hold 27,000 cells at 58%.
+     - medium
+     - The tile is sized from the first synthesized scan netlist.
+     - tile floorplan check
+   * - DR-14
+     - Column-joined scan chains were about 7,900 flops long.
+     - medium
+     - Four chains in the tile, joined by half-column at the top.
+     - scan shift simulation (not yet built)
+   * - DR-15
+     - After an overrun during the M-step, each tile's marker found send-full
+       clear and loaded the overrun round. The next accepted round then found
+       send-full set and the top accumulated the overrun round's shots.
+     - high
+     - The top sends ``round_end_discard`` with the strobe of an overrun round.
+       A marker with discard only clears the live buffer.
+     - tile:rounds, top:overrun
+   * - DR-16
+     - A refitted class took its log-weight from its own weight while a class
+       below the floor kept an old one, so after a clear the excited LLR was
+       off by a factor of 9.
+     - medium
+     - The log-weight is the class's share of the qubit's total weight, read
+       from all three word A SRAMs together.
+     - model, top:refit
+   * - DR-17
+     - Software could not load a calibration while rounds ran, because the
+       next refit overwrote it.
+     - medium
+     - ``CTRL.suspend``: round ends are sent with discard and no refresh starts.
+     - top:suspend
+   * - DR-18
+     - Inverse terms 1.4, 1.6, 2.4 round to 1, 2, 2, which fit their fields
+       but form an indefinite matrix.
+     - medium
+     - The M-step keeps the previous record unless a > 0, c > 0 and
+       a x c > b^2 on the rounded integers.
+     - model
+   * - DR-19
+     - A 64-bit word read as two halves across a refresh mixed old and new
+       fields.
+     - medium
+     - A low-half read captures the whole word, and the following high-half
+       read of that word returns the kept half.
+     - top:ahb
+   * - DR-20
+     - The refit variance took v = m_II - mu^2 from two ratios with a shared
+       0.4% reciprocal error and a weight biased by the decay's truncation. A
+       cluster at 1,000 LSB with no spread refitted to a variance of 4,093.
+     - high
+     - Ten fraction bits on W, rounded decay, a Newton step on the weight's
+       reciprocal, and means with fraction bits in the variance. The residual
+       error is about 3 x 10^-5 of the squared mean and is stated in the
+       specification.
+     - model (far clusters)
+   * - DR-21
+     - After a core reset, an ERROR transfer's request could still be seen high
+       by the core side and carried out, or complete the next transfer.
+     - high
+     - The core side takes a request only after it has seen ``req`` low since
+       its reset, and the fabric lowers ``req`` when it sees the core reset.
+     - top:reset_core
+   * - DR-22
+     - With the reset values (decay 3, weight floor 150) no class could refit.
+     - medium
+     - ``WFLOOR`` resets to 16.
+     - model (weight floor)
+   * - DR-23
+     - The fabric could not decide a push refused for a busy sequencer, because
+       the busy state is on the core side.
+     - medium
+     - The core side decides it and returns an error flag with ``ack``.
+     - top:overlap
+   * - DR-24
+     - An M-step depth that is a multiple of three made the read and write of
+       one parameter SRAM meet in a cycle.
+     - medium
+     - The depth from read to write satisfies L mod 3 != 0.
+     - top:workload
+   * - DR-25
+     - A window access waiting for a job could complete, after a fabric reset,
+       on the next transfer's request.
+     - medium
+     - The core side acts only while it sees ``req`` high and drops an access
+       whose request falls.
+     - top:reset_fabric
+   * - DR-26
+     - A point could take its class words from the old record and its scale
+       from the new one.
+     - medium
+     - The scale is read with the record at R2 and carried to R11.
+     - tile:updates
+   * - DR-27
+     - The marker cycle left open whether the write's set or the marker's
+       clear won for the marked point's qubit.
+     - medium
+     - The clear wins.
+     - tile:rounds
+   * - DR-28
+     - Tile budgets gave no minimum delays, so hold at the tile pins took
+       credit that the top cannot give.
+     - medium
+     - Every minimum input and output delay of the tile is 0.
+     - tile SDC, ``signoff`` early
+   * - DR-29
+     - A floor of 64 LSB^2 still gave inverse terms of 4,096 for a class with
+       no spread.
+     - low
+     - ``VFLOOR`` resets to 400, and the representable range is stated.
+     - model (clipped class)
+   * - DR-30
+     - The truncation of u and v was said to be harmless within 300 LSB, but
+       it exceeds 1/32 nat at dI = 300.
+     - low
+     - The bound is stated as abs(dI) + abs(dQ) < 256.
+     - model
+   * - DR-31
+     - A marker reaching R10 during a send that had started with send-full
+       clear set send-full, and the end of that send cleared it, so the round
+       was lost.
+     - medium
+     - A marker copies only when no send is in progress, from the request's
+       cycle to the last record.
+     - tile:sends
+   * - DR-32
+     - The top's own logic synthesizes to 87,139 cells (12,274 flops, of which
+       about 7,000 in the M-step pipeline), against the planned 18,000 and the
+       sign-off limit of 54,000. An exact M-step at one record a cycle needs
+       about 7,100 partial-product bits, and the E-step about 1,600. Mapping
+       with the kit's full adders and an area script gave the same count.
+     - high
+     - Open. The plan's estimate does not hold for a one-record-a-cycle
+       M-step with the precision of DR-20. A narrower M-step (normalized
+       16-bit operands for D and the inverse terms, shared multipliers at two
+       cycles a record, with round ends during a push discarded so that the
+       refresh still lands within 1,000 cycles) is the next architecture
+       change, and will get its own review.
+     - ``signoff`` size (pending)
+
+First synthesis
+---------------
+
+The first synthesis of the tile at Q = 8, with scan flops swapped in, gave
+33,579 cells (4,404 flops), above the 26,700 below which Q would be raised.
+Q therefore stays 8, with 16 tiles and 17.0 G points/s (run
+``tile_place_1``). The top's own logic gave 87,139 cells (DR-32).
