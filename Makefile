@@ -2,13 +2,15 @@ PROJECT_ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-# Six threads on six fixed CPUs, so that placement repeats from run to run.
-NUM_CORES ?= 6
-FLOW_CPUS ?= 0-5
+# Eight threads on eight fixed CPUs, so that placement and routing repeat
+# from run to run.
+NUM_CORES ?= 8
+FLOW_CPUS ?= 4-11
 
-ci: tile-ci
+ci: model-test fourstate function-tile function-top tile-ci early-top
 
-.PHONY: ci tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side clean-tile
+.PHONY: ci tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side clean-tile \
+  tile-cts tile-grt tile-route tile-final tile-views tile-recover tile-report-cts tile-report-final tile-image-route
 FORCE:
 
 # srq_tile
@@ -60,6 +62,81 @@ $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.key $(TILE_BUILD)/floorplan.done
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+tile-cts: $(TILE_BUILD)/cts.done
+tile-grt: $(TILE_BUILD)/grt.done
+tile-route: $(TILE_BUILD)/route.done
+tile-final: $(TILE_BUILD)/final.done
+
+$(TILE_BUILD)/cts.key: FORCE | $(TILE_BUILD)/place.key
+	@$(STAGE_KEY) $@ --files flow/srq_tile/clock.tcl flow/lib/set_rc.tcl \
+	  --config $(TILE_CONFIG) --sections "clock tree" --after $(TILE_BUILD)/place.key
+
+# legalization, then the tree with its own repair
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/cts.key $(TILE_BUILD)/place.done
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	touch $@
+
+$(TILE_BUILD)/grt.key: FORCE | $(TILE_BUILD)/cts.key
+	@$(STAGE_KEY) $@ --files flow/srq_tile/route.tcl \
+	  --config $(TILE_CONFIG) --sections "global route" --after $(TILE_BUILD)/cts.key
+
+$(TILE_BUILD)/grt.done: $(TILE_BUILD)/grt.key $(TILE_BUILD)/cts.done
+	$(TILE_ORFS) do-5_1_grt
+	touch $@
+
+$(TILE_BUILD)/route.key: FORCE | $(TILE_BUILD)/grt.key
+	@$(STAGE_KEY) $@ --config $(TILE_CONFIG) --sections "detailed route" --after $(TILE_BUILD)/grt.key
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/route.key $(TILE_BUILD)/grt.done
+	$(TILE_ORFS) do-5_2_route
+	touch $@
+
+$(TILE_BUILD)/final.key: FORCE | $(TILE_BUILD)/route.key
+	@$(STAGE_KEY) $@ --config $(TILE_CONFIG) --sections final --after $(TILE_BUILD)/route.key
+
+# fill cells, the final report and the GDS
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/final.key $(TILE_BUILD)/route.done
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Vt recovery by slack on the routed tile, into 7_recover.odb
+tile-recover: $(TILE_BUILD)/final.done
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srq_tile/recover.tcl RUN_LOG_NAME_STEM=7_recover SRQ_RECOVER_MARGIN=15
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_recover REPORT_ODB=$(TILE_RESULTS)/7_recover.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_SPEF=$(TILE_RESULTS)/6_final.spef
+
+# Hand-off views beside the routed database, where the top reads them:
+# srq_tile.lef, srq_tile_WC.lib, srq_tile_TC.lib and srq_tile_BC.lib, with
+# the netlist 6_final.v, the parasitics 6_final.spef and the GDS 6_final.gds.
+tile-views: $(TILE_BUILD)/final.done
+	for corner in WC TC BC; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc VIEW_DIR=$(TILE_RESULTS) || exit 1; \
+	done
+
+# timing at both corners, clock slew at TT, Vt mix and leakage
+TILE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report_routed.tcl
+tile-report-cts: $(TILE_BUILD)/cts.done
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_cts REPORT_ODB=$(TILE_RESULTS)/4_cts.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_cts_shift REPORT_ODB=$(TILE_RESULTS)/4_cts.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.shift.sdc REPORT_SHIFT=1
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_cts_slew REPORT_ODB=$(TILE_RESULTS)/4_cts.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_CORNERS=TC
+
+tile-report-final: $(TILE_BUILD)/final.done
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_final REPORT_ODB=$(TILE_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_SPEF=$(TILE_RESULTS)/6_final.spef
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_final_shift REPORT_ODB=$(TILE_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.shift.sdc REPORT_SHIFT=1 REPORT_SPEF=$(TILE_RESULTS)/6_final.spef
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_final_slew REPORT_ODB=$(TILE_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_SPEF=$(TILE_RESULTS)/6_final.spef REPORT_CORNERS=TC
+
+tile-image-route: $(TILE_BUILD)/final.done
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TILE_RESULTS)/6_final.odb IMAGE_WIDTH=360 IMAGE_FILE=$(TILE_BUILD)/srq_tile_route.png \
+	  openroad -no_init -exit flow/lib/save_image.tcl
+
 # flow checks on the placed tile, one session a mode
 tile-check: $(TILE_BUILD)/place.done
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/check_flow.tcl RUN_LOG_NAME_STEM=check_func \
@@ -93,4 +170,5 @@ tile-fault-pin-side:
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
+include flow/checks.mk
 -include flow/srq_top/top.mk

@@ -30,3 +30,26 @@ proc report_leakage {corner} {
   puts [format "leakage at %s: %.4g W" $corner $leakage]
   return $leakage
 }
+
+# Worst slew at the input pins of clock nets (tree buffers, gates and
+# register clock pins), over the corners loaded.
+proc report_clock_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [$iterm getName]]
+      set slew [get_property $pin slew_max]
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+    }
+  }
+  puts [format "clock slew %.1f ps, worst of %d pins, at %s" $worst $count $worst_pin]
+  return $worst
+}

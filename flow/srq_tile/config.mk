@@ -37,6 +37,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/srq_tile/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/srq_tile/place.tcl
 
 # clock tree
+# Clock wires are estimated on M5, where they are routed. The tree uses the
+# wide RVT buffers, since its leaf slew must stay under 60 ps at TT.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/set_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/srq_tile/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export SRQ_CLOCK_LAYERS = M5-M6
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/srq_tile/route.tcl
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final
+export USE_FILL = 0
