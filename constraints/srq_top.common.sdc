@@ -1,0 +1,90 @@
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical Liberty view, so their instances take 10%.
+set srams [get_cells -hierarchical -filter "ref_name =~ fake*_128x64"]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+if {![info exists ::env(SRQ_SCAN_EN_FREE)]} {
+  # scan_en is 0 in func and 1 in shift. The flow sets SRQ_SCAN_EN_FREE and
+  # leaves it free, so that placement and hold repair see the shift paths too.
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# scan ports
+# Chains 0 to 18 are core chains (the tiles' and the top's own) and chain 19
+# is the fabric chain. scan_en reaches both domains.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+  scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set fabric_scan_in [get_ports {scan_in[19]}]
+set fabric_scan_out [get_ports {scan_out[19]}]
+
+# AHB crossing
+# The core samples the held request only after it sees req through two flops,
+# and the fabric samples the held response only after it sees ack, so every
+# path across is bounded at one core period and has no hold check.
+set crossing_bound 941
+set request_sync [get_pins core_regs.req_sync.meta*/D]
+set held_request [get_cells core_regs.held_*]
+set response_syncs [get_pins {ahb_slave.ack_sync.meta*/D ahb_slave.core_reset_view.meta*/D}]
+set held_response [get_cells {core_regs.resp_rdata* core_regs.resp_error*}]
+
+# req into its synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks fabric_clk] -to $request_sync
+# no hold check across the asynchronous boundary
+set_false_path -hold -from [get_clocks fabric_clk] -to $request_sync
+
+# address, write flag and data, stable while req is high, into the core's
+# request registers
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks fabric_clk] -to $held_request
+# no hold check across the asynchronous boundary
+set_false_path -hold -from [get_clocks fabric_clk] -to $held_request
+
+# ack and the core reset into their synchronizers on the fabric side
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $response_syncs
+# no hold check across the asynchronous boundary
+set_false_path -hold -from [get_clocks core_clk] -to $response_syncs
+
+# read data and error, stable while ack is high
+set_max_delay -ignore_clock_latency $crossing_bound -from $held_response -to [get_clocks fabric_clk]
+# no hold check across the asynchronous boundary
+set_false_path -hold -from $held_response -to [get_clocks fabric_clk]
+
+# resets
+# Both reset ports are asynchronous and reach only the first stages of their
+# reset synchronizers (the fabric reset has one in each domain).
+set core_reset_sync [get_pins core_reset_sync.meta*/D]
+set fabric_reset_syncs [get_pins {fabric_reset_sync.meta*/D core_regs.fabric_reset_view.meta*/D}]
+
+# core reset into its synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports core_rst_n] -to $core_reset_sync
+# an asynchronous input has no hold check
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
+
+# fabric reset into its synchronizers
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports fabric_rst_n] -to $fabric_reset_syncs
+# an asynchronous input has no hold check
+set_false_path -hold -from [get_ports fabric_rst_n] -to $fabric_reset_syncs

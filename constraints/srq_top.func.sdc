@@ -1,0 +1,38 @@
+set core_period 941
+set fabric_period 4000
+set scan_en_value 0
+source constraints/srq_top.common.sdc
+
+# iq inputs from the matched-filter bank, which abuts
+set_input_delay {*}$core_outside -max 350 [get_ports iq_*]
+set_input_delay {*}$core_outside -min 0 [get_ports iq_*]
+
+# llr outputs to the decoder, one block away
+set_output_delay {*}$core_outside -max 470 [get_ports llr_*]
+set_output_delay {*}$core_outside -min 0 [get_ports llr_*]
+
+# round strobe, also from one block away
+set_input_delay {*}$core_outside -max 470 [get_ports round_end]
+set_input_delay {*}$core_outside -min 0 [get_ports round_end]
+
+# AHB-Lite on the fabric clock
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$fabric_outside -max 2000 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 2000 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# scan ports at half the period of their chain's clock
+set_input_delay {*}$core_outside -max 470 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 470 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max 2000 $fabric_scan_in
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_outside -max 2000 $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
+set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 2000 [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay

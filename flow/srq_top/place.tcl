@@ -1,0 +1,28 @@
+source $::env(SRQ_TOP_FLOW)/scan.tcl
+set block [ord::get_db_block]
+
+# scan chains
+# The top's core flops form chains 16 to 18 and its fabric flops chain 19. A
+# synchronizer's first stage never ends a chain.
+set chains [stitch_domain_chains {{core_clk {16 17 18}} {fabric_clk {19}}} {*.meta\$*}]
+write_scan_report $::env(REPORTS_DIR)/3_scan_chains.txt $chains
+
+# port buffers into the strips
+# Each IQ and LLR port buffer moves beside its pin, in the strip between the
+# tile column and the die edge.
+set strip [expr {round($::env(SRQ_STRIP_WIDTH) * [$block getDbUnitsPerMicron])}]
+set die_width [[$block getDieArea] xMax]
+set moved 0
+foreach term [$block getBTerms] {
+  if {![regexp {^(iq|llr)_} [$term getName]]} continue
+  set box [$term getBBox]
+  foreach iterm [[$term getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isCoreAutoPlaceable] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$box xMin] == 0 ? $strip / 2 - $width / 2 : $die_width - $strip / 2 - $width / 2}]
+    $inst setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr moved
+  }
+}
+utl::info FLW 940 "$moved port buffers moved into the strips"
