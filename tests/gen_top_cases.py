@@ -600,6 +600,14 @@ def refresh_round(case, rel, following, samples, probe=True, length=1, kind="acc
     return epoch
 
 
+def set_decay(case, decay, following):
+    """A new decay shift, written once the refresh has ended and before the next round end."""
+    case.wait_idle()
+    case.decay = decay
+    case.ctrl(0)
+    case.before(following - 20)
+
+
 # cases
 
 def workload():
@@ -629,16 +637,19 @@ def rounds():
     case.rebase()
     case.set_traffic(0, FULL)
     refresh_round(case, 1000, 2100, [0, 64])
+    set_decay(case, 4, 2100)
 
     # tiles 0 to 7 have no point from the strobe to four cycles after the cut
     case.set_traffic(2100 + 1, Traffic(tiles=0xFF00))
     case.set_traffic(2100 + 9, FULL)
     refresh_round(case, 2100, 3200, [3, 77])
+    set_decay(case, 5, 3200)
 
     # sparse traffic
     case.set_traffic(3200 - 80, Traffic(rate=90))
     case.set_traffic(3200 + 10, FULL)
     refresh_round(case, 3200, 4300, [12, 99], traffic=FULL)
+    set_decay(case, 6, 4300)
 
     # no point on any tile in the strobe or the cut cycle
     case.set_traffic(4300 - 1, IDLE)

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this page.
+Timing is the functional mode at SS with 5% derates and the uncertainty in.
+Figures up to the clock tree use ideal clocks. Hold at placement is with ideal
+clocks and is given only as a guide. "Flow" figures are the flow's own
+reports; "sign-off" figures come from ``signoff run``. Area is the standard
+cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 10 10 10 8 8 12
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile_place_1
+     - 02fb8ad
+     - global placement
+     - -22.4
+     - -30.5
+     - +1.5
+     - n/a
+     - n/a
+     - 4,772
+   * - tile_place_2 (in the qf_eval commit)
+     - 6f81f5b
+     - global placement
+     - -12.5
+     - -52.2
+     - +3.9
+     - n/a
+     - n/a
+     - 4,956
+   * - tile_cts_1, tile_cts_2
+     - 6f81f5b
+     - clock tree
+     - -2.15
+     - -3.7
+     - +9.1
+     - n/a
+     - n/a
+     - 5,204
+   * - tile_route_1
+     - 02fb8ad (earlier qf_eval)
+     - GDS, sign-off
+     - +4.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,461
+   * - tile_recover_1
+     - 02fb8ad (earlier qf_eval)
+     - Vt recovery on the routed tile
+     - +4.4
+     - 0
+     - +5.0 (FF)
+     - n/a
+     - not run
+     - 5,461
+   * - top_place_1
+     - 049ef6a
+     - global placement
+     - see record
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - see record
+
+Sign-off of the routed tile (``signoff_srq_tile.txt``) passed 25 checks and
+failed four, three of them only because the synthesized netlist of that
+revision had been replaced. The top has not been routed.
