@@ -48,7 +48,7 @@ set fabric_scan_out [get_ports {scan_out[19]}]
 # path across is bounded at one core period and has no hold check.
 set crossing_bound 941
 set request_sync [get_pins core_regs.req_sync.meta*/D]
-set held_request [get_cells core_regs.held_*]
+set held_request [get_cells {core_regs.held_address* core_regs.held_write* core_regs.held_wdata*}]
 set response_syncs [get_pins {ahb_slave.ack_sync.meta*/D ahb_slave.core_reset_view.meta*/D}]
 set held_response [get_cells {core_regs.resp_rdata* core_regs.resp_error*}]
 
@@ -78,6 +78,10 @@ set_false_path -hold -from $held_response -to [get_clocks fabric_clk]
 # reset synchronizers (the fabric reset has one in each domain).
 set core_reset_sync [get_pins core_reset_sync.meta*/D]
 set fabric_reset_syncs [get_pins {fabric_reset_sync.meta*/D core_regs.fabric_reset_view.meta*/D}]
+
+# The zero input delays only start the paths that the bounds below hold.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 
 # core reset into its synchronizer
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports core_rst_n] -to $core_reset_sync

@@ -24,15 +24,17 @@ set_output_delay {*}$fabric_outside -max 2000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # scan ports at half the period of their chain's clock
-set_input_delay {*}$core_outside -max 470 $core_scan_in
+set core_half [expr {0.5 * $core_period}]
+set fabric_half [expr {0.5 * $fabric_period}]
+set_input_delay {*}$core_outside -max $core_half $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 470 $core_scan_out
+set_output_delay {*}$core_outside -max $core_half $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$fabric_outside -max 2000 $fabric_scan_in
+set_input_delay {*}$fabric_outside -max $fabric_half $fabric_scan_in
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
-set_output_delay {*}$fabric_outside -max 2000 $fabric_scan_out
+set_output_delay {*}$fabric_outside -max $fabric_half $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
-set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
+set_input_delay {*}$core_outside -max $core_half [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max 2000 [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric_outside -max $fabric_half [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay

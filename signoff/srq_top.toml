@@ -15,6 +15,16 @@ synth = "build/srq_top/results/asap7/srq_top/base/1_2_yosys.v"
 odb = "build/srq_top/results/asap7/srq_top/base/6_final.odb"
 gds = "build/srq_top/results/asap7/srq_top/base/6_final.gds"
 
+# The scan ports carry data only in shift. In func they get half the period
+# of their chain's clock each way, as the constraints give them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srq_top.func.sdc"]

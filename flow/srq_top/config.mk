@@ -73,6 +73,7 @@ export PDN_TCL = $(SRQ_TOP_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRQ_TOP_FLOW)/chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(SRQ_TOP_FLOW)/place.tcl
 
 # clock tree

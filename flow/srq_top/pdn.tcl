@@ -56,15 +56,23 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# pdngen also makes pins where rails and straps meet the die edge. Only the
-# M9 straps are the top's supply pins.
+# pdngen also pins the rails and straps where they meet the die edge, all
+# in one pin. Only the M9 straps are the top's supply pins.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach term [$net getBTerms] {
     foreach pin [$term getBPins] {
-      set layers {}
-      foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] }
-      if {"M9" ni $layers} { odb::dbBPin_destroy $pin }
+      set straps {}
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq "M9"} {
+          lappend straps [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $term]
+      foreach strap $straps { odb::dbBox_create $pin {*}$strap }
+      $pin setPlacementStatus FIRM
     }
   }
 }

@@ -1,11 +1,4 @@
-source $::env(SRQ_TOP_FLOW)/scan.tcl
 set block [ord::get_db_block]
-
-# scan chains
-# The top's core flops form chains 16 to 18 and its fabric flops chain 19. A
-# synchronizer's first stage never ends a chain.
-set chains [stitch_domain_chains {{core_clk {16 17 18}} {fabric_clk {19}}} {*.meta\$*}]
-write_scan_report $::env(REPORTS_DIR)/3_scan_chains.txt $chains
 
 # port buffers into the strips
 # Each IQ and LLR port buffer moves beside its pin, in the strip between the
@@ -26,3 +19,6 @@ foreach term [$block getBTerms] {
   }
 }
 utl::info FLW 940 "$moved port buffers moved into the strips"
+
+# supplies of the buffers that placement added
+global_connect

@@ -47,7 +47,7 @@ $(SRQ_TOP_KEY)/floorplan: $(SRQ_TOP_STAMP)/synth FORCE
 	  --config $(SRQ_TOP_CONFIG) --sections floorplan --after $(SRQ_TOP_KEY)/synth
 
 $(SRQ_TOP_KEY)/place: $(SRQ_TOP_STAMP)/floorplan FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/place.tcl flow/srq_top/scan.tcl flow/lib/scan.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/chains.tcl flow/srq_top/place.tcl flow/srq_top/scan.tcl flow/lib/scan.tcl \
 	  --config $(SRQ_TOP_CONFIG) --sections placement --after $(SRQ_TOP_KEY)/floorplan
 
 # stages
@@ -68,13 +68,13 @@ $(SRQ_TOP_STAMP)/place: $(SRQ_TOP_KEY)/place
 	@mkdir -p $(@D) && touch $@
 
 # checks
-# flow/lib/check_flow.tcl holds each mode's SDC to the placed top, and the
-# floorplan check holds it to the floorplan targets.
+# check_flow.tcl holds each mode's SDC to the placed top, and the floorplan
+# check holds it to the floorplan targets.
 SRQ_TOP_PLACED = $(SRQ_TOP_RESULTS)/3_3_place_gp.odb
 
 srq_top-check: $(SRQ_TOP_STAMP)/place
 	for mode in func shift; do \
-	  $(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_flow.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	  $(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/srq_top/check_flow.tcl RUN_LOG_NAME_STEM=check_$$mode \
 	    CHECK_ODB=$(CURDIR)/$(SRQ_TOP_PLACED) CHECK_SDC=$(CURDIR)/constraints/srq_top.$$mode.sdc \
 	    $$([ $$mode = shift ] && echo CHECK_SHIFT_ENABLE=scan_en) || exit 1; \
 	done
