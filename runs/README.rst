@@ -66,6 +66,15 @@ cell area without fill.
      - n/a
      - not run
      - 5,461
+   * - tile_route_2
+     - 6f81f5b
+     - GDS, sign-off
+     - +10.1 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - 0
+     - 5,392
    * - top_place_1
      - 049ef6a
      - global placement
@@ -76,6 +85,6 @@ cell area without fill.
      - n/a
      - see record
 
-Sign-off of the routed tile (``signoff_srq_tile.txt``) passed 25 checks and
-failed four, three of them only because the synthesized netlist of that
-revision had been replaced. The top has not been routed.
+Sign-off of the second routed tile (``signoff_srq_tile.txt``, run 2) passed
+23 checks and missed port-register skew and the VSS drop by a small margin.
+The top has not been routed.

@@ -11,29 +11,29 @@ on ASAP7 at 1.0625 GHz (941 ps) at the SS corner: sixteen copies of the tile
 `srq_tile` (eight qubits each) under the control top `srq_top`, which holds
 nine SRAM macros, the refit engine and an AHB-Lite slave.
 
-![srq_tile after global placement](runs/srq_tile_place.png)
+![srq_tile after routing](runs/srq_tile_route.png)
 
 ## Targets and results
 
-Figures are from commit 71e009f and earlier commits as named in the run
-column; runs are described in `runs/`.
+Figures come from the runs named in the last column, on the RTL of commit
+6f81f5b; the runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 941 ps at SS | tile met: setup +4.2 ps, hold +3.6 ps | tile_route_1 (earlier qf_eval), sign-off |
-| tile placed WNS, current RTL | no worse than -47 ps | -12.5 ps | tile_place_2 |
-| tile after clock tree, current RTL | 0 ps | -2.15 ps | tile_cts_2 |
+| core clock, tile | 941 ps at SS, hold at SS and FF | setup +10.1 ps, hold +0.4 ps (sign-off) | tile_route_2 |
+| tile placed WNS | no worse than -47 ps | -12.5 ps | tile_place_2 |
 | throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench, workload |
 | throughput, block | 17.0 points/ns | 16 points a cycle, 17.003 points/ns | top bench, workload |
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
 | refresh after round end | 1,000 cycles | 582 from idle, 818 behind a push | top bench, workload and overlap |
-| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 33,579 | tile_place_1 |
+| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_2 |
 | top cells (own logic) | 54,000 (1.5 x 36,000) | 87,139, **over** | DR-32 |
-| tile static IR drop | 0.5% | 0.40% | tile_route_1 |
-| tile Vt mix | SLVT at most 28%, RVT at least 30% | 15.1% / 75.3% before recovery, 10.6% / 86.3% after | tile_recover_1 |
-| tile TT leakage | reported | 77.4 uW before recovery, 58.6 uW after | tile_recover_1 |
-| tile DRC, LVS | clean | 0 markers, clean | tile_route_1 |
-| tile clock-pin slew at TT | 60 ps | 51.4 ps | tile_route_1 |
+| tile static IR drop | 0.5% | 0.55% on VSS, **over** | tile_route_2 |
+| tile port-register skew | 47.05 ps | 47.8 ps, **over** | tile_route_2 |
+| tile clock-pin slew at TT | 60 ps | passed | tile_route_2 |
+| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.1%, 77.4% before recovery | tile_route_2 |
+| tile TT leakage | reported | 73.4 uW before recovery (58.6 uW after recovery on route 1) | tile_route_2, tile_recover_1 |
+| tile DRC, LVS | clean | 0 markers, clean | tile_route_2 |
 | top routing, IR, timing | as locked | not run yet | |
 
 ## Status
@@ -47,10 +47,10 @@ placement.
 
 Open, with their rows in `signoff/pending`:
 
-- The routed tile is of the previous `srq_qf_eval` revision, whose
-  synthesized netlist was replaced when the flow restarted, so sign-off's size,
-  equivalence and synthesized gate simulation had nothing to read. The tile is
-  being routed again on the current RTL.
+- The routed tile of the current RTL passes 23 sign-off checks and misses
+  two by a small margin: port-register skew (47.8 ps against 47.05) and the
+  static drop on VSS (0.55% against 0.5%). Route 1, of the previous RTL,
+  read 0.40%.
 - The top's own logic is 87,139 cells against a limit of 54,000 (DR-32). The
   exact one-record-a-cycle M-step needs a narrower architecture, which is the
   next change.
