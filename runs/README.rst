@@ -78,12 +78,12 @@ cell area without fill.
    * - top_place_1
      - 049ef6a
      - global placement
-     - see record
-     - see record
+     - -2,180.8
+     - -534,098
+     - -1.1
      - n/a
      - n/a
-     - n/a
-     - see record
+     - 158,777 with macros
 
 Sign-off of the second routed tile (``signoff_srq_tile.txt``, run 2) passed
 23 checks and missed port-register skew and the VSS drop by a small margin.

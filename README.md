@@ -34,6 +34,7 @@ Figures come from the runs named in the last column, on the RTL of commit
 | tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.1%, 77.4% before recovery | tile_route_2 |
 | tile TT leakage | reported | 73.4 uW before recovery (58.6 uW after recovery on route 1) | tile_route_2, tile_recover_1 |
 | tile DRC, LVS | clean | 0 markers, clean | tile_route_2 |
+| top placed WNS | no worse than -47 ps | -2,180.8 ps (M-step -875 ps), **over** | top_place_1 |
 | top routing, IR, timing | as locked | not run yet | |
 
 ## Status
@@ -43,7 +44,7 @@ Nothing is signed off yet.
 Closed: the specification, the reference model, the RTL of both levels, both
 testbenches (passing, with mutants caught and every survivor answered or
 explained), the tile's flow to GDS, and the top's flow through global
-placement.
+placement (timing not met).
 
 Open, with their rows in `signoff/pending`:
 
@@ -54,7 +55,9 @@ Open, with their rows in `signoff/pending`:
 - The top's own logic is 87,139 cells against a limit of 54,000 (DR-32). The
   exact one-record-a-cycle M-step needs a narrower architecture, which is the
   next change.
-- The top has not been routed, so no top sign-off run exists. The scan shift
+- The top places 875 ps short inside the M-step and 2.2 ns short on the
+  unbuffered scan outputs (top_place_1), for the same cause as its size.
+  It has not been routed, so no top sign-off run exists. The scan shift
   simulation, flat timing across the hierarchy and the clock-tree slew script
   are not written yet.
 - Two top-level mutants survive by design: survivor 28 is proved to change no
