@@ -78,9 +78,9 @@ cell area without fill.
    * - top_place_1
      - 049ef6a
      - global placement
-     - -2,180.8
-     - -534,098
-     - -1.1
+     - -1,156
+     - -581,000
+     - +0.3
      - n/a
      - n/a
      - 158,777 with macros

@@ -144,7 +144,7 @@ reason = "the interface ignores the burst type and protection, and tells IDLE fr
 
 [[fault]]
 name = "sram_facing_away"
-build = "printf 'read_db build/srq_top/results/asap7/srq_top/base/3_3_place_gp.odb\\nforeach inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] getName] eq \"fakeram7_128x64\"} { $inst setOrient R0 ; break } }\\nwrite_db build/srq_top/fault_sram.odb\\n' > build/srq_top/fault_sram.tcl && openroad -no_init -exit build/srq_top/fault_sram.tcl"
-command = "python3 scripts/check_top_floorplan.py --odb build/srq_top/fault_sram.odb"
+build = "printf 'read_db build/srq_top/results/asap7/srq_top/base/3_3_place_gp.odb\\nforeach inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] getName] eq \"fakeram7_128x64\"} { $inst setPlacementStatus PLACED ; $inst setOrient R0 ; break } }\\nwrite_db build/srq_top/results/asap7/srq_top/base/3_3_place_gp.odb\\n' > build/srq_top/fault_sram.tcl && openroad -no_init -exit build/srq_top/fault_sram.tcl"
+command = "python3 scripts/check_top_floorplan.py --odb build/srq_top/results/asap7/srq_top/base/3_3_place_gp.odb"
 says = "has its pins on its west edge"
 needs = ["build/srq_top/results/asap7/srq_top/base/3_3_place_gp.odb"]

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
 """Provisional LEF and Liberty views of srq_tile, for the top's floorplan before the tile is hardened.
 
-The ports are read from the tile's RTL. The outline is a square of the given side, the pins follow the
-tile's floorplan (IQ on the lower half of the west edge, LLR on the upper half, all others on the east
-edge, on M4) and the supply pins are M6 straps. The timing arcs are the tile's port budgets with an
-ideal clock, so every figure that the top takes from these views is an estimate.
+Their timing arcs are the tile's port budgets with an ideal clock.
 """
 
 import argparse

@@ -7,8 +7,9 @@ SRQ_TOP_CONFIG = flow/srq_top/config.mk
 SRQ_TOP_CPUS ?= 8-11
 SRQ_TILE_VIEWS ?= build/srq_tile/results/asap7/srq_tile/base
 
-# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN, which flow/lib/scan.tcl
-# swaps. The platform sets DONT_USE_CELLS itself, so it goes on the command line.
+# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN, which the floorplan
+# swaps for SDFH. The platform sets DONT_USE_CELLS itself, so it goes on the
+# command line.
 SRQ_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 SRQ_TOP_ORFS = taskset -c $(SRQ_TOP_CPUS) $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(SRQ_TOP_CONFIG) PROJECT_ROOT=$(CURDIR) WORK_HOME=$(SRQ_TOP_WORK) \
@@ -92,10 +93,11 @@ srq_top-report: $(SRQ_TOP_STAMP)/place
 	$(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/srq_top/report.tcl RUN_LOG_NAME_STEM=report_placed \
 	  REPORT_ODB=$(CURDIR)/$(SRQ_TOP_PLACED) REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc
 
+# The GUI writes no image unless it also writes a log.
 srq_top-image: $(SRQ_TOP_STAMP)/place
-	QT_QPA_PLATFORM=offscreen $(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/save_image.tcl \
-	  RUN_LOG_NAME_STEM=image OPENROAD_CMD="openroad -gui -exit -no_init" IMAGE_ODB=$(CURDIR)/$(SRQ_TOP_PLACED) \
-	  IMAGE_WIDTH=400 IMAGE_FILE=$(CURDIR)/$(SRQ_TOP_WORK)/srq_top_place.png
+	QT_QPA_PLATFORM=offscreen $(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/srq_top/image.tcl \
+	  RUN_LOG_NAME_STEM=image OPENROAD_CMD="openroad -gui -exit -no_init -log $(SRQ_TOP_WORK)/image_gui.log" \
+	  IMAGE_ODB=$(CURDIR)/$(SRQ_TOP_PLACED) IMAGE_RESOLUTION=0.8 IMAGE_FILE=$(CURDIR)/$(SRQ_TOP_WORK)/srq_top_place.png
 
 srq_top-clean:
 	rm -rf $(SRQ_TOP_WORK)/key $(SRQ_TOP_WORK)/stamp $(SRQ_TOP_WORK)/results $(SRQ_TOP_WORK)/logs \

@@ -34,7 +34,7 @@ Figures come from the runs named in the last column, on the RTL of commit
 | tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.1%, 77.4% before recovery | tile_route_2 |
 | tile TT leakage | reported | 73.4 uW before recovery (58.6 uW after recovery on route 1) | tile_route_2, tile_recover_1 |
 | tile DRC, LVS | clean | 0 markers, clean | tile_route_2 |
-| top placed WNS | no worse than -47 ps | -2,180.8 ps (M-step -875 ps), **over** | top_place_1 |
+| top placed WNS | no worse than -47 ps | -1,156 ps, **over** | top_place_1, second run |
 | top routing, IR, timing | as locked | not run yet | |
 
 ## Status
@@ -55,8 +55,8 @@ Open, with their rows in `signoff/pending`:
 - The top's own logic is 87,139 cells against a limit of 54,000 (DR-32). The
   exact one-record-a-cycle M-step needs a narrower architecture, which is the
   next change.
-- The top places 875 ps short inside the M-step and 2.2 ns short on the
-  unbuffered scan outputs (top_place_1), for the same cause as its size.
+- The top places 1,156 ps short in its E-step and M-step products
+  (top_place_1), for the same cause as its size.
   It has not been routed, so no top sign-off run exists. The scan shift
   simulation, flat timing across the hierarchy and the clock-tree slew script
   are not written yet.
