@@ -172,3 +172,4 @@ clean-tile:
 
 include flow/checks.mk
 -include flow/srq_top/top.mk
+-include flow/signoff.mk

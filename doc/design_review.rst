@@ -6,8 +6,9 @@ reviewers who saw only the statement of work and the plan of the day. Each
 row below is a fault that a reviewer showed with a failing case, the fix that
 the plan or the specification took, and the test or run that covers it. Rows
 DR-1 to DR-14 come from the review of the architecture plan, DR-15 to DR-19
-from a second review of it, and DR-20 onward from the review of this
-specification. Test names are bench runs (``tile:NAME`` is
+from a second review of it, DR-20 to DR-32 from the review of this
+specification, and DR-33 onward from the review of the change that made the
+M-step take a record every second cycle. Test names are bench runs (``tile:NAME`` is
 ``+test=NAME`` of the tile testbench, ``top:NAME`` of the top testbench,
 ``model`` is ``model/test_model.py``).
 
@@ -236,13 +237,69 @@ Faults and fixes
        about 7,100 partial-product bits, and the E-step about 1,600. Mapping
        with the kit's full adders and an area script gave the same count.
      - high
-     - Open. The plan's estimate does not hold for a one-record-a-cycle
-       M-step with the precision of DR-20. A narrower M-step (normalized
-       16-bit operands for D and the inverse terms, shared multipliers at two
-       cycles a record, with round ends during a push discarded so that the
-       refresh still lands within 1,000 cycles) is the next architecture
-       change, and will get its own review.
-     - ``signoff`` size (pending)
+     - The M-step takes a record every second cycle and shares each
+       multiplier between two products of a record, with Booth products
+       reduced to carry-save form. Its arithmetic is unchanged. Round ends
+       during a push or clear become overruns, so that no refresh waits and
+       the refresh still lands within 1,000 cycles. Reviewed as DR-33 to
+       DR-39.
+     - ``signoff`` size, top:workload
+   * - DR-33
+     - Loading a calibration cleared the statistics, pushed and cleared
+       ``CTRL.suspend`` without waiting. The push command reached the core
+       about 25 cycles into the clear and was refused, and a suspend cleared
+       25 cycles into a push made a round end 200 cycles later an overrun.
+     - medium
+     - Software waits for ``STATUS.busy`` to read 0 after the clear and after
+       the push, before the next command and before clearing the suspend.
+     - top:overlap
+   * - DR-34
+     - Three same-cycle cases had no stated outcome: a push or clear command
+       and a round end in one cycle (both saw no job running, so two jobs
+       could start), a round end in the cycle of a refresh's last update
+       beat, and a ``CTRL.suspend`` write in the cycle of a round end.
+     - medium
+     - The round end wins and the command gets ERROR. The refresh still runs
+       in its last beat's cycle, so that round end is an overrun. A round end
+       sees the suspend bit from before the write.
+     - top:overlap
+   * - DR-35
+     - Text still gave the old behaviour: the M-step at one record a cycle,
+       ``round_end_discard`` set only for a running refresh, and the nibble
+       products as the current design.
+     - medium
+     - The three passages were rewritten.
+     - specification text
+   * - DR-36
+     - The refresh budget table added the marker's 11 cycles on top of the
+       shot collection that overlaps them, and gave 767 records' cycles
+       against 768 in the text. The M-step's start after the E-step's last
+       write was not stated.
+     - low
+     - The table gives each step's cycle after the strobe (S + 980 at 48
+       stages), the margin of 20 cycles, and the start rule.
+     - top:workload (``refresh_cycles``)
+   * - DR-37
+     - The first shot request has one cycle of margin, and only if tile 0 is
+       requested first. A tile in row 2 or above requested first would meet
+       its marker during a send and lose its round.
+     - low
+     - The request order 0 to 15 and the margin are stated.
+     - top:rounds, top:workload
+   * - DR-38
+     - The pairing argument named the wrong neighbour, and the Newton
+       products' spacing was not given. At two stages apart the second Newton
+       product meets the next record's first.
+     - low
+     - The text names the predecessor, and the Newton products stand three
+       stages apart.
+     - top:refit, mutants
+   * - DR-39
+     - The area text said that the partial-product bits per record fall. The
+       per-record work is unchanged, and only the shared arrays shrink.
+     - low
+     - Reworded.
+     - specification text
 
 First synthesis
 ---------------

@@ -111,9 +111,8 @@ Offset            Name           Access  Function
 Reset values: ``CTRL`` 0x31 (suspended, decay 3), ``OVERRUN`` 0,
 ``REFRESHES`` 0, ``WFLOOR`` 16 (about one point), ``VFLOOR`` 400. Register bits
 not listed read 0 and ignore writes. A write of 7 to the decay shift stores 6.
-``STATUS.busy`` is 1 while any job runs or a refresh waits, and each other
-status bit is 1 while its job runs or waits, so a refresh beside a push shows
-both. ``OVERRUN`` saturates at 0xFFFF, and a write to it in the cycle of an
+``STATUS.busy`` is 1 while any job runs, and each other status bit is 1
+while its job runs. Only one job runs at a time. ``OVERRUN`` saturates at 0xFFFF, and a write to it in the cycle of an
 overrun wins. A class steadily given a share p of the points settles at
 W >> 10 of about 15 x p x 2^s, so ``WFLOOR`` must stay below that for the
 class to be refitted.
@@ -136,8 +135,8 @@ effect, when any of these hold:
 - ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
 - the address is unmapped, or outside the windows above;
 - it writes ``ID``, ``STATUS``, ``REFRESHES`` or the statistics window;
-- it writes ``CMD`` with both bits set, or with a bit set while a job runs or
-  waits (decided on the core side when the write arrives there);
+- it writes ``CMD`` with both bits set, or with a bit set while a job runs
+  (decided on the core side when the write arrives there);
 - it writes the high half of a parameter word with no staged low half of the
   same word;
 - it reaches the core side while the core is in reset, as the fabric sees it.
@@ -198,14 +197,17 @@ Where requests meet
 ====================================================  ==========================================================
 Case                                                  Outcome
 ====================================================  ==========================================================
-AHB access to a window while a job runs or waits      waits with ``ahb_hreadyout`` low until the job ends
+AHB access to a window while a job runs               waits with ``ahb_hreadyout`` low until the job ends
 Round end in the cycle in which the core side         the access completes first, and the job begins after it;
 takes a window access                                 the order of an access and a round end is otherwise free
 Push or clear command while ``STATUS.busy`` is 1      ERROR, no effect
-Round end while a refresh runs or waits               overrun: counted, sent with discard, no accumulation
+Round end while a refresh, push or clear runs         overrun: counted, sent with discard, no accumulation
 Round end while ``CTRL.suspend`` is 1                 sent with discard, not counted
-Round end while a push runs                           accepted; collection and E-step at once, M-step after push
-Round end while a clear runs                          accepted; the whole refresh waits for the clear
+Round end in the cycle in which a push or clear       the round end is accepted; the command gets ERROR
+command reaches the core side
+Round end in the cycle in which a refresh's last      the refresh still runs, so the round end is an overrun
+update beat leaves the sequencer
+``CTRL.suspend`` write in the cycle of a round end    the round end sees the value before the write
 Update commit and a point reading the record          the point in R1 in the commit cycle sees the old record
 Marker while the send set is full or a send runs      the tile clears its live buffer only
 ``shot_req`` while the tile is sending                ignored

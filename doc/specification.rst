@@ -211,8 +211,8 @@ after the top's strobe cycle. A point belongs to the ending round if it stood
 at the IQ ports no later than the strobe cycle plus D_round.
 
 The top also sends ``round_end_discard`` with the strobe. It is set when the
-round's shots will not be accumulated: the refresh of an earlier round is
-still running (an overrun), or accumulation is suspended (``CTRL.suspend``).
+round's shots will not be accumulated: a refresh, push or clear is running
+(an overrun), or accumulation is suspended (``CTRL.suspend``).
 
 In the tile, a ``round_end`` in cycle c puts a marker beside the point of
 cycle c in R1, whether that point is valid or not. The marker moves through
@@ -303,7 +303,7 @@ command, so software must clear them after power-up.
 M-step
 ------
 
-The M-step computes one class record a cycle, qubit-major (qubit 0 classes 0,
+The M-step computes one class record every second cycle, qubit-major (qubit 0 classes 0,
 1, 2, then qubit 1), 384 records in all. For class k of qubit n it reads word
 A of all three classes, word B of class k, and the previous record P from the
 parameter SRAM of class k. The tables are:
@@ -364,62 +364,101 @@ kept records compare on the same footing however the total grows after a
 clear.
 
 Each record, new or kept, is written back to its parameter SRAM and sent to
-its tile as one update beat. The scale of qubit n goes with class 2. The
-M-step pipeline is at most 64 cycles deep. Each parameter SRAM is read in one
-cycle of every three and written in another: the depth L from the read of P
-to the write of its record satisfies L mod 3 != 0, so the single port never
-serves both in one cycle.
+its tile as one update beat. The scale of qubit n goes with class 2.
+
+M-step schedule
+~~~~~~~~~~~~~~~
+
+The M-step takes one class record every second cycle, so 384 records take
+768 cycles. The arithmetic is exactly as above. The gap lets each multiplier
+serve two products of the same record: a product at stage s and one at stage
+s + 1 share a multiplier, because records are two cycles apart and never
+stall, so no record stands at stage s + 1 while one stands at stage s. The first product's result is held one more
+cycle, so that both reach the next step together. The pairs are:
+
+================================  ==============================  ===========
+First product                     Second product                  Widths
+================================  ==============================  ===========
+M x y0 (Newton)                   (2^32 - M x y0) x y0            32 x 16
+S_I x y1                          S_Q x y1                        22 x 24
+S_II x y1                         S_QQ x y1                       22 x 24
+S_IQ x y1                         none                            22 x 24
+x_I x x_I                         x_Q x x_Q                       20 x 20
+x_I x x_Q                         none                            20 x 20
+v_I x v_Q                         cov x cov                       24 x 24
+v_Q x rD                          v_I x rD                        25 x 16
+-cov x rD                         none                            25 x 16
+a x c                             b x b                           10 x 10
+================================  ==============================  ===========
+
+The second Newton product needs the first one's carry-propagated result, so
+it can start two stages later at the earliest. At that even distance it would
+meet the next record's first product, so the two stand three stages apart. Each multiplier forms radix-4 Booth partial products and reduces
+them to a carry-save pair, which is registered. The carry-propagate sum is
+formed in the next stage. A 22 x 24 product then needs two stages at SS
+where nibble products needed three. Each record still needs about 7,150
+partial-product bits, but the multiplier arrays that serve them shrink to
+about 4,360 bits before Booth recoding halves their rows.
+
+The M-step pipeline is at most 48 stages deep. Each parameter SRAM is read
+once every six cycles for the previous record P and written once every six
+cycles. With L the depth from the read of P to the write of its record,
+L mod 6 != 0 keeps the single port from serving both in one cycle.
 
 Round-end sequence
 ------------------
 
 The sequencer (``srq_update_seq``) runs three kinds of job: a statistics
 clear, a push of the master copy, and the refresh of an accepted round end.
-Only one job uses a resource at a time. The one overlap allowed is a refresh's
-shot collection and E-step beside a push, because they use the shot bus and
-the statistics SRAMs, which a push does not. Jobs own the SRAMs and the scale
-file while they run, and AHB accesses to them wait with ``ahb_hreadyout``
-low.
+One job runs at a time. Jobs own the SRAMs and the scale file while they run,
+and AHB accesses to them wait with ``ahb_hreadyout`` low.
 
-A round end is accepted when no refresh is running or waiting and
-``CTRL.suspend`` is 0. It is then sent to the tiles without discard. A round
-end while ``CTRL.suspend`` is 1 is sent with discard and not counted, whether
-or not a refresh runs. Otherwise a round end that comes while a refresh is
-running or waiting is an overrun. It is counted in ``OVERRUN`` and sent with
-discard, so its shots are never accumulated and the tiles keep their
-parameters. A refresh runs from its round end until its last update beat
-leaves the sequencer, when ``REFRESHES`` increments. The round-end edge
-detector resets to "high", so a strobe held high through a reset is not a
-round end.
+A round end is accepted when no job runs and ``CTRL.suspend`` is 0. It is then
+sent to the tiles without discard. A round end while ``CTRL.suspend`` is 1 is
+sent with discard and not counted, whatever runs. Otherwise a round end that
+comes while a refresh, push or clear runs is an overrun. It is counted in
+``OVERRUN`` and sent with discard, so its shots are never accumulated and the
+tiles keep their parameters. A refresh never waits behind another job, so its
+deadline holds for every accepted round end. A refresh runs from its round end
+until its last update beat leaves the sequencer, when ``REFRESHES``
+increments. The round-end edge detector resets to "high", so a strobe held
+high through a reset is not a round end. A push or clear command while any job
+runs is refused with an AHB ERROR.
 
-The refresh of an accepted round end:
+Software pushes and clears only while suspended (see *Loading a
+calibration*), so in normal operation no round end meets a push or a clear.
 
-================================================================  ========
-Step                                                              Cycles
-================================================================  ========
-strobe to the tiles (D_round)                                     4
-marker through R1 to R10, send set loaded                         11
-shot collection and E-step, tiles requested Q cycles apart        about 150
-M-step, one class record a cycle                                  384
-M-step pipeline depth                                             64 at most
-update beat to the farthest tile and commit                       12 at most
-total, against the limit of 1,000                                 about 625
-================================================================  ========
+The refresh of an accepted round end, in cycles after the port strobe S,
+with the M-step's depth at its bound of 48 stages:
 
-If a push is running at the accepted round end, the shot collection and
-E-step start at once and the M-step waits for the push to end. If a clear is
-running, the whole refresh waits for it. The worst case is a push that starts
-one cycle before the round end: the M-step then starts about 400 cycles late
-and the last commit lands about 900 cycles after the round end. A push or
-clear command while any job runs or waits is refused with an AHB ERROR.
+==========================================================  ===============
+Step                                                        Cycle
+==========================================================  ===============
+strobe reaches the tiles (D_round)                          S + 4
+marker in R10, send set loaded                              S + 14
+first shot request leaves the sequencer                     S + 8
+first record reaches the sequencer (11-cycle round trip)    S + 19
+last record reaches the sequencer (128 records)             S + 146
+last statistics write of the E-step (six stages)            S + 153
+first M-step read                                           S + 154
+last M-step read (384 records, two cycles apart)            S + 920
+last record leaves the M-step                               S + 968
+last update beat committed in the farthest tile             S + 980
+==========================================================  ===============
 
-The RTL's M-step has 34 stages. A record's previous word P is read two
-cycles before the record is written, 36 cycles after its statistics are read
-(L mod 3 = 2). The E-step has five stages and reads the statistics one cycle
-after a record arrives. The first shot request leaves the sequencer eight
-cycles after the port strobe. With these depths a refresh from idle takes 582
-cycles at the ports and one behind a push 818 cycles (top testbench, runs
-workload and overlap).
+The M-step's first read follows the E-step's last write, because the E-step
+uses the read port of every statistics SRAM in each cycle of the collection.
+The bound leaves 20 cycles against the limit of 1,000. The tiles are
+requested in order 0 to 15. Tile 0 (row 0) receives its request at S + 16,
+two cycles after its marker reaches R10 at S + 14. A tile in row 2 or above,
+if it were requested first, would receive its request before its marker.
+
+The RTL's M-step has 36 stages. A record's previous word P is read two
+cycles before the record is written (L mod 6 = 2). The E-step has six stages
+and reads the statistics one cycle after a record arrives. The first shot
+request leaves the sequencer eight cycles after the port strobe. With these
+depths a refresh takes at most 970 cycles at the ports (top testbench, run
+workload).
 
 The shot collection requests the tiles one after another, Q cycles apart.
 Every tile has the same number of registers from ``shot_req`` to its records'
@@ -438,9 +477,12 @@ clear writes zero to every word of the six statistics SRAMs in 128 cycles.
 Loading a calibration
 ~~~~~~~~~~~~~~~~~~~~~
 
-Software sets ``CTRL.suspend``, waits for ``STATUS.busy`` to read 0, writes
-the parameter words and scales, clears the statistics if it wishes, pushes,
-and clears ``CTRL.suspend``. Rounds may run throughout. While suspended, round
+Software sets ``CTRL.suspend``, waits for ``STATUS.busy`` to read 0, and
+writes the parameter words and scales. It clears the statistics if it wishes
+and waits for ``STATUS.busy`` to read 0, then pushes and waits again, and
+only then clears ``CTRL.suspend``. A command written while a job runs is
+refused, and a suspend cleared during a push makes the next round end an
+overrun. Rounds may run throughout. While suspended, round
 markers only clear the tiles' live buffers, so no refit can overwrite the new
 records.
 

@@ -27,7 +27,7 @@ fourstate-top:
 	grep -q "^FOURSTATE PASS" build/fourstate/top.log
 
 function-tile:
-	signoff run signoff/srq_tile.toml --only lock,design,bench,mutants --out build/ci/srq_tile
+	signoff run signoff/srq_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_tile
 
 function-top:
 	signoff run signoff/srq_top.toml --only lock,design,bench,mutants --out build/ci/srq_top
