@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Time a top flat with its hardened blocks' netlists and parasitics in OpenSTA, one corner and mode a session."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+
+# kit noise that every session prints while it reads the Liberty files
+QUIET_WARNINGS = ("Warning 1212:",)
+
+
+def flow_libraries(config, variable, work):
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    command = ["make", "--no-print-directory", "-f", os.path.join(flow_home, "Makefile"),
+               f"DESIGN_CONFIG={os.path.abspath(config)}", f"PROJECT_ROOT={os.getcwd()}",
+               f"WORK_HOME={os.path.abspath(work)}", f"print-{variable}"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    match = re.search(rf"^{variable}:\s*(.*)$", result.stdout, re.M)
+    if result.returncode or not match or not match.group(1).split():
+        raise RuntimeError(f"the flow gives no {variable} for {config}: {result.stderr.strip()[-300:]}")
+    return match.group(1).split()
+
+
+def session(args, corner, libraries, mode, sdc):
+    name = f"{corner}_{mode}"
+    log_path = os.path.join(args.out, f"{name}.log")
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_CORNER": corner,
+        "FLAT_MODE": mode,
+        "FLAT_LIBS": " ".join(libraries),
+        "FLAT_NETLISTS": " ".join([block[1] for block in args.block] + [args.netlist]),
+        "FLAT_TOP": args.top,
+        "FLAT_TOP_SPEF": args.spef,
+        "FLAT_BLOCK_SPEFS": " ".join(f"{block[0]} {block[2]}" for block in args.block),
+        "FLAT_SDC": sdc,
+        "FLAT_PATHS": str(args.paths),
+        "FLAT_SCAN_ENABLE": args.scan_enable if mode in args.shift_modes else "none",
+    })
+    started = time.time()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(["sta", "-no_splash", "-exit", SCRIPT], stdout=log, stderr=subprocess.STDOUT,
+                                    env=environment, timeout=args.timeout)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    return name, corner, mode, status, time.time() - started, log_path
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def judge(status, log_path):
+    text = open(log_path, errors="replace").read()
+    figures = {}
+    problems = []
+    for key, pattern in (("setup_ws", r"^worst slack max (\S+)"), ("setup_tns", r"^tns max (\S+)"),
+                         ("hold_ws", r"^worst slack min (\S+)"), ("hold_tns", r"^tns min (\S+)")):
+        match = re.search(pattern, text, re.M)
+        figures[key] = number(match.group(1)) if match else None
+        if figures[key] is None:
+            problems.append(f"no {key.replace('_', ' ')} in the log")
+        elif key.endswith("_ws") and abs(figures[key]) == float("inf"):
+            problems.append(f"no constrained path for {key.replace('_ws', '')}")
+            figures[key] = None
+    match = re.search(r"^flat_timing unannotated (\d+) partial (\d+) without_load (\d+)", text, re.M)
+    if match:
+        figures["unannotated"] = int(match.group(1)) + int(match.group(2))
+        figures["without_load"] = int(match.group(3))
+        if figures["unannotated"]:
+            pins = re.findall(r"^flat_timing unannotated_pin (\S+)", text, re.M)
+            problems.append(f"{figures['unannotated']} nets with loads have no parasitics, first {pins[0] if pins else '?'}")
+    else:
+        figures["unannotated"] = None
+        problems.append("no annotation count in the log")
+    match = re.search(r"^flat_timing unclocked (\d+) ?(\S*)", text, re.M)
+    if not match:
+        problems.append("no count of unclocked registers in the log")
+    elif int(match.group(1)):
+        problems.append(f"{match.group(1)} register clock pins see no clock edge, first {match.group(2)}")
+    errors = [line for line in text.splitlines() if re.match(r"^(Error|\[ERROR)", line)]
+    if errors:
+        problems.append(f"{len(errors)} errors, first: {errors[0]}")
+    if status != 0:
+        problems.append(f"sta ended with status {status}")
+    if "flat_timing done" not in text:
+        problems.append("the session did not finish")
+    for key in ("setup_ws", "setup_tns", "hold_ws", "hold_tns"):
+        if figures.get(key) is not None and figures[key] < 0:
+            problems.append(f"{key.replace('_ws', ' slack').replace('_tns', ' TNS')} {figures[key]:.2f} ps")
+    warnings = [line for line in text.splitlines() if line.startswith("Warning") and not line.startswith(QUIET_WARNINGS)]
+    return figures, problems, warnings, text
+
+
+def section(text, start, end, lines):
+    match = re.search(rf"^flat_timing {start}\n(.*?)^flat_timing {end}", text, re.M | re.S)
+    if not match:
+        return ["(missing)"]
+    body = [line for line in match.group(1).splitlines() if not line.startswith("Warning")]
+    return body[:lines]
+
+
+def shown(value, digits=2):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="top module")
+    parser.add_argument("--netlist", required=True, help="the top's final netlist")
+    parser.add_argument("--spef", required=True, help="the top's parasitics")
+    parser.add_argument("--block", nargs=3, action="append", default=[], metavar=("CELL", "NETLIST", "SPEF"),
+                        help="a hardened block, whose parasitics are read once for each instance")
+    parser.add_argument("--sdc", nargs=2, action="append", required=True, metavar=("MODE", "SDC"))
+    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("CORNER", "VARIABLE"),
+                        help="a corner and the flow variable that lists its Liberty files, for example SS WC_NLDM_LIB_FILES")
+    parser.add_argument("--config", required=True, help="flow configuration that gives the Liberty lists")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file read at every corner")
+    parser.add_argument("--scan-enable", default="scan_en", help="port that the shift modes hold at 1")
+    parser.add_argument("--shift-mode", dest="shift_modes", action="append", default=[],
+                        help="mode in which the scan enable is held at the flops rather than at the port")
+    parser.add_argument("--out", default="build/scripts/flat_timing")
+    parser.add_argument("--paths", type=int, default=20, help="worst endpoints listed per check")
+    parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
+    parser.add_argument("--timeout", type=int, default=7200, help="seconds a session")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    missing = [path for path in [args.netlist, args.spef, *args.lib, *[sdc for _, sdc in args.sdc]]
+               + [path for block in args.block for path in block[1:]] if not os.path.isfile(path)]
+    if missing:
+        for path in missing:
+            print(f"error: {path} is missing")
+        print("FLAT TIMING FAIL")
+        return 1
+    try:
+        corners = [(corner, flow_libraries(args.config, variable, args.out) + args.lib) for corner, variable in args.corner]
+    except RuntimeError as error:
+        print(f"error: {error}")
+        print("FLAT TIMING FAIL")
+        return 1
+
+    runs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(session, args, corner, libraries, mode, sdc)
+                   for corner, libraries in corners for mode, sdc in args.sdc]
+        for future in futures:
+            runs.append(future.result())
+
+    ok = True
+    table = [f"{'corner':6s} {'mode':6s} {'setup WS':>10s} {'setup TNS':>12s} {'hold WS':>10s} {'hold TNS':>12s}"
+             f" {'unannotated':>11s} {'time':>6s}  result"]
+    details = []
+    failures = []
+    for name, corner, mode, status, seconds, log_path in runs:
+        figures, problems, warnings, text = judge(status, log_path)
+        ok = ok and not problems
+        failures += [f"{corner} {mode}: {problem}" for problem in problems]
+        table.append(f"{corner:6s} {mode:6s} {shown(figures['setup_ws']):>10s} {shown(figures['setup_tns']):>12s}"
+                     f" {shown(figures['hold_ws']):>10s} {shown(figures['hold_tns']):>12s}"
+                     f" {shown(figures.get('unannotated'), 0):>11s} {seconds:5.0f}s  {'FAIL' if problems else 'PASS'}")
+        details.append(f"\n{corner} {mode} ({log_path})")
+        details += [f"  problem: {problem}" for problem in problems]
+        if figures.get("without_load"):
+            details.append(f"  {figures['without_load']} drivers without loads have no parasitics (not counted)")
+        if warnings:
+            details.append(f"  {len(warnings)} warnings, first: {warnings[0]}")
+        details.append("  worst setup endpoints")
+        details += ["    " + line for line in section(text, "setup_endpoints", "hold_endpoints", args.paths + 8)]
+        details.append("  worst hold endpoints")
+        details += ["    " + line for line in section(text, "hold_endpoints", "setup_path", args.paths + 8)]
+    verdict = f"FLAT TIMING {'PASS' if ok else 'FAIL'} {args.top}"
+    report = "\n".join(table + details + ["", verdict, ""])
+    with open(os.path.join(args.out, "report.txt"), "w") as handle:
+        handle.write(report)
+    print("\n".join(table + failures))
+    print(f"report: {os.path.join(args.out, 'report.txt')}")
+    print(verdict)
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
