@@ -198,13 +198,13 @@ Where requests meet
 Case                                                  Outcome
 ====================================================  ==========================================================
 AHB access to a window while a job runs               waits with ``ahb_hreadyout`` low until the job ends
-Round end in the cycle in which the core side         the access completes first, and the job begins after it;
-takes a window access                                 the order of an access and a round end is otherwise free
+Round end in the cycle in which the core side         the round end is accepted and the access waits for the
+takes a window access                                 refresh; the order is otherwise free
 Push or clear command while ``STATUS.busy`` is 1      ERROR, no effect
 Round end while a refresh, push or clear runs         overrun: counted, sent with discard, no accumulation
 Round end while ``CTRL.suspend`` is 1                 sent with discard, not counted
-Round end in the cycle in which a push or clear       the round end is accepted; the command gets ERROR
-command reaches the core side
+Round end in the cycle in which a push or clear       the round end is accepted; the command gets ERROR.
+command reaches the core side                         A command in the cycle before makes it an overrun
 Round end in the cycle in which a refresh's last      the refresh still runs, so the round end is an overrun
 update beat leaves the sequencer
 ``CTRL.suspend`` write in the cycle of a round end    the round end sees the value before the write

@@ -29,7 +29,8 @@ assertions in ``srq_tile`` hold its port widths and its shot record count to
 it. Q is 8 unless the first synthesized tile at Q = 8 is under about 26,700
 cells. Only Q = 8 divides 128. Any other Q leaves unused qubit slots in the
 last tile, changes the tile count and the floorplan rows, and would be
-decided at the first synthesis with a new review. The count at the first synthesis and the choice of Q are recorded in
+decided at the first synthesis with a new review. The count at the first
+synthesis and the choice of Q are recorded in
 *Design review*.
 
 =========================  ==========  =====================================
@@ -98,8 +99,8 @@ A point is (qubit, I, Q). For each class k of that qubit, with record fields
 5. The score is s_k = K - q (20-bit signed).
 
 The truncation in step 2 keeps the second multipliers at 13 x 18 bits. Its
-error is below 1/32 nat while abs(dI) + abs(dQ) < 256, and it only grows where the
-LLR has long since saturated.
+error is below 1/32 nat while abs(dI) + abs(dQ) < 256, and it only grows where
+the LLR has long since saturated.
 
 Log-sum-exp
 ~~~~~~~~~~~
@@ -241,7 +242,8 @@ cycles c + 1 to c + Q, qubit 0 first, with ``shot_valid`` set. A record's
 seen bit is the send set's seen bit and send-full. A record that is not seen
 is sent with its other fields zero. Send-full clears after the last record.
 A send is in progress from its request to its last record, in cycles c to
-c + Q, and a ``shot_req`` in cycles c + 1 to c + Q is ignored. ``shot_data`` is zero in every cycle without ``shot_valid``,
+c + Q, and a ``shot_req`` in cycles c + 1 to c + Q is ignored. ``shot_data``
+is zero in every cycle without ``shot_valid``,
 so the spine's OR chain needs no further gating.
 
 Shot record (``shot_data``, 40 bits at Q = 8):
@@ -291,22 +293,22 @@ each class is updated as
     X' = X - ((X + 2^(s-1)) >>> s) + t_X     for s >= 1
     X' = t_X                                 for s = 0
 
-with t_W = r x 1024, t_SI = r x I, t_SQ = r x Q,
-t_SII = (r x I x I + 1024) >> 11, t_SIQ = (r x I x Q + 1024) >>> 11 and
-t_SQQ = (r x Q x Q + 1024) >> 11. The decay rounds to nearest so that it adds
-no bias. The sums wrap at their field widths. From cleared statistics and
-s <= 6 no field can reach its limit, because each field settles within
-2^(s-1) of 2^s times its term, and the largest terms (15,360 for W, 30,720
-for the others) then stay below 2^20 and 2^21. The statistics are cleared only by the clear
-command, so software must clear them after power-up.
+with t_W = r x 1024, t_SI = r x I, t_SQ = r x Q, t_SII = (r x I x I + 1024) >>
+11, t_SIQ = (r x I x Q + 1024) >>> 11 and t_SQQ = (r x Q x Q + 1024) >> 11.
+The decay rounds to nearest so that it adds no bias. The sums wrap at their
+field widths. From cleared statistics and s <= 6 no field can reach its limit,
+because each field settles within 2^(s-1) of 2^s times its term, and the
+largest terms (15,360 for W, 30,720 for the others) then stay below 2^20 and
+2^21. The statistics are cleared only by the clear command, so software must
+clear them after power-up.
 
 M-step
 ------
 
-The M-step computes one class record every second cycle, qubit-major (qubit 0 classes 0,
-1, 2, then qubit 1), 384 records in all. For class k of qubit n it reads word
-A of all three classes, word B of class k, and the previous record P from the
-parameter SRAM of class k. The tables are:
+The M-step computes one class record every second cycle, qubit-major (qubit 0
+classes 0, 1, 2, then qubit 1), 384 records in all. For class k of qubit n it
+reads word A of all three classes, word B of class k, and the previous record
+P from the parameter SRAM of class k. The tables are:
 
 - RECIP[f] = round(2^23 / (128 + f + 0.5)), f = 0 to 127 (16-bit values).
 - E64[e] = round(64 x e x ln 2), e = 0 to 23.
@@ -356,7 +358,8 @@ The refitted variance still carries a small error from the decay's rounding,
 which leaves W up to 2^(s-1) units off the value that matches the other sums.
 The variance is then off by that fraction of the squared mean, about
 3 x 10^-5 x mu^2, or about 70 LSB^2 at a mean of 1,500 LSB. It is below the
-floor's own share, and the means are unaffected to within 0.5 LSB. Step 8 checks the rounded integers, because
+floor's own share, and the means are unaffected to within 0.5 LSB. Step 8
+checks the rounded integers, because
 rounding can turn a barely positive-definite form into an indefinite one
 (for example a = 1.4, b = 1.6, c = 2.4 rounds to 1, 2, 2). The log-weight in
 step 9 is the class's share of the qubit's total weight, so refitted and
@@ -373,7 +376,8 @@ The M-step takes one class record every second cycle, so 384 records take
 768 cycles. The arithmetic is exactly as above. The gap lets each multiplier
 serve two products of the same record: a product at stage s and one at stage
 s + 1 share a multiplier, because records are two cycles apart and never
-stall, so no record stands at stage s + 1 while one stands at stage s. The first product's result is held one more
+stall, so no record stands at stage s + 1 while one stands at stage s. The
+first product's result is held one more
 cycle, so that both reach the next step together. The pairs are:
 
 ================================  ==============================  ===========
@@ -388,12 +392,13 @@ x_I x x_Q                         none                            20 x 20
 v_I x v_Q                         cov x cov                       24 x 24
 v_Q x rD                          v_I x rD                        25 x 16
 -cov x rD                         none                            25 x 16
-a x c                             b x b                           10 x 10
+b x b                             a x c                           10 x 10
 ================================  ==============================  ===========
 
 The second Newton product needs the first one's carry-propagated result, so
 it can start two stages later at the earliest. At that even distance it would
-meet the next record's first product, so the two stand three stages apart. Each multiplier forms radix-4 Booth partial products and reduces
+meet the next record's first product, so the two stand three stages apart.
+Each multiplier forms radix-4 Booth partial products and reduces
 them to a carry-save pair, which is registered. The carry-propagate sum is
 formed in the next stage. A 22 x 24 product then needs two stages at SS
 where nibble products needed three. Each record still needs about 7,150
@@ -439,26 +444,30 @@ marker in R10, send set loaded                              S + 14
 first shot request leaves the sequencer                     S + 8
 first record reaches the sequencer (11-cycle round trip)    S + 19
 last record reaches the sequencer (128 records)             S + 146
-last statistics write of the E-step (six stages)            S + 153
-first M-step read                                           S + 154
-last M-step read (384 records, two cycles apart)            S + 920
-last record leaves the M-step                               S + 968
-last update beat committed in the farthest tile             S + 980
+last statistics read of the E-step                          S + 147
+first M-step read                                           S + 148
+last M-step read (384 records, two cycles apart)            S + 914
+last record leaves the M-step                               S + 962
+last update beat committed in the farthest tile             S + 974
 ==========================================================  ===============
 
-The M-step's first read follows the E-step's last write, because the E-step
+The M-step's first read follows the E-step's last read, because the E-step
 uses the read port of every statistics SRAM in each cycle of the collection.
-The bound leaves 20 cycles against the limit of 1,000. The tiles are
-requested in order 0 to 15. Tile 0 (row 0) receives its request at S + 16,
-two cycles after its marker reaches R10 at S + 14. A tile in row 2 or above,
-if it were requested first, would receive its request before its marker.
+The E-step's writes of the last qubits land before the M-step reads them,
+which it does about 250 cycles later. The bound leaves 26 cycles against the
+limit of 1,000. The tiles are requested in order 0 to 15. Tile 0 (row 0)
+receives its request at S + 16, two cycles after its marker reaches R10 at S +
+14. A tile in row 2 or above, if it were requested first, would receive its
+request before its marker.
 
-The RTL's M-step has 36 stages. A record's previous word P is read two
-cycles before the record is written (L mod 6 = 2). The E-step has six stages
-and reads the statistics one cycle after a record arrives. The first shot
-request leaves the sequencer eight cycles after the port strobe. With these
-depths a refresh takes at most 970 cycles at the ports (top testbench, run
-workload).
+The RTL's M-step has 29 stages. A record's previous word P is read two
+cycles before the record is written (L mod 6 = 2). Word B of its class is
+read seven cycles after word A, in an odd cycle that no issue uses. The E-step
+has five stages and reads the statistics one cycle after a
+record arrives, and the M-step's first read follows the E-step's last read
+by one cycle. The first shot request leaves the sequencer eight cycles after
+the port strobe. With these depths a refresh takes at most 955 cycles at the
+ports (top testbench, runs workload and rounds).
 
 The shot collection requests the tiles one after another, Q cycles apart.
 Every tile has the same number of registers from ``shot_req`` to its records'
@@ -560,8 +569,8 @@ every port          shift   2.5 ns each way of 5.0 ns
 Budgets count from the mean clock arrival at the registers, so the top's
 tree is balanced to the tiles' insertion delay as their Liberty views give it.
 
-The tile's own maximum budgets follow from the top's. An IQ input has 941 - 350 - 28
-= 563 ps at the top for the port buffer, the wire to the tile pin and the
+The tile's own maximum budgets follow from the top's. An IQ input has
+941 - 350 - 28 = 563 ps at the top for the port buffer, the wire to the tile pin and the
 tile's input path to R1. The strip buffer and about 10 um of wire take about
 40 ps, so the tile gets an input delay of 390 ps. An LLR output has 471 ps
 after the clock, less the uncertainty, for R13's clock-to-output, the tile's

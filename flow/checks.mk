@@ -30,7 +30,7 @@ function-tile:
 	signoff run signoff/srq_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_tile
 
 function-top:
-	signoff run signoff/srq_top.toml --only lock,design,bench,mutants --out build/ci/srq_top
+	signoff run signoff/srq_top.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_top
 
 # the top's early check reads its synthesized netlist, with the tiles and SRAMs by their views
 early-top: srq_top-synth

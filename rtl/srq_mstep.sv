@@ -28,73 +28,71 @@ module srq_mstep
   localparam int LAST = MSTEP_STAGES;
   localparam int READ_STAGE = LAST - 2;
   localparam int SCALE_STAGE = LAST - 1;
-  localparam int SUMS = 5;
-  localparam int SUM_BITS = 22;
+  localparam int WORD_B_STAGE = 5;
+  localparam logic [GLOBAL_QUBIT_BITS-1:0] LAST_QUBIT = GLOBAL_QUBIT_BITS'(QUBITS - 1);
+  localparam logic [1:0] LAST_CLASS = 2'(CLASSES - 1);
 
-  // Every product is built from unsigned nibble products, one stage for the
-  // nibbles and one or two for their sum, because a wider partial product does
-  // not fit a cycle at SS. A signed operand enters as its two's complement
-  // pattern, and its sign is corrected by one more term of the sum.
+  // A record enters every second cycle and never stalls, so a register of
+  // stage s holds its record while that record is at stage s and at s + 1. A
+  // multiplier serves two products of one record in consecutive cycles, and
+  // its operand, pair and lane registers load in both of them.
 
-  // leading one of a positive value, with the fifteen bits below it
+  // leading one of a positive value, with the fifteen bits below it, by
+  // counting the leading zeros in halving steps
   function automatic logic [20:0] normalize(input logic [47:0] value);
-    logic [47:0] seen;
-    logic [47:0] lead;
-    logic [5:0]  index;
-    logic [14:0] fraction;
-    seen = value;
-    for (int step = 1; step < 48; step = 2 * step) begin
-      seen = seen | (seen >> step);
-    end
-    lead = seen & ~(seen >> 1);
-    index = '0;
-    fraction = '0;
-    for (int p = 0; p < 48; p++) begin
-      index = index | ({6{lead[p]}} & 6'(p));
-      for (int j = 0; j < 15; j++) begin
-        if (p > j) begin
-          fraction[14 - j] = fraction[14 - j] | (lead[p] & value[p - 1 - j]);
-        end
-      end
-    end
-    return {index, fraction};
+    logic [63:0] shifted;
+    logic [5:0]  zeros;
+    shifted = {value, 16'd0};
+    zeros[5] = shifted[63:32] == '0;
+    shifted = zeros[5] ? shifted << 32 : shifted;
+    zeros[4] = shifted[63:48] == '0;
+    shifted = zeros[4] ? shifted << 16 : shifted;
+    zeros[3] = shifted[63:56] == '0;
+    shifted = zeros[3] ? shifted << 8 : shifted;
+    zeros[2] = shifted[63:60] == '0;
+    shifted = zeros[2] ? shifted << 4 : shifted;
+    zeros[1] = shifted[63:62] == '0;
+    shifted = zeros[1] ? shifted << 2 : shifted;
+    zeros[0] = ~shifted[63];
+    shifted = zeros[0] ? shifted << 1 : shifted;
+    return {6'd47 - zeros, shifted[62:48]};
   endfunction
 
-  // issue, one class record a cycle, qubit-major
+  // issue, one class record every second cycle, qubit-major
   logic                         issuing;
+  logic                         issue_gap;
+  logic                         issue_now;
   logic [GLOBAL_QUBIT_BITS-1:0] issue_qubit;
   logic [1:0]                   issue_class;
   logic                         issue_last;
 
-  assign issue_last = (issue_qubit == GLOBAL_QUBIT_BITS'(QUBITS - 1)) & (issue_class == 2'(CLASSES - 1));
+  assign issue_now = issuing & ~issue_gap;
+  assign issue_last = (issue_qubit == LAST_QUBIT) & (issue_class == LAST_CLASS);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       issuing <= 1'b0;
+      issue_gap <= 1'b0;
       issue_qubit <= '0;
       issue_class <= '0;
     end else if (start) begin
       issuing <= 1'b1;
+      issue_gap <= 1'b0;
       issue_qubit <= '0;
       issue_class <= '0;
     end else if (issuing) begin
-      issuing <= ~issue_last;
-      if (issue_class == 2'(CLASSES - 1)) begin
-        issue_class <= '0;
-        issue_qubit <= issue_qubit + 1'b1;
-      end else begin
-        issue_class <= issue_class + 2'd1;
+      issue_gap <= ~issue_gap;
+      if (issue_now) begin
+        issuing <= ~issue_last;
+        if (issue_class == LAST_CLASS) begin
+          issue_class <= '0;
+          issue_qubit <= issue_qubit + 1'b1;
+        end else begin
+          issue_class <= issue_class + 2'd1;
+        end
       end
     end
   end
-
-  // word A of every class and word B of this class
-  for (genvar k = 0; k < CLASSES; k++) begin : g_read
-    assign stats_read_enable[k] = issuing;
-    assign stats_read_enable[CLASSES + k] = issuing & (issue_class == 2'(k));
-  end
-
-  assign stats_read_address = issue_qubit;
 
   // stage valid bits and clocks
   logic [1:0]    read_valid;
@@ -107,7 +105,7 @@ module srq_mstep
       read_valid <= '0;
       valid[LAST:1] <= '0;
     end else begin
-      read_valid <= {read_valid[0], issuing};
+      read_valid <= {read_valid[0], issue_now};
       valid[LAST:1] <= valid[LAST-1:0];
     end
   end
@@ -128,666 +126,880 @@ module srq_mstep
     );
   end
 
-  // fields carried beside the stages, indexed by stage
-  logic [SUMS*SUM_BITS-1:0]      sums [1:9];
-  logic [4:0]                    weight_msb [2:12];
-  logic [15:0]                   y0 [3:6];
-  logic signed [11:0]            log_ratio [4:33];
-  logic [71:0]                   moments [14:17];
-  logic [2*MEAN_BITS-1:0]        means [15:33];
-  logic [23:0]                   variance_i [18:24];
-  logic [23:0]                   variance_q [18:24];
-  logic [24:0]                   negated [18:24];
-  logic [5:0]                    det_msb [23:27];
-  logic [3*INV_BITS-1:0]         inverses [29:33];
-  logic [LAST:1]                 keep;
-  logic                          unused_bits;
+  // shared registers load for two records in a row, one cycle apart
+  localparam logic [LAST:0] SHARED = (LAST + 1)'(((64'd1 << 18) - (64'd1 << 8)) | ((64'd1 << 26) - (64'd1 << 21)));
 
-  // 1, select the class, total weight, weight floor
-  logic [1:0]                    klass;
-  logic [WORD_BITS-1:0]          word_a;
-  logic [WORD_BITS-1:0]          word_b;
-  logic [WEIGHT_BITS-1:0]        weight1;
-  logic [WEIGHT_BITS+1:0]        total1;
-  logic [SUMS*SUM_BITS-1:0]      sums1;
-  logic                          keep1;
+  logic [25:8] shared_clk;
+  logic        newton_operand_clk;
+  logic        newton_pair_clk;
+
+  for (genvar stage = 8; stage <= 25; stage++) begin : g_shared_gate
+    if (SHARED[stage]) begin : g_gate
+      srq_clock_gate gate (
+        .clk       (core_clk),
+        .enable    (valid[stage-1] | valid[stage]),
+        .scan_en   (scan_en),
+        .gated_clk (shared_clk[stage])
+      );
+    end else begin : g_none
+      assign shared_clk[stage] = 1'b0;
+    end
+  end
+
+  // the Newton products are three stages apart
+  srq_clock_gate newton_operand_gate (
+    .clk       (core_clk),
+    .enable    (valid[2] | valid[5]),
+    .scan_en   (scan_en),
+    .gated_clk (newton_operand_clk)
+  );
+
+  srq_clock_gate newton_pair_gate (
+    .clk       (core_clk),
+    .enable    (valid[3] | valid[6]),
+    .scan_en   (scan_en),
+    .gated_clk (newton_pair_clk)
+  );
+
+  // word A of every class, class k only for its weight and first sums
+  for (genvar k = 0; k < CLASSES; k++) begin : g_read
+    assign stats_read_enable[k] = issue_now;
+  end
+
+  // word B of class k, read on the odd cycle that the issue leaves free
+  logic [GLOBAL_QUBIT_BITS-1:0] word_b_qubit;
+  logic [1:0]                   word_b_class;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      word_b_qubit <= '0;
+      word_b_class <= '0;
+    end else if (start) begin
+      word_b_qubit <= '0;
+      word_b_class <= '0;
+    end else if (valid[WORD_B_STAGE]) begin
+      if (word_b_class == LAST_CLASS) begin
+        word_b_class <= '0;
+        word_b_qubit <= word_b_qubit + 1'b1;
+      end else begin
+        word_b_class <= word_b_class + 2'd1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < CLASSES; k++) begin : g_read_b
+    assign stats_read_enable[CLASSES + k] = valid[WORD_B_STAGE] & (word_b_class == 2'(k));
+  end
+
+  assign stats_read_address = valid[WORD_B_STAGE] ? word_b_qubit : issue_qubit;
+
+  // 1, weight, total weight, weight floor
+  logic [1:0]              klass;
+  logic [WORD_BITS-1:0]    word_a;
+  logic [WEIGHT_BITS-1:0]  weight;
+  logic                    light;
+  logic [WEIGHT_BITS-1:0]  weight1;
+  logic [WEIGHT_BITS+1:0]  total1;
+  logic [2*FIRST_BITS-1:0] sums1;
+  logic [1:0]              klass1;
 
   assign klass = read_class[1];
-  assign word_a = stats_data[klass];
-  assign word_b = stats_data[3'(CLASSES) + 3'(klass)];
+  assign word_a = (klass == 2'd0) ? stats_data[0] : (klass == 2'd1) ? stats_data[1] : stats_data[2];
+  assign weight = word_a[0 +: WEIGHT_BITS];
+  assign light = (weight == '0) | (16'(weight[WEIGHT_BITS-1:WEIGHT_FRACTION_BITS]) < wfloor);
 
-  // sums in the order S_I, S_Q, S_II, S_IQ, S_QQ, each as a 22-bit pattern
   always_ff @(posedge stage_clk[1]) begin
-    weight1 <= word_a[0 +: WEIGHT_BITS];
+    weight1 <= weight;
     total1 <= (WEIGHT_BITS + 2)'(stats_data[0][0 +: WEIGHT_BITS])
             + (WEIGHT_BITS + 2)'(stats_data[1][0 +: WEIGHT_BITS])
             + (WEIGHT_BITS + 2)'(stats_data[2][0 +: WEIGHT_BITS]);
-    sums1 <= {1'b0, word_b[SQUARE_BITS + CROSS_BITS +: SQUARE_BITS],
-              word_b[SQUARE_BITS +: CROSS_BITS],
-              1'b0, word_b[0 +: SQUARE_BITS],
-              word_a[WEIGHT_BITS + FIRST_BITS +: FIRST_BITS],
-              word_a[WEIGHT_BITS +: FIRST_BITS]};
-    keep1 <= (word_a[0 +: WEIGHT_BITS] == '0)
-           | (16'(word_a[WEIGHT_FRACTION_BITS +: WEIGHT_BITS - WEIGHT_FRACTION_BITS]) < wfloor);
+    sums1 <= word_a[WEIGHT_BITS +: 2 * FIRST_BITS];
+    klass1 <= klass;
   end
 
-  assign sums[1] = sums1;
-  assign keep[1] = keep1;
-
   // 2, normalize the weight to 2^15 <= M < 2^16, and the total for its logarithm
-  logic [20:0]                   weight_norm;
-  logic [20:0]                   total_norm;
-  logic [4:0]                    weight_msb2;
-  logic [15:0]                   mantissa2;
-  logic [4:0]                    total_msb2;
-  logic [5:0]                    total_fraction2;
+  logic [20:0] weight_norm;
+  logic [20:0] total_norm;
+  logic [4:0]  weight_msb2;
+  logic [14:0] mantissa2;
+  logic [4:0]  total_msb2;
+  logic [5:0]  total_fraction2;
 
   assign weight_norm = normalize(48'(weight1));
   assign total_norm = normalize(48'(total1));
 
   always_ff @(posedge stage_clk[2]) begin
     weight_msb2 <= weight_norm[19:15];
-    mantissa2 <= {1'b1, weight_norm[14:0]};
+    mantissa2 <= weight_norm[14:0];
     total_msb2 <= total_norm[19:15];
     total_fraction2 <= total_norm[14:9];
   end
 
-  assign weight_msb[2] = weight_msb2;
+  // 3, first reciprocal, -M, and the log-weight ratio
+  logic [15:0]             y0;
+  logic [16:0]             negated_mantissa;
+  logic [10:0]             weight_log;
+  logic [10:0]             total_log;
+  logic signed [11:0]      ratio3;
+  logic [2*FIRST_BITS-1:0] sums3;
+  logic [1:0]              klass3;
 
-  // 3, first reciprocal and the logarithms by table
-  logic [15:0]                   y0_3;
-  logic [15:0]                   mantissa3;
-  logic [10:0]                   weight_log3;
-  logic [10:0]                   total_log3;
+  assign y0 = recip(mantissa2[14:8]);
+  assign negated_mantissa = 17'd0 - {2'b01, mantissa2};
+  assign weight_log = 11'(e64(weight_msb2)) + 11'(lt64(mantissa2[14:9]));
+  assign total_log = 11'(e64(total_msb2)) + 11'(lt64(total_fraction2));
 
   always_ff @(posedge stage_clk[3]) begin
-    y0_3 <= recip(mantissa2[14:8]);
-    mantissa3 <= mantissa2;
-    weight_log3 <= 11'(e64(weight_msb[2])) + 11'(lt64(mantissa2[14:9]));
-    total_log3 <= 11'(e64(total_msb2)) + 11'(lt64(total_fraction2));
+    ratio3 <= $signed({1'b0, weight_log}) - $signed({1'b0, total_log});
+    sums3 <= sums1;
+    klass3 <= klass1;
   end
 
-  assign y0[3] = y0_3;
+  // 4 to 8, Newton step: -M x y0 gives 2^32 - M x y0, and that times y0 gives y1
+  logic [32:0] newton_x;
+  logic [15:0] newton_y;
+  logic [47:0] newton_sum;
+  logic [47:0] newton_carry;
+  logic [47:0] newton_pair [2];
+  logic [15:0] y0_4;
+  logic [31:0] error5;
+  logic [47:0] refined;
+  logic [23:0] y1_8;
 
-  // 4, Newton step, nibble products of M x y0
-  logic [3:0][19:0]              newton4;
-  logic signed [11:0]            log_ratio4;
+  always_ff @(posedge newton_operand_clk) begin
+    newton_x <= valid[5] ? {1'b0, error5} : {{16{negated_mantissa[16]}}, negated_mantissa};
+    newton_y <= valid[5] ? y0_4 : y0;
+  end
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (33),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (16),
+    .MULTIPLIER_SIGNED   (1'b0),
+    .PRODUCT_BITS        (48),
+    .ADDEND_ROW          (1'b0)
+  ) newton (
+    .multiplicand (newton_x),
+    .multiplier   (newton_y),
+    .addend       ('0),
+    .sum          (newton_sum),
+    .carry        (newton_carry)
+  );
+
+  always_ff @(posedge newton_pair_clk) begin
+    newton_pair[0] <= newton_sum;
+    newton_pair[1] <= newton_carry;
+  end
 
   always_ff @(posedge stage_clk[4]) begin
-    for (int j = 0; j < 4; j++) begin
-      newton4[j] <= mantissa3 * y0[3][4 * j +: 4];
-    end
-    log_ratio4 <= $signed({1'b0, weight_log3}) - $signed({1'b0, total_log3});
+    y0_4 <= newton_y;
   end
-
-  assign log_ratio[4] = log_ratio4;
-
-  // 5, M x y0, below 2^32
-  logic [31:0]                   newton5;
 
   always_ff @(posedge stage_clk[5]) begin
-    newton5 <= 32'(newton4[0]) + (32'(newton4[1]) << 4) + (32'(newton4[2]) << 8) + (32'(newton4[3]) << 12);
+    error5 <= newton_pair[0][31:0] + newton_pair[1][31:0];
   end
 
-  // 6, 2^32 - M x y0, which is positive and below 2^32
-  logic [31:0]                   error6;
-
-  always_ff @(posedge stage_clk[6]) begin
-    error6 <= 32'd0 - newton5;
-  end
-
-  // 7, nibble products of (2^32 - M x y0) x y0
-  logic [3:0][35:0]              refine7;
-
-  always_ff @(posedge stage_clk[7]) begin
-    for (int j = 0; j < 4; j++) begin
-      refine7[j] <= error6 * y0[6][4 * j +: 4];
-    end
-  end
-
-  // 8, pairs of nibble products
-  logic [1:0][39:0]              refine8;
+  // y1 is the weight's reciprocal as y1 x 2^-(24 + n), from 2^23 to 2^24
+  assign refined = newton_pair[0] + newton_pair[1];
 
   always_ff @(posedge stage_clk[8]) begin
-    for (int j = 0; j < 2; j++) begin
-      refine8[j] <= 40'(refine7[2 * j]) + (40'(refine7[2 * j + 1]) << 4);
-    end
+    y1_8 <= refined[46:23];
   end
 
-  // 9, y1, the weight's reciprocal as y1 x 2^-(24 + n), below 2^24
-  logic [47:0]                   refined;
-  logic [23:0]                   y1_9;
+  // the weight's exponent: one-hot for the rounding, binary for the shifts and
+  // as a mask of the bits above the clamp, which are checked beside the shift
+  logic [4:0]  weight_msb4;
+  logic [4:0]  weight_msb6;
+  logic [4:0]  weight_msb8;
+  logic [19:0] weight_onehot8;
+  logic [4:0]  weight_msb10;
+  logic [19:0] weight_mask10;
+  logic [4:0]  weight_msb12;
+  logic [19:0] weight_mask12;
 
-  assign refined = 48'(refine8[0]) + (48'(refine8[1]) << 8);
-
-  always_ff @(posedge stage_clk[9]) begin
-    y1_9 <= 24'(refined >> 23);
+  always_ff @(posedge stage_clk[4]) begin
+    weight_msb4 <= weight_msb2;
   end
 
-  // 10 to 12, products of the sums and y1, two's complement in 46 bits
-  logic [SUMS-1:0][SUM_BITS-1:0] sum9;
-  logic [SUMS-1:0]               sum_negative9;
-  logic [23:0]                   y1_10;
-  logic [SUMS-1:0][45:0]         product12;
+  always_ff @(posedge stage_clk[6]) begin
+    weight_msb6 <= weight_msb4;
+  end
 
-  assign sum9 = sums[9];
-  assign sum_negative9 = {1'b0, sum9[3][SUM_BITS-1], 1'b0, sum9[1][SUM_BITS-1], sum9[0][SUM_BITS-1]};
+  always_ff @(posedge stage_clk[8]) begin
+    weight_msb8 <= weight_msb6;
+    weight_onehot8 <= 20'(1) << weight_msb6;
+  end
 
   always_ff @(posedge stage_clk[10]) begin
-    y1_10 <= y1_9;
+    weight_msb10 <= weight_msb8;
+    weight_mask10 <= '1 << weight_msb8;
   end
 
-  for (genvar s = 0; s < SUMS; s++) begin : g_scaled
-    logic [5:0][25:0] nibble10;
-    logic             negative10;
-    logic [1:0][33:0] triple11;
-    logic [45:0]      product;
-
-    always_ff @(posedge stage_clk[10]) begin
-      for (int j = 0; j < 6; j++) begin
-        nibble10[j] <= sum9[s] * y1_9[4 * j +: 4];
-      end
-      negative10 <= sum_negative9[s];
-    end
-
-    // the upper three take the sign correction -(y1 << 22)
-    always_ff @(posedge stage_clk[11]) begin
-      triple11[0] <= 34'(nibble10[0]) + (34'(nibble10[1]) << 4) + (34'(nibble10[2]) << 8);
-      triple11[1] <= 34'(nibble10[3]) + (34'(nibble10[4]) << 4) + (34'(nibble10[5]) << 8)
-                   - (negative10 ? (34'(y1_10) << 10) : 34'd0);
-    end
-
-    always_ff @(posedge stage_clk[12]) begin
-      product <= 46'(triple11[0]) + (46'(triple11[1]) << 12);
-    end
-
-    assign product12[s] = product;
+  always_ff @(posedge stage_clk[12]) begin
+    weight_msb12 <= weight_msb10;
+    weight_mask12 <= weight_mask10;
   end
 
-  // 13, scale by the weight's exponent one bit above the rounding point, saturated
-  logic signed [45:0]            shifted_i;
-  logic signed [45:0]            shifted_q;
-  logic [44:0]                   shifted_ii;
-  logic signed [45:0]            shifted_iq;
-  logic [44:0]                   shifted_qq;
-  logic signed [21:0]            scaled_i13;
-  logic signed [21:0]            scaled_q13;
-  logic [25:0]                   scaled_ii13;
-  logic signed [25:0]            scaled_iq13;
-  logic [25:0]                   scaled_qq13;
+  // carried to the products of the sums
+  logic [2*FIRST_BITS-1:0] sums5;
+  logic [2*FIRST_BITS-1:0] sums7;
+  logic [1:0]              klass5;
+  logic [1:0]              klass7;
 
-  assign shifted_i = ($signed(product12[0]) >>> 5) >>> weight_msb[12];
-  assign shifted_q = ($signed(product12[1]) >>> 5) >>> weight_msb[12];
-  assign shifted_ii = (45'(product12[2]) >> 2) >> weight_msb[12];
-  assign shifted_iq = ($signed(product12[3]) >>> 2) >>> weight_msb[12];
-  assign shifted_qq = (45'(product12[4]) >> 2) >> weight_msb[12];
+  always_ff @(posedge stage_clk[5]) begin
+    sums5 <= sums3;
+    klass5 <= klass3;
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    sums7 <= sums5;
+    klass7 <= klass5;
+  end
+
+  // 8, operands: S_I then S_Q, S_II then S_QQ, and S_IQ, word B read at stage 5
+  logic [WORD_BITS-1:0]         word_b;
+  logic signed [FIRST_BITS-1:0] mean_operand;
+  logic [SQUARE_BITS-1:0]       moment_operand;
+  logic signed [CROSS_BITS-1:0] cross_operand;
+
+  assign word_b = (klass7 == 2'd0) ? stats_data[CLASSES] : (klass7 == 2'd1) ? stats_data[CLASSES + 1]
+                : stats_data[CLASSES + 2];
+
+  always_ff @(posedge shared_clk[8]) begin
+    mean_operand <= valid[8] ? sums7[FIRST_BITS +: FIRST_BITS] : sums7[0 +: FIRST_BITS];
+    moment_operand <= valid[8] ? word_b[SQUARE_BITS + CROSS_BITS +: SQUARE_BITS] : word_b[0 +: SQUARE_BITS];
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
+    cross_operand <= word_b[SQUARE_BITS +: CROSS_BITS];
+  end
+
+  // 9, y1 times the sums, with the rounding one below the final shift, as carry-save pairs
+  logic [45:0] mean_sum;
+  logic [45:0] mean_carry;
+  logic [45:0] moment_sum;
+  logic [45:0] moment_carry;
+  logic [45:0] cross_sum;
+  logic [45:0] cross_carry;
+  logic [45:0] mean_pair [2];
+  logic [45:0] moment_pair [2];
+  logic [45:0] cross_pair [2];
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (24),
+    .MULTIPLICAND_SIGNED (1'b0),
+    .MULTIPLIER_BITS     (FIRST_BITS),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (46),
+    .ADDEND_ROW          (1'b1)
+  ) mean_product (
+    .multiplicand (y1_8),
+    .multiplier   (mean_operand),
+    .addend       (46'({weight_onehot8, 5'd0})),
+    .sum          (mean_sum),
+    .carry        (mean_carry)
+  );
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (24),
+    .MULTIPLICAND_SIGNED (1'b0),
+    .MULTIPLIER_BITS     (SQUARE_BITS),
+    .MULTIPLIER_SIGNED   (1'b0),
+    .PRODUCT_BITS        (46),
+    .ADDEND_ROW          (1'b1)
+  ) moment_product (
+    .multiplicand (y1_8),
+    .multiplier   (moment_operand),
+    .addend       (46'({weight_onehot8, 2'd0})),
+    .sum          (moment_sum),
+    .carry        (moment_carry)
+  );
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (24),
+    .MULTIPLICAND_SIGNED (1'b0),
+    .MULTIPLIER_BITS     (CROSS_BITS),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (46),
+    .ADDEND_ROW          (1'b1)
+  ) cross_product (
+    .multiplicand (y1_8),
+    .multiplier   (cross_operand),
+    .addend       (46'({weight_onehot8, 2'd0})),
+    .sum          (cross_sum),
+    .carry        (cross_carry)
+  );
+
+  always_ff @(posedge shared_clk[9]) begin
+    mean_pair[0] <= mean_sum;
+    mean_pair[1] <= mean_carry;
+    moment_pair[0] <= moment_sum;
+    moment_pair[1] <= moment_carry;
+  end
+
+  always_ff @(posedge stage_clk[9]) begin
+    cross_pair[0] <= cross_sum;
+    cross_pair[1] <= cross_carry;
+  end
+
+  // 10 and 11, the sums, S_IQ a cycle later
+  logic [45:0] mean_full10;
+  logic [45:0] moment_full10;
+  logic [45:0] cross_full11;
+
+  always_ff @(posedge shared_clk[10]) begin
+    mean_full10 <= mean_pair[0] + mean_pair[1];
+    moment_full10 <= moment_pair[0] + moment_pair[1];
+  end
+
+  always_ff @(posedge stage_clk[11]) begin
+    cross_full11 <= cross_pair[0] + cross_pair[1];
+  end
+
+  // 11, shift by the weight's exponent and clamp: x_I then x_Q, m_II then m_QQ
+  logic signed [19:0] mean_shifted;
+  logic [23:0]        moment_shifted;
+  logic               mean_over;
+  logic               moment_over;
+  logic signed [19:0] fine11;
+  logic [23:0]        moment11;
+  logic signed [19:0] fine_q12;
+
+  assign mean_shifted = 20'($signed(mean_full10[45:6]) >>> weight_msb10);
+  assign moment_shifted = 24'(moment_full10[45:3] >> weight_msb10);
+  assign mean_over = |((mean_full10[44:25] ^ {20{mean_full10[45]}}) & weight_mask10);
+  assign moment_over = |(moment_full10[45:27] & weight_mask10[18:0]);
+
+  always_ff @(posedge shared_clk[11]) begin
+    if (mean_over) begin
+      fine11 <= mean_full10[45] ? 20'sh8_0000 : 20'sh7_ffff;
+    end else begin
+      fine11 <= mean_shifted;
+    end
+    moment11 <= moment_over ? 24'hff_ffff : moment_shifted;
+  end
+
+  // x_Q again for x_I x_Q, so that the square's operand has fewer loads
+  always_ff @(posedge stage_clk[12]) begin
+    if (mean_over) begin
+      fine_q12 <= mean_full10[45] ? 20'sh8_0000 : 20'sh7_ffff;
+    end else begin
+      fine_q12 <= mean_shifted;
+    end
+  end
+
+  // 13, m_IQ, shifted and clamped a cycle after the others
+  logic signed [23:0] cross_shifted;
+  logic               cross_over;
+  logic signed [23:0] cross_moment13;
+
+  assign cross_shifted = 24'($signed(cross_full11[45:3]) >>> weight_msb12);
+  assign cross_over = |((cross_full11[44:26] ^ {19{cross_full11[45]}}) & weight_mask12[18:0]);
 
   always_ff @(posedge stage_clk[13]) begin
-    scaled_i13 <= (shifted_i > 46'sh1f_ffff) ? 22'sh1f_ffff : (shifted_i < -46'sh20_0000) ? -22'sh20_0000 : 22'(shifted_i);
-    scaled_q13 <= (shifted_q > 46'sh1f_ffff) ? 22'sh1f_ffff : (shifted_q < -46'sh20_0000) ? -22'sh20_0000 : 22'(shifted_q);
-    scaled_ii13 <= (shifted_ii > 45'h3ff_ffff) ? 26'h3ff_ffff : 26'(shifted_ii);
-    scaled_iq13 <= (shifted_iq > 46'sh1ff_ffff) ? 26'sh1ff_ffff : (shifted_iq < -46'sh200_0000) ? -26'sh200_0000 : 26'(shifted_iq);
-    scaled_qq13 <= (shifted_qq > 45'h3ff_ffff) ? 26'h3ff_ffff : 26'(shifted_qq);
+    if (cross_over) begin
+      cross_moment13 <= cross_full11[45] ? 24'sh80_0000 : 24'sh7f_ffff;
+    end else begin
+      cross_moment13 <= cross_shifted;
+    end
   end
 
-  // 14, round and clamp: means with eight fraction bits, second moments
-  logic signed [21:0]            rounded_i;
-  logic signed [21:0]            rounded_q;
-  logic [25:0]                   rounded_ii;
-  logic signed [25:0]            rounded_iq;
-  logic [25:0]                   rounded_qq;
-  logic signed [19:0]            fine_i14;
-  logic signed [19:0]            fine_q14;
-  logic [23:0]                   moment_ii14;
-  logic [23:0]                   moment_iq14;
-  logic [23:0]                   moment_qq14;
+  // 12 and 13, second moments with the variance floor, held a cycle more, and the means
+  logic [24:0]                 floored12;
+  logic [24:0]                 floored13;
+  logic signed [20:0]          coarse;
+  logic signed [MEAN_BITS-1:0] mean;
+  logic [MEAN_BITS-1:0]        mean_i12;
+  logic signed [19:0]          fine_i12;
+  logic [2*MEAN_BITS-1:0]      means13;
 
-  assign rounded_i = 22'((23'(scaled_i13) + 23'sd1) >>> 1);
-  assign rounded_q = 22'((23'(scaled_q13) + 23'sd1) >>> 1);
-  assign rounded_ii = 26'((27'(scaled_ii13) + 27'd1) >> 1);
-  assign rounded_iq = 26'((27'(scaled_iq13) + 27'sd1) >>> 1);
-  assign rounded_qq = 26'((27'(scaled_qq13) + 27'd1) >> 1);
+  always_ff @(posedge shared_clk[12]) begin
+    floored12 <= 25'(moment11) + 25'(vfloor);
+  end
+
+  always_ff @(posedge shared_clk[13]) begin
+    floored13 <= floored12;
+  end
+
+  assign coarse = (21'(fine11) + 21'sd128) >>> 8;
+  assign mean = (coarse > 21'sd2047) ? 12'sd2047 : 12'(coarse);
+
+  always_ff @(posedge stage_clk[12]) begin
+    mean_i12 <= mean;
+    fine_i12 <= fine11;
+  end
+
+  always_ff @(posedge stage_clk[13]) begin
+    means13 <= {mean, mean_i12};
+  end
+
+  // 12 and 13, x_I^2 then x_Q^2 with the rounding 2^15, and x_I x_Q
+  logic [41:0] square_sum;
+  logic [41:0] square_carry;
+  logic [41:0] mixed_sum;
+  logic [41:0] mixed_carry;
+  logic [41:0] square_pair [2];
+  logic [41:0] mixed_pair [2];
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (20),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (20),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (42),
+    .ADDEND_ROW          (1'b1)
+  ) square_product (
+    .multiplicand (fine11),
+    .multiplier   (fine11),
+    .addend       (42'h8000),
+    .sum          (square_sum),
+    .carry        (square_carry)
+  );
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (20),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (20),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (42),
+    .ADDEND_ROW          (1'b1)
+  ) mixed_product (
+    .multiplicand (fine_i12),
+    .multiplier   (fine_q12),
+    .addend       (42'h8000),
+    .sum          (mixed_sum),
+    .carry        (mixed_carry)
+  );
+
+  always_ff @(posedge shared_clk[12]) begin
+    square_pair[0] <= square_sum;
+    square_pair[1] <= square_carry;
+  end
+
+  always_ff @(posedge stage_clk[13]) begin
+    mixed_pair[0] <= mixed_sum;
+    mixed_pair[1] <= mixed_carry;
+  end
+
+  // 13 and 14, (x^2 + 2^15) >> 16 and (x_I x_Q + 2^15) >>> 16
+  logic [41:0]        square_full;
+  logic [41:0]        mixed_full;
+  logic [22:0]        square13;
+  logic signed [23:0] mixed14;
+
+  assign square_full = square_pair[0] + square_pair[1];
+  assign mixed_full = mixed_pair[0] + mixed_pair[1];
+
+  always_ff @(posedge shared_clk[13]) begin
+    square13 <= square_full[38:16];
+  end
 
   always_ff @(posedge stage_clk[14]) begin
-    fine_i14 <= (rounded_i > 22'sh7_ffff) ? 20'sh7_ffff : (rounded_i < -22'sh8_0000) ? -20'sh8_0000 : 20'(rounded_i);
-    fine_q14 <= (rounded_q > 22'sh7_ffff) ? 20'sh7_ffff : (rounded_q < -22'sh8_0000) ? -20'sh8_0000 : 20'(rounded_q);
-    moment_ii14 <= (rounded_ii > 26'hff_ffff) ? 24'hff_ffff : 24'(rounded_ii);
-    moment_iq14 <= (rounded_iq > 26'sh7f_ffff) ? 24'h7f_ffff : (rounded_iq < -26'sh80_0000) ? 24'h80_0000 : 24'(rounded_iq);
-    moment_qq14 <= (rounded_qq > 26'hff_ffff) ? 24'hff_ffff : 24'(rounded_qq);
+    mixed14 <= mixed_full[39:16];
   end
 
-  assign moments[14] = {moment_qq14, moment_iq14, moment_ii14};
+  // 14 and 15, v_I then v_Q with the floor and clamp, cov and -cov
+  logic signed [25:0] spread;
+  logic [23:0]        variance;
+  logic [23:0]        variance14;
+  logic signed [24:0] covariance15;
+  logic signed [24:0] negated15;
 
-  // 15, means, nibble products of the fine means
-  logic signed [20:0]            coarse_i;
-  logic signed [20:0]            coarse_q;
-  logic signed [MEAN_BITS-1:0]   mean_i;
-  logic signed [MEAN_BITS-1:0]   mean_q;
-  logic [2*MEAN_BITS-1:0]        means15;
-  logic [4:0][23:0]              square_i15;
-  logic [4:0][23:0]              square_q15;
-  logic [4:0][23:0]              cross15;
-  logic [19:0]                   fine_i15;
-  logic [19:0]                   fine_q15;
+  assign spread = $signed({1'b0, floored13}) - $signed({3'b000, square13});
+  assign variance = (spread[25] | (spread == '0)) ? 24'd1 : spread[24] ? 24'hff_ffff : spread[23:0];
 
-  assign coarse_i = (21'(fine_i14) + 21'sd128) >>> 8;
-  assign coarse_q = (21'(fine_q14) + 21'sd128) >>> 8;
-  assign mean_i = (coarse_i > 21'sd2047) ? 12'sd2047 : 12'(coarse_i);
-  assign mean_q = (coarse_q > 21'sd2047) ? 12'sd2047 : 12'(coarse_q);
+  always_ff @(posedge shared_clk[14]) begin
+    variance14 <= variance;
+  end
 
   always_ff @(posedge stage_clk[15]) begin
-    means15 <= {mean_q, mean_i};
-    for (int j = 0; j < 5; j++) begin
-      square_i15[j] <= $unsigned(fine_i14) * fine_i14[4 * j +: 4];
-      square_q15[j] <= $unsigned(fine_q14) * fine_q14[4 * j +: 4];
-      cross15[j] <= $unsigned(fine_i14) * fine_q14[4 * j +: 4];
+    covariance15 <= 25'(cross_moment13) - 25'(mixed14);
+    negated15 <= 25'(mixed14) - 25'(cross_moment13);
+  end
+
+  // 15 to 19, D = v_I x v_Q - cov^2, with -|cov| x |cov| as the second
+  // product, so that D is the plain sum of the two
+  logic signed [24:0] det_x;
+  logic [23:0]        det_y;
+  logic [48:0]        det_sum;
+  logic [48:0]        det_carry;
+  logic [48:0]        det_pair [2];
+  logic [48:0]        det_product17;
+  logic [47:0]        variance_product18;
+  logic signed [48:0] det19;
+
+  always_ff @(posedge shared_clk[15]) begin
+    if (valid[15]) begin
+      det_x <= covariance15[24] ? covariance15 : negated15;
+      det_y <= covariance15[24] ? negated15[23:0] : covariance15[23:0];
+    end else begin
+      det_x <= $signed({1'b0, variance14});
+      det_y <= variance;
     end
-    fine_i15 <= fine_i14;
-    fine_q15 <= fine_q14;
   end
 
-  assign means[15] = means15;
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (25),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (24),
+    .MULTIPLIER_SIGNED   (1'b0),
+    .PRODUCT_BITS        (49),
+    .ADDEND_ROW          (1'b0)
+  ) det_product (
+    .multiplicand (det_x),
+    .multiplier   (det_y),
+    .addend       ('0),
+    .sum          (det_sum),
+    .carry        (det_carry)
+  );
 
-  // 16, nibble products in two groups, with the rounding 2^15 and the sign corrections
-  logic [1:0][32:0]              square_i16;
-  logic [1:0][32:0]              square_q16;
-  logic [1:0][32:0]              cross16;
-
-  // for a 20-bit x, x^2 = u^2 - s (u << 21) and x y = u v - s (v << 20) - t (u << 20), modulo 2^40
-  always_ff @(posedge stage_clk[16]) begin
-    square_i16[0] <= 33'(square_i15[0]) + (33'(square_i15[1]) << 4) + (33'(square_i15[2]) << 8) + 33'd32768;
-    square_i16[1] <= 33'(square_i15[3]) + (33'(square_i15[4]) << 4) - (fine_i15[19] ? (33'(fine_i15) << 9) : 33'd0);
-    square_q16[0] <= 33'(square_q15[0]) + (33'(square_q15[1]) << 4) + (33'(square_q15[2]) << 8) + 33'd32768;
-    square_q16[1] <= 33'(square_q15[3]) + (33'(square_q15[4]) << 4) - (fine_q15[19] ? (33'(fine_q15) << 9) : 33'd0);
-    cross16[0] <= 33'(cross15[0]) + (33'(cross15[1]) << 4) + (33'(cross15[2]) << 8) + 33'd32768;
-    cross16[1] <= 33'(cross15[3]) + (33'(cross15[4]) << 4) - (fine_i15[19] ? (33'(fine_q15) << 8) : 33'd0)
-                - (fine_q15[19] ? (33'(fine_i15) << 8) : 33'd0);
+  always_ff @(posedge shared_clk[16]) begin
+    det_pair[0] <= det_sum;
+    det_pair[1] <= det_carry;
   end
 
-  // 17, squares and product of the means, rounded to whole LSB^2
-  logic [39:0]                   square_i;
-  logic [39:0]                   square_q;
-  logic [39:0]                   cross_product;
-  logic [22:0]                   square_i17;
-  logic [22:0]                   square_q17;
-  logic [23:0]                   cross17;
-
-  assign square_i = 40'(square_i16[0]) + (40'(square_i16[1]) << 12);
-  assign square_q = 40'(square_q16[0]) + (40'(square_q16[1]) << 12);
-  assign cross_product = 40'(cross16[0]) + (40'(cross16[1]) << 12);
-
-  always_ff @(posedge stage_clk[17]) begin
-    square_i17 <= 23'(square_i >> 16);
-    square_q17 <= 23'(square_q >> 16);
-    cross17 <= 24'(cross_product >> 16);
+  always_ff @(posedge shared_clk[17]) begin
+    det_product17 <= det_pair[0] + det_pair[1];
   end
-
-  // 18, variances with the floor, covariance
-  logic [23:0]                   moment_ii17;
-  logic signed [23:0]            moment_iq17;
-  logic [23:0]                   moment_qq17;
-  logic signed [25:0]            spread_i;
-  logic signed [25:0]            spread_q;
-  logic signed [24:0]            covariance;
-  logic signed [24:0]            covariance_negated;
-  logic [23:0]                   variance_i18;
-  logic [23:0]                   variance_q18;
-  logic [24:0]                   negated18;
-  logic [23:0]                   magnitude18;
-
-  assign {moment_qq17, moment_iq17, moment_ii17} = moments[17];
-  assign spread_i = $signed({2'b00, moment_ii17}) - $signed({3'b000, square_i17}) + $signed({10'd0, vfloor});
-  assign spread_q = $signed({2'b00, moment_qq17}) - $signed({3'b000, square_q17}) + $signed({10'd0, vfloor});
-  assign covariance = 25'(moment_iq17) - 25'($signed(cross17));
-  assign covariance_negated = 25'($signed(cross17)) - 25'(moment_iq17);
 
   always_ff @(posedge stage_clk[18]) begin
-    variance_i18 <= (spread_i < 26'sd1) ? 24'd1 : (spread_i > 26'sh0ff_ffff) ? 24'hff_ffff : 24'(spread_i);
-    variance_q18 <= (spread_q < 26'sd1) ? 24'd1 : (spread_q > 26'sh0ff_ffff) ? 24'hff_ffff : 24'(spread_q);
-    negated18 <= covariance_negated;
-    magnitude18 <= covariance[24] ? 24'(covariance_negated) : 24'(covariance);
+    variance_product18 <= det_product17[47:0];
   end
-
-  assign variance_i[18] = variance_i18;
-  assign variance_q[18] = variance_q18;
-  assign negated[18] = negated18;
-
-  // 19, nibble products of the determinant
-  logic [5:0][27:0]              det_v19;
-  logic [5:0][27:0]              det_c19;
 
   always_ff @(posedge stage_clk[19]) begin
-    for (int j = 0; j < 6; j++) begin
-      det_v19[j] <= variance_i18 * variance_q18[4 * j +: 4];
-      det_c19[j] <= magnitude18 * magnitude18[4 * j +: 4];
-    end
+    det19 <= $signed({1'b0, variance_product18}) + $signed(det_product17);
   end
 
-  // 20, nibble products in two groups
-  logic [1:0][35:0]              det_v20;
-  logic [1:0][35:0]              det_c20;
+  // 20, normalize the determinant
+  logic [20:0] det_norm;
+  logic        det_positive;
+  logic [5:0]  det_msb20;
+  logic [6:0]  det_fraction20;
+
+  assign det_norm = normalize(det19[47:0]);
+  assign det_positive = ~det19[48] & (det19 != '0);
 
   always_ff @(posedge stage_clk[20]) begin
-    for (int j = 0; j < 2; j++) begin
-      det_v20[j] <= 36'(det_v19[3 * j]) + (36'(det_v19[3 * j + 1]) << 4) + (36'(det_v19[3 * j + 2]) << 8);
-      det_c20[j] <= 36'(det_c19[3 * j]) + (36'(det_c19[3 * j + 1]) << 4) + (36'(det_c19[3 * j + 2]) << 8);
-    end
+    det_msb20 <= det_norm[20:15];
+    det_fraction20 <= det_norm[14:8];
   end
 
-  // 21, v_I x v_Q and cov^2
-  logic [47:0]                   det_v21;
-  logic [47:0]                   det_c21;
+  // carried to the inverse products
+  logic [23:0]        variance_i15;
+  logic [23:0]        variance_i17;
+  logic [23:0]        variance_i19;
+  logic [23:0]        variance_i21;
+  logic [23:0]        variance_q16;
+  logic [23:0]        variance_q18;
+  logic [23:0]        variance_q20;
+  logic signed [24:0] negated17;
+  logic signed [24:0] negated19;
+  logic signed [24:0] negated21;
+
+  always_ff @(posedge stage_clk[15]) begin
+    variance_i15 <= variance14;
+  end
+
+  always_ff @(posedge stage_clk[16]) begin
+    variance_q16 <= variance14;
+  end
+
+  always_ff @(posedge stage_clk[17]) begin
+    variance_i17 <= variance_i15;
+    negated17 <= negated15;
+  end
+
+  always_ff @(posedge stage_clk[18]) begin
+    variance_q18 <= variance_q16;
+  end
+
+  always_ff @(posedge stage_clk[19]) begin
+    variance_i19 <= variance_i17;
+    negated19 <= negated17;
+  end
+
+  always_ff @(posedge stage_clk[20]) begin
+    variance_q20 <= variance_q18;
+  end
 
   always_ff @(posedge stage_clk[21]) begin
-    det_v21 <= 48'(det_v20[0]) + (48'(det_v20[1]) << 12);
-    det_c21 <= 48'(det_c20[0]) + (48'(det_c20[1]) << 12);
+    variance_i21 <= variance_i19;
+    negated21 <= negated19;
   end
 
-  // 22, determinant
-  logic signed [48:0]            det22;
+  // 21, reciprocal of the determinant, once for each multiplier, and the operand v_Q then v_I
+  logic [15:0] recip21;
+  logic [15:0] recip_b21;
+  logic [23:0] inverse_operand;
+
+  always_ff @(posedge shared_clk[21]) begin
+    recip21 <= recip(det_fraction20);
+    inverse_operand <= valid[21] ? variance_i21 : variance_q20;
+  end
+
+  always_ff @(posedge stage_clk[21]) begin
+    recip_b21 <= recip(det_fraction20);
+  end
+
+  // the exponent of D for the scaling, and as a mask of the bits above its range
+  logic [5:0]  det_msb22;
+  logic [5:0]  det_msb23;
+  logic [35:0] det_mask23;
 
   always_ff @(posedge stage_clk[22]) begin
-    det22 <= $signed({1'b0, det_v21}) - $signed({1'b0, det_c21});
+    det_msb22 <= det_msb20;
   end
-
-  // 23, normalize the determinant
-  logic [20:0]                   det_norm;
-  logic [5:0]                    det_msb23;
-  logic [6:0]                    det_fraction23;
-  logic                          det_positive23;
-
-  assign det_norm = normalize(det22[47:0]);
 
   always_ff @(posedge stage_clk[23]) begin
-    det_msb23 <= det_norm[20:15];
-    det_fraction23 <= det_norm[14:8];
-    det_positive23 <= ~det22[48] & (det22 != '0);
+    det_msb23 <= det_msb22;
+    det_mask23 <= '1 << det_msb22;
   end
 
-  assign det_msb[23] = det_msb23;
+  // 22, v_Q x rD then v_I x rD, and -cov x rD
+  logic [45:0] inverse_sum;
+  logic [45:0] inverse_carry;
+  logic [45:0] negated_sum;
+  logic [45:0] negated_carry;
+  logic [45:0] inverse_pair [2];
+  logic [45:0] negated_pair [2];
 
-  // 24, reciprocal of the determinant
-  logic [15:0]                   recip24;
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (24),
+    .MULTIPLICAND_SIGNED (1'b0),
+    .MULTIPLIER_BITS     (16),
+    .MULTIPLIER_SIGNED   (1'b0),
+    .PRODUCT_BITS        (46),
+    .ADDEND_ROW          (1'b0)
+  ) inverse_product (
+    .multiplicand (inverse_operand),
+    .multiplier   (recip21),
+    .addend       ('0),
+    .sum          (inverse_sum),
+    .carry        (inverse_carry)
+  );
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (25),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (16),
+    .MULTIPLIER_SIGNED   (1'b0),
+    .PRODUCT_BITS        (46),
+    .ADDEND_ROW          (1'b0)
+  ) negated_product (
+    .multiplicand (negated21),
+    .multiplier   (recip_b21),
+    .addend       ('0),
+    .sum          (negated_sum),
+    .carry        (negated_carry)
+  );
+
+  always_ff @(posedge shared_clk[22]) begin
+    inverse_pair[0] <= inverse_sum;
+    inverse_pair[1] <= inverse_carry;
+  end
+
+  always_ff @(posedge stage_clk[22]) begin
+    negated_pair[0] <= negated_sum;
+    negated_pair[1] <= negated_carry;
+  end
+
+  // 23, the products z x rD
+  logic [45:0] inverse_full23;
+  logic [45:0] negated_full23;
+
+  always_ff @(posedge shared_clk[23]) begin
+    inverse_full23 <= inverse_pair[0] + inverse_pair[1];
+  end
+
+  always_ff @(posedge stage_clk[23]) begin
+    negated_full23 <= negated_pair[0] + negated_pair[1];
+  end
+
+  // 24, R(z) = ((8 z rD >>> m) + 1) >>> 1 for every m, then the range: a then c, and b
+  logic signed [12:0]  inverse_quotient;
+  logic signed [12:0]  negated_quotient;
+  logic                inverse_over;
+  logic                negated_over;
+  logic signed [12:0]  inverse_rounded;
+  logic signed [12:0]  negated_rounded;
+  logic                inverse_fits;
+  logic                negated_fits;
+  logic [INV_BITS-1:0] inverse24;
+  logic [INV_BITS-1:0] inverse_b24;
+
+  assign inverse_quotient = 13'($signed({inverse_full23, 3'b000}) >>> det_msb23);
+  assign negated_quotient = 13'($signed({negated_full23, 3'b000}) >>> det_msb23);
+  assign inverse_over = |((inverse_full23[44:9] ^ {36{inverse_full23[45]}}) & det_mask23);
+  assign negated_over = |((negated_full23[44:9] ^ {36{negated_full23[45]}}) & det_mask23);
+  assign inverse_rounded = 13'((14'(inverse_quotient) + 14'sd1) >>> 1);
+  assign negated_rounded = 13'((14'(negated_quotient) + 14'sd1) >>> 1);
+  assign inverse_fits = ~inverse_over & (inverse_rounded >= 13'sd1) & (inverse_rounded <= 13'sd1023);
+  assign negated_fits = ~negated_over & (negated_rounded >= -13'sd512) & (negated_rounded <= 13'sd511);
+
+  always_ff @(posedge shared_clk[24]) begin
+    inverse24 <= inverse_rounded[INV_BITS-1:0];
+  end
 
   always_ff @(posedge stage_clk[24]) begin
-    recip24 <= recip(det_fraction23);
+    inverse_b24 <= negated_rounded[INV_BITS-1:0];
   end
 
-  // 25, nibble products of the inverse terms
-  logic [3:0][27:0]              inverse_a25;
-  logic [3:0][27:0]              inverse_c25;
-  logic [3:0][28:0]              inverse_b25;
-  logic [15:0]                   recip25;
-  logic                          negated_negative25;
+  // 25 and 26, b^2 then a x c, b being ready a cycle before c
+  logic [INV_BITS-1:0] inverse_a25;
+  logic [10:0]         form_x;
+  logic [10:0]         form_y;
+  logic [20:0]         form_sum;
+  logic [20:0]         form_carry;
+  logic [20:0]         form_pair [2];
 
   always_ff @(posedge stage_clk[25]) begin
-    for (int j = 0; j < 4; j++) begin
-      inverse_a25[j] <= variance_q[24] * recip24[4 * j +: 4];
-      inverse_c25[j] <= variance_i[24] * recip24[4 * j +: 4];
-      inverse_b25[j] <= negated[24] * recip24[4 * j +: 4];
-    end
-    recip25 <= recip24;
-    negated_negative25 <= negated[24][24];
+    inverse_a25 <= inverse24;
   end
 
-  // 26, pairs, with the sign correction -(rD << 25) of -cov
-  logic [1:0][31:0]              inverse_a26;
-  logic [1:0][31:0]              inverse_c26;
-  logic [1:0][32:0]              inverse_b26;
+  assign form_x = valid[25] ? {1'b0, inverse_a25} : {inverse_b24[INV_BITS-1], inverse_b24};
+  assign form_y = valid[25] ? {1'b0, inverse24} : {inverse_b24[INV_BITS-1], inverse_b24};
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (11),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (11),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (21),
+    .ADDEND_ROW          (1'b0)
+  ) form_product (
+    .multiplicand (form_x),
+    .multiplier   (form_y),
+    .addend       ('0),
+    .sum          (form_sum),
+    .carry        (form_carry)
+  );
+
+  always_ff @(posedge shared_clk[25]) begin
+    form_pair[0] <= form_sum;
+    form_pair[1] <= form_carry;
+  end
+
+  // 26 and 27, E = a x c - b^2
+  logic [20:0]           square_b26;
+  logic [2*INV_BITS-1:0] inverses26;
+  logic [20:0]           form_majority;
+  logic signed [20:0]    form;
+  logic [3*INV_BITS-1:0] inverses27;
+  logic signed [20:0]    form27;
 
   always_ff @(posedge stage_clk[26]) begin
-    for (int j = 0; j < 2; j++) begin
-      inverse_a26[j] <= 32'(inverse_a25[2 * j]) + (32'(inverse_a25[2 * j + 1]) << 4);
-      inverse_c26[j] <= 32'(inverse_c25[2 * j]) + (32'(inverse_c25[2 * j + 1]) << 4);
-    end
-    inverse_b26[0] <= 33'(inverse_b25[0]) + (33'(inverse_b25[1]) << 4);
-    inverse_b26[1] <= 33'(inverse_b25[2]) + (33'(inverse_b25[3]) << 4)
-                    - (negated_negative25 ? (33'(recip25) << 17) : 33'd0);
+    square_b26 <= form_pair[0] + form_pair[1];
+    inverses26 <= {inverse24, inverse_b24};
   end
 
-  // 27, inverse terms before scaling, two's complement in 41 bits
-  logic [40:0]                   unscaled_a27;
-  logic [40:0]                   unscaled_b27;
-  logic [40:0]                   unscaled_c27;
+  assign form_majority = (form_pair[0] & form_pair[1]) | (form_pair[0] & ~square_b26) | (form_pair[1] & ~square_b26);
+  assign form = (form_pair[0] ^ form_pair[1] ^ ~square_b26) + 21'({form_majority, 1'b1});
 
   always_ff @(posedge stage_clk[27]) begin
-    unscaled_a27 <= 41'(inverse_a26[0]) + (41'(inverse_a26[1]) << 8);
-    unscaled_b27 <= 41'(inverse_b26[0]) + (41'(inverse_b26[1]) << 8);
-    unscaled_c27 <= 41'(inverse_c26[0]) + (41'(inverse_c26[1]) << 8);
+    inverses27 <= {inverses26, inverse_a25};
+    form27 <= form;
   end
 
-  // 28, scale by 2^(3 - m), kept to 13 bits with a flag for the values that do not fit
-  logic signed [43:0]            shifted_a;
-  logic signed [43:0]            shifted_b;
-  logic signed [43:0]            shifted_c;
-  logic signed [12:0]            term_a28;
-  logic signed [12:0]            term_b28;
-  logic signed [12:0]            term_c28;
-  logic                          round28;
-  logic                          overflow28;
+  // 28, normalize the form's determinant
+  logic [20:0] form_norm;
+  logic [4:0]  form_msb28;
+  logic [5:0]  form_fraction28;
 
-  assign shifted_a = $signed({unscaled_a27, 3'b000}) >>> det_msb[27];
-  assign shifted_b = $signed({unscaled_b27, 3'b000}) >>> det_msb[27];
-  assign shifted_c = $signed({unscaled_c27, 3'b000}) >>> det_msb[27];
+  assign form_norm = normalize(48'(form27[19:0]));
 
   always_ff @(posedge stage_clk[28]) begin
-    term_a28 <= shifted_a[12:0];
-    term_b28 <= shifted_b[12:0];
-    term_c28 <= shifted_c[12:0];
-    round28 <= det_msb[27] >= 6'd3;
-    overflow28 <= ((shifted_a[43:12] != '0) & (shifted_a[43:12] != '1))
-                | ((shifted_b[43:12] != '0) & (shifted_b[43:12] != '1))
-                | ((shifted_c[43:12] != '0) & (shifted_c[43:12] != '1));
+    form_msb28 <= form_norm[19:15];
+    form_fraction28 <= form_norm[14:9];
   end
 
-  // 29, round and range of the inverse terms
-  logic signed [12:0]            inverse_a;
-  logic signed [12:0]            inverse_b;
-  logic signed [12:0]            inverse_c;
-  logic [3*INV_BITS-1:0]         inverses29;
-  logic                          in_range29;
+  // carried to the record: log-weight ratio and means, one register every second stage
+  logic signed [11:0]     ratio [13];
+  logic [2*MEAN_BITS-1:0] means [8];
 
-  assign inverse_a = 13'((14'(term_a28) + $signed({13'd0, round28})) >>> 1);
-  assign inverse_b = 13'((14'(term_b28) + $signed({13'd0, round28})) >>> 1);
-  assign inverse_c = 13'((14'(term_c28) + $signed({13'd0, round28})) >>> 1);
+  assign ratio[0] = ratio3;
+  assign means[0] = means13;
 
-  always_ff @(posedge stage_clk[29]) begin
-    inverses29 <= {inverse_c[INV_BITS-1:0], inverse_b[INV_BITS-1:0], inverse_a[INV_BITS-1:0]};
-    in_range29 <= ~overflow28
-                & (inverse_a >= 13'sd1) & (inverse_a <= 13'sd1023)
-                & (inverse_c >= 13'sd1) & (inverse_c <= 13'sd1023)
-                & (inverse_b >= -13'sd512) & (inverse_b <= 13'sd511);
+  for (genvar hop = 1; hop < 13; hop++) begin : g_carry_ratio
+    logic signed [11:0] value;
+
+    always_ff @(posedge stage_clk[3 + 2 * hop]) begin
+      value <= ratio[hop-1];
+    end
+
+    assign ratio[hop] = value;
   end
 
-  assign inverses[29] = inverses29;
+  for (genvar hop = 1; hop < 8; hop++) begin : g_carry_means
+    logic [2*MEAN_BITS-1:0] value;
 
-  // 30, products of the inverse terms, b as its pattern with its sign correction
-  logic [INV_BITS-1:0]           inverse_a29;
-  logic [INV_BITS-1:0]           inverse_b29;
-  logic [INV_BITS-1:0]           inverse_c29;
-  logic [19:0]                   product_ac30;
-  logic [19:0]                   product_bb30;
-  logic [20:0]                   correction_bb30;
+    always_ff @(posedge stage_clk[13 + 2 * hop]) begin
+      value <= means[hop-1];
+    end
 
-  assign {inverse_c29, inverse_b29, inverse_a29} = inverses[29];
-
-  // for a 10-bit b, b^2 = u^2 - (u[8:0] << 11) when b is negative
-  always_ff @(posedge stage_clk[30]) begin
-    product_ac30 <= inverse_a29 * inverse_c29;
-    product_bb30 <= inverse_b29 * inverse_b29;
-    correction_bb30 <= inverse_b29[INV_BITS-1] ? 21'({inverse_b29[INV_BITS-2:0], 11'd0}) : 21'd0;
+    assign means[hop] = value;
   end
 
-  // 31, determinant of the form
-  logic signed [20:0]            form;
-  logic [19:0]                   form31;
-  logic                          form_positive31;
+  // 29, constant term and the new record, the constant always fits its field
+  logic signed [13:0]           constant_sum;
+  logic signed [CONST_BITS-1:0] constant_term;
+  logic [WORD_BITS-1:0]         refit29;
 
-  assign form = $signed({1'b0, product_ac30}) - $signed({1'b0, product_bb30}) + $signed(correction_bb30);
-
-  always_ff @(posedge stage_clk[31]) begin
-    form31 <= form[19:0];
-    form_positive31 <= form > 21'sd0;
-  end
-
-  // 32, normalize the form's determinant
-  logic [20:0]                   form_norm;
-  logic [4:0]                    form_msb32;
-  logic [5:0]                    form_fraction32;
-
-  assign form_norm = normalize(48'(form31));
-
-  always_ff @(posedge stage_clk[32]) begin
-    form_msb32 <= form_norm[19:15];
-    form_fraction32 <= form_norm[14:9];
-  end
-
-  // 33, its logarithm
-  logic [10:0]                   form_log33;
-
-  always_ff @(posedge stage_clk[33]) begin
-    form_log33 <= 11'(e64(form_msb32)) + 11'(lt64(form_fraction32));
-  end
-
-  // 34, constant term and the new record, the constant always fits its field
-  logic signed [13:0]            constant_sum;
-  logic signed [CONST_BITS-1:0]  constant_term;
-  logic [WORD_BITS-1:0]          refit34;
-
-  assign constant_sum = (14'(log_ratio[33]) <<< 1) + $signed({3'b000, form_log33}) + 14'sd2;
+  assign constant_sum = (14'(ratio[12]) <<< 1) + 14'(e64(form_msb28)) + 14'(lt64(form_fraction28)) + 14'sd2;
   assign constant_term = CONST_BITS'(constant_sum >>> 2);
 
-  always_ff @(posedge stage_clk[34]) begin
-    refit34 <= {constant_term, inverses[33], means[33]};
+  always_ff @(posedge stage_clk[29]) begin
+    refit29 <= {constant_term, inverses27, means[7]};
   end
 
-  // normalized bits that a stage does not use
-  assign unused_bits = ^{weight_norm[20], total_norm[20], total_norm[8:0], det_norm[7:0], form_norm[20], form_norm[8:0]};
-
   // a record that fails a check keeps the previous one
-  for (genvar stage = 2; stage <= LAST; stage++) begin : g_keep
+  logic [LAST:1] keep;
+
+  for (genvar stage = 1; stage <= LAST; stage++) begin : g_keep
     logic fail;
     logic value;
 
-    if (stage == 24) begin : g_det
-      assign fail = ~det_positive23;
-    end else if (stage == 30) begin : g_range
-      assign fail = ~in_range29;
-    end else if (stage == 32) begin : g_form
-      assign fail = ~form_positive31;
+    if (stage == 1) begin : g_weight
+      assign fail = light;
+    end else if (stage == 20) begin : g_det
+      assign fail = ~det_positive;
+    end else if (stage == 24) begin : g_range_ab
+      assign fail = ~inverse_fits | ~negated_fits;
+    end else if (stage == 25) begin : g_range_c
+      assign fail = ~inverse_fits;
+    end else if (stage == 28) begin : g_form
+      assign fail = form27[20] | (form27 == '0);
     end else begin : g_pass
       assign fail = 1'b0;
     end
 
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= keep[stage-1] | fail;
+    if (stage == 1) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= fail;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= keep[stage-1] | fail;
+      end
     end
 
     assign keep[stage] = value;
   end
 
-  // carried fields
-  for (genvar stage = 2; stage <= 9; stage++) begin : g_carry_sums
-    logic [SUMS*SUM_BITS-1:0] value;
+  // bits that a stage does not use
+  logic unused_bits;
 
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= sums[stage-1];
-    end
-
-    assign sums[stage] = value;
-  end
-
-  for (genvar stage = 3; stage <= 12; stage++) begin : g_carry_weight_msb
-    logic [4:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= weight_msb[stage-1];
-    end
-
-    assign weight_msb[stage] = value;
-  end
-
-  for (genvar stage = 4; stage <= 6; stage++) begin : g_carry_y0
-    logic [15:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= y0[stage-1];
-    end
-
-    assign y0[stage] = value;
-  end
-
-  for (genvar stage = 5; stage <= 33; stage++) begin : g_carry_log_ratio
-    logic signed [11:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= log_ratio[stage-1];
-    end
-
-    assign log_ratio[stage] = value;
-  end
-
-  for (genvar stage = 15; stage <= 17; stage++) begin : g_carry_moments
-    logic [71:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= moments[stage-1];
-    end
-
-    assign moments[stage] = value;
-  end
-
-  for (genvar stage = 16; stage <= 33; stage++) begin : g_carry_means
-    logic [2*MEAN_BITS-1:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= means[stage-1];
-    end
-
-    assign means[stage] = value;
-  end
-
-  for (genvar stage = 19; stage <= 24; stage++) begin : g_carry_variance
-    logic [23:0] value_i;
-    logic [23:0] value_q;
-    logic [24:0] value_negated;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value_i <= variance_i[stage-1];
-      value_q <= variance_q[stage-1];
-      value_negated <= negated[stage-1];
-    end
-
-    assign variance_i[stage] = value_i;
-    assign variance_q[stage] = value_q;
-    assign negated[stage] = value_negated;
-  end
-
-  for (genvar stage = 24; stage <= 27; stage++) begin : g_carry_det_msb
-    logic [5:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= det_msb[stage-1];
-    end
-
-    assign det_msb[stage] = value;
-  end
-
-  for (genvar stage = 30; stage <= 33; stage++) begin : g_carry_inverses
-    logic [3*INV_BITS-1:0] value;
-
-    always_ff @(posedge stage_clk[stage]) begin
-      value <= inverses[stage-1];
-    end
-
-    assign inverses[stage] = value;
-  end
+  assign unused_bits = ^{weight_norm[20], total_norm[20], total_norm[8:0], det_norm[7:0], form_norm[20],
+                         form_norm[8:0], refined[47], refined[22:0], mean_full10[5:0], moment_full10[2:0],
+                         cross_full11[2:0], square_full[41:39], square_full[15:0], mixed_full[41:40],
+                         mixed_full[15:0], det_product17[48], inverse_rounded[12:10], negated_rounded[12:10],
+                         weight_mask12[19], shared_clk[20:18]};
 
   // previous record and scale, read so that they arrive with the result
   logic [GLOBAL_QUBIT_BITS-1:0] read_qubit;
   logic [1:0]                   read_klass;
   logic [GLOBAL_QUBIT_BITS-1:0] scale_qubit;
   logic [1:0]                   scale_klass;
+  logic [WORD_BITS-1:0]         kept;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -797,7 +1009,7 @@ module srq_mstep
       read_qubit <= '0;
       read_klass <= '0;
     end else if (valid[READ_STAGE]) begin
-      if (read_klass == 2'(CLASSES - 1)) begin
+      if (read_klass == LAST_CLASS) begin
         read_klass <= '0;
         read_qubit <= read_qubit + 1'b1;
       end else begin
@@ -829,7 +1041,8 @@ module srq_mstep
   end
 
   assign record_valid = valid[LAST];
-  assign record = keep[LAST] ? param_data[record_class] : refit34;
-  assign done = record_valid & (record_qubit == GLOBAL_QUBIT_BITS'(QUBITS - 1)) & (record_class == 2'(CLASSES - 1));
+  assign kept = (record_class == 2'd0) ? param_data[0] : (record_class == 2'd1) ? param_data[1] : param_data[2];
+  assign record = keep[LAST] ? kept : refit29;
+  assign done = record_valid & (record_qubit == LAST_QUBIT) & (record_class == LAST_CLASS);
 
 endmodule

@@ -17,273 +17,353 @@ module srq_stats_update
   output logic                                     write_enable,
   output logic [SRAM_ADDR_BITS-1:0]                write_address,
   output logic [STATS_MEMORIES-1:0][WORD_BITS-1:0] write_data,
-  output logic                                     idle
+  output logic                                     read_pending
 );
 
-  localparam int FIRST_TERM_BITS = SAMPLE_BITS + RESP_BITS + 1;
-  localparam int TERM_BITS = 16;
+  localparam int PAIR_BITS = 2 * SAMPLE_BITS + 2;
+  localparam int PRODUCT_BITS = 2 * SAMPLE_BITS + RESP_BITS;
+  localparam int FIRST_TERM_BITS = SAMPLE_BITS + RESP_BITS;
+  localparam int TERM_BITS = PRODUCT_BITS - 11;
 
-  // Products are built from unsigned nibble products as in the M-step, with the
-  // sign of I or Q corrected by one more term of the sum.
-  logic [5:1] valid;
+  // field widths of one class, word A then word B
+  function automatic int field_width(input int field);
+    case (field)
+      0: return WEIGHT_BITS;
+      1, 2: return FIRST_BITS;
+      4: return CROSS_BITS;
+      default: return SQUARE_BITS;
+    endcase
+  endfunction
+
+  function automatic int field_lsb(input int field);
+    case (field)
+      1: return WEIGHT_BITS;
+      2: return WEIGHT_BITS + FIRST_BITS;
+      4: return SQUARE_BITS;
+      5: return SQUARE_BITS + CROSS_BITS;
+      default: return 0;
+    endcase
+  endfunction
+
+  logic [5:0] valid;
+  logic [5:1] stage_clk;
+
+  assign valid[0] = record_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      valid <= '0;
+      valid[5:1] <= '0;
     end else begin
-      valid <= {valid[4:1], record_valid};
+      valid[5:1] <= valid[4:0];
     end
   end
 
-  assign idle = ~(record_valid | (|valid));
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_gate
+    srq_clock_gate gate (
+      .clk       (core_clk),
+      .enable    (valid[stage-1]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
 
-  // 1, nibble products of the point and of the responsibilities
-  logic [SAMPLE_BITS-1:0]            sample_i;
-  logic [SAMPLE_BITS-1:0]            sample_q;
-  logic [CLASSES-1:0][RESP_BITS-1:0] resp;
+  // the statistics are read at stage 1 for the decay at stage 4
+  assign read_pending = record_valid;
 
-  assign sample_i = record[SHOT_I_LSB +: SAMPLE_BITS];
-  assign sample_q = record[SHOT_Q_LSB +: SAMPLE_BITS];
-
-  // an unseen record adds nothing, only the decay
-  assign resp = record[SHOT_SEEN_BIT] ? record[SHOT_RESP_LSB +: CLASSES * RESP_BITS] : '0;
-
-  logic                              stage1_clk;
-  logic [SAMPLE_BITS-1:0]            sample_i1;
-  logic [SAMPLE_BITS-1:0]            sample_q1;
+  // 1, the point and its responsibilities, zero for an unseen record
+  logic signed [SAMPLE_BITS-1:0]     sample_i1;
+  logic signed [SAMPLE_BITS-1:0]     sample_q1;
   logic [CLASSES-1:0][RESP_BITS-1:0] resp1;
-  logic [2:0][15:0]                  square_i1;
-  logic [2:0][15:0]                  square_q1;
-  logic [2:0][15:0]                  cross1;
-  logic [CLASSES-1:0][15:0]          first_i1;
-  logic [CLASSES-1:0][15:0]          first_q1;
   logic [GLOBAL_QUBIT_BITS-1:0]      qubit1;
 
-  srq_clock_gate stage1_gate (
-    .clk       (core_clk),
-    .enable    (record_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
-    sample_i1 <= sample_i;
-    sample_q1 <= sample_q;
-    resp1 <= resp;
-    for (int j = 0; j < 3; j++) begin
-      square_i1[j] <= sample_i * sample_i[4 * j +: 4];
-      square_q1[j] <= sample_q * sample_q[4 * j +: 4];
-      cross1[j] <= sample_i * sample_q[4 * j +: 4];
-    end
-    for (int k = 0; k < CLASSES; k++) begin
-      first_i1[k] <= sample_i * resp[k];
-      first_q1[k] <= sample_q * resp[k];
-    end
-    qubit1 <= record_qubit;
-  end
-
-  // the statistics words are read so that they arrive for stage 4
   assign read_enable = valid[1];
   assign read_address = qubit1;
 
-  // 2, squares and product of the point, first terms
-  // for a 12-bit I, I^2 = u^2 - s (u << 13) and I Q = u v - s (v << 12) - t (u << 12), modulo 2^24
-  logic                                    stage2_clk;
-  logic [23:0]                             square_i2;
-  logic [23:0]                             square_q2;
-  logic [23:0]                             cross2;
-  logic [CLASSES-1:0][RESP_BITS-1:0]       resp2;
-  logic [CLASSES-1:0][FIRST_TERM_BITS-1:0] term_i2;
-  logic [CLASSES-1:0][FIRST_TERM_BITS-1:0] term_q2;
-  logic [GLOBAL_QUBIT_BITS-1:0]            qubit2;
+  always_ff @(posedge stage_clk[1]) begin
+    sample_i1 <= record[SHOT_I_LSB +: SAMPLE_BITS];
+    sample_q1 <= record[SHOT_Q_LSB +: SAMPLE_BITS];
+    resp1 <= record[SHOT_SEEN_BIT] ? record[SHOT_RESP_LSB +: CLASSES * RESP_BITS] : '0;
+    qubit1 <= record_qubit;
+  end
 
-  srq_clock_gate stage2_gate (
-    .clk       (core_clk),
-    .enable    (valid[1]),
-    .scan_en   (scan_en),
-    .gated_clk (stage2_clk)
+  // 2, I^2, I Q and Q^2 as carry-save pairs, wide enough for three times each
+  logic [PAIR_BITS-1:0]              square_sum [3];
+  logic [PAIR_BITS-1:0]              square_carry [3];
+  logic [PAIR_BITS-1:0]              square_pair [3][2];
+  logic signed [SAMPLE_BITS-1:0]     sample_i2;
+  logic signed [SAMPLE_BITS-1:0]     sample_q2;
+  logic [CLASSES-1:0][RESP_BITS-1:0] resp2;
+  logic [GLOBAL_QUBIT_BITS-1:0]      qubit2;
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (SAMPLE_BITS),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (SAMPLE_BITS),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (PAIR_BITS),
+    .ADDEND_ROW          (1'b0)
+  ) square_ii (
+    .multiplicand (sample_i1),
+    .multiplier   (sample_i1),
+    .addend       ('0),
+    .sum          (square_sum[0]),
+    .carry        (square_carry[0])
   );
 
-  always_ff @(posedge stage2_clk) begin
-    square_i2 <= 24'(square_i1[0]) + (24'(square_i1[1]) << 4) + (24'(square_i1[2]) << 8)
-               - (sample_i1[SAMPLE_BITS-1] ? (24'(sample_i1) << 13) : 24'd0);
-    square_q2 <= 24'(square_q1[0]) + (24'(square_q1[1]) << 4) + (24'(square_q1[2]) << 8)
-               - (sample_q1[SAMPLE_BITS-1] ? (24'(sample_q1) << 13) : 24'd0);
-    cross2 <= 24'(cross1[0]) + (24'(cross1[1]) << 4) + (24'(cross1[2]) << 8)
-            - (sample_i1[SAMPLE_BITS-1] ? (24'(sample_q1) << 12) : 24'd0)
-            - (sample_q1[SAMPLE_BITS-1] ? (24'(sample_i1) << 12) : 24'd0);
-    for (int k = 0; k < CLASSES; k++) begin
-      term_i2[k] <= FIRST_TERM_BITS'(first_i1[k]) - (sample_i1[SAMPLE_BITS-1] ? FIRST_TERM_BITS'({resp1[k], 12'd0}) : '0);
-      term_q2[k] <= FIRST_TERM_BITS'(first_q1[k]) - (sample_q1[SAMPLE_BITS-1] ? FIRST_TERM_BITS'({resp1[k], 12'd0}) : '0);
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (SAMPLE_BITS),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (SAMPLE_BITS),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (PAIR_BITS),
+    .ADDEND_ROW          (1'b0)
+  ) product_iq (
+    .multiplicand (sample_i1),
+    .multiplier   (sample_q1),
+    .addend       ('0),
+    .sum          (square_sum[1]),
+    .carry        (square_carry[1])
+  );
+
+  srq_booth_multiplier #(
+    .MULTIPLICAND_BITS   (SAMPLE_BITS),
+    .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLIER_BITS     (SAMPLE_BITS),
+    .MULTIPLIER_SIGNED   (1'b1),
+    .PRODUCT_BITS        (PAIR_BITS),
+    .ADDEND_ROW          (1'b0)
+  ) square_qq (
+    .multiplicand (sample_q1),
+    .multiplier   (sample_q1),
+    .addend       ('0),
+    .sum          (square_sum[2]),
+    .carry        (square_carry[2])
+  );
+
+  always_ff @(posedge stage_clk[2]) begin
+    for (int p = 0; p < 3; p++) begin
+      square_pair[p][0] <= square_sum[p];
+      square_pair[p][1] <= square_carry[p];
     end
+    sample_i2 <= sample_i1;
+    sample_q2 <= sample_q1;
     resp2 <= resp1;
     qubit2 <= qubit1;
   end
 
 
-  // 3, responsibilities times the squares and the product
-  logic                                    stage3_clk;
-  logic [CLASSES-1:0][27:0]                weighted_ii3;
-  logic [CLASSES-1:0][27:0]                weighted_iq3;
-  logic [CLASSES-1:0][27:0]                weighted_qq3;
-  logic                                    cross_negative3;
-  logic [CLASSES-1:0][RESP_BITS-1:0]       resp3;
-  logic [CLASSES-1:0][FIRST_TERM_BITS-1:0] term_i3;
-  logic [CLASSES-1:0][FIRST_TERM_BITS-1:0] term_q3;
-  logic [GLOBAL_QUBIT_BITS-1:0]            qubit3;
+  // 3, each product and three times it, the point and three times it, and
+  // the responsibilities as base-4 digits, each digit one-hot over 1, 2 and 3
+  logic [2:0][PAIR_BITS-3:0]         single3;
+  logic [2:0][PAIR_BITS-2:0]         triple3;
+  logic signed [SAMPLE_BITS-1:0]     sample3 [2];
+  logic signed [SAMPLE_BITS+1:0]     sample_triple3 [2];
+  logic [CLASSES-1:0][RESP_BITS-1:0] resp3;
+  logic [CLASSES-1:0][1:0][2:0]      digit;
+  logic [CLASSES-1:0][1:0][2:0]      digit3;
+  logic [GLOBAL_QUBIT_BITS-1:0]      qubit3;
 
-  srq_clock_gate stage3_gate (
-    .clk       (core_clk),
-    .enable    (valid[2]),
-    .scan_en   (scan_en),
-    .gated_clk (stage3_clk)
-  );
+  for (genvar p = 0; p < 3; p++) begin : g_triple
+    logic [PAIR_BITS-1:0] rows [4];
+    logic [PAIR_BITS-1:0] sum1;
+    logic [PAIR_BITS-1:0] carry1;
+    logic [PAIR_BITS-1:0] sum2;
+    logic [PAIR_BITS-1:0] carry2;
 
-  always_ff @(posedge stage3_clk) begin
-    for (int k = 0; k < CLASSES; k++) begin
-      weighted_ii3[k] <= square_i2 * resp2[k];
-      weighted_iq3[k] <= cross2 * resp2[k];
-      weighted_qq3[k] <= square_q2 * resp2[k];
+    assign rows[0] = square_pair[p][0];
+    assign rows[1] = square_pair[p][1];
+    assign rows[2] = square_pair[p][0] << 1;
+    assign rows[3] = square_pair[p][1] << 1;
+    assign sum1 = rows[0] ^ rows[1] ^ rows[2];
+    assign carry1 = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    assign sum2 = sum1 ^ carry1 ^ rows[3];
+    assign carry2 = ((sum1 & carry1) | (sum1 & rows[3]) | (carry1 & rows[3])) << 1;
+
+    always_ff @(posedge stage_clk[3]) begin
+      single3[p] <= (PAIR_BITS - 2)'(square_pair[p][0] + square_pair[p][1]);
+      triple3[p] <= (PAIR_BITS - 1)'(sum2 + carry2);
     end
-    cross_negative3 <= cross2[23];
+  end
+
+  for (genvar k = 0; k < CLASSES; k++) begin : g_digit
+    for (genvar d = 0; d < 2; d++) begin : g_place
+      assign digit[k][d] = {resp2[k][2*d +: 2] == 2'd3, resp2[k][2*d +: 2] == 2'd2, resp2[k][2*d +: 2] == 2'd1};
+    end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    sample3[0] <= sample_i2;
+    sample3[1] <= sample_q2;
+    sample_triple3[0] <= (SAMPLE_BITS + 2)'(sample_i2) + ((SAMPLE_BITS + 2)'(sample_i2) <<< 1);
+    sample_triple3[1] <= (SAMPLE_BITS + 2)'(sample_q2) + ((SAMPLE_BITS + 2)'(sample_q2) <<< 1);
     resp3 <= resp2;
-    term_i3 <= term_i2;
-    term_q3 <= term_q2;
+    digit3 <= digit;
     qubit3 <= qubit2;
   end
 
-  // 4, second terms rounded, with the sign correction -(r << 24) of I Q
-  logic                                    stage4_clk;
-  logic [CLASSES-1:0][RESP_BITS-1:0]       term_w4;
+  // 4, the terms from two base-4 rows of r, one carry-propagate add each
+  // r x I^2, r x I Q and r x Q^2 are below 2^26 in magnitude and keep bit 10 for the rounding
+  logic [CLASSES-1:0][RESP_BITS-1:0] resp4;
   logic [CLASSES-1:0][FIRST_TERM_BITS-1:0] term_i4;
   logic [CLASSES-1:0][FIRST_TERM_BITS-1:0] term_q4;
-  logic [CLASSES-1:0][TERM_BITS-1:0]       term_ii4;
-  logic [CLASSES-1:0][TERM_BITS-1:0]       term_iq4;
-  logic [CLASSES-1:0][TERM_BITS-1:0]       term_qq4;
-  logic [GLOBAL_QUBIT_BITS-1:0]            qubit4;
+  logic [CLASSES-1:0][2:0][TERM_BITS-1:0]  term4;
+  logic [GLOBAL_QUBIT_BITS-1:0]      qubit4;
 
-  srq_clock_gate stage4_gate (
-    .clk       (core_clk),
-    .enable    (valid[3]),
-    .scan_en   (scan_en),
-    .gated_clk (stage4_clk)
-  );
+  for (genvar k = 0; k < CLASSES; k++) begin : g_terms
+    for (genvar p = 0; p < 3; p++) begin : g_square
+      logic [PRODUCT_BITS-1:0] once;
+      logic [PRODUCT_BITS-1:0] triple;
+      logic [PRODUCT_BITS-1:0] rows [2];
+      logic [PRODUCT_BITS-1:0] product;
 
-  for (genvar k = 0; k < CLASSES; k++) begin : g_term
-    logic [28:0] rounded_ii;
-    logic [28:0] rounded_iq;
-    logic [28:0] rounded_qq;
+      assign once = PRODUCT_BITS'($signed(single3[p]));
+      assign triple = PRODUCT_BITS'($signed(triple3[p]));
 
-    assign rounded_ii = 29'(weighted_ii3[k]) + 29'd1024;
-    assign rounded_iq = 29'(weighted_iq3[k]) + 29'd1024 - (cross_negative3 ? 29'({resp3[k], 24'd0}) : 29'd0);
-    assign rounded_qq = 29'(weighted_qq3[k]) + 29'd1024;
+      for (genvar d = 0; d < 2; d++) begin : g_row
+        assign rows[d] = (({PRODUCT_BITS{digit3[k][d][0]}} & once) | ({PRODUCT_BITS{digit3[k][d][1]}} & (once << 1))
+                         | ({PRODUCT_BITS{digit3[k][d][2]}} & triple)) << (2 * d);
+      end
 
-    always_ff @(posedge stage4_clk) begin
-      term_ii4[k] <= TERM_BITS'(rounded_ii >> 11);
-      term_iq4[k] <= TERM_BITS'(rounded_iq >> 11);
-      term_qq4[k] <= TERM_BITS'(rounded_qq >> 11);
+      assign product = rows[0] + rows[1];
+
+      always_ff @(posedge stage_clk[4]) begin
+        term4[k][p] <= TERM_BITS'(product >> 10);
+      end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_first
+      logic [FIRST_TERM_BITS-1:0] once;
+      logic [FIRST_TERM_BITS-1:0] triple;
+      logic [FIRST_TERM_BITS-1:0] rows [2];
+      logic [FIRST_TERM_BITS-1:0] product;
+
+      assign once = FIRST_TERM_BITS'(sample3[s]);
+      assign triple = FIRST_TERM_BITS'(sample_triple3[s]);
+
+      for (genvar d = 0; d < 2; d++) begin : g_row
+        assign rows[d] = (({FIRST_TERM_BITS{digit3[k][d][0]}} & once)
+                         | ({FIRST_TERM_BITS{digit3[k][d][1]}} & (once << 1))
+                         | ({FIRST_TERM_BITS{digit3[k][d][2]}} & triple)) << (2 * d);
+      end
+
+      assign product = rows[0] + rows[1];
+
+      if (s == 0) begin : g_i
+        always_ff @(posedge stage_clk[4]) begin
+          term_i4[k] <= product;
+        end
+      end else begin : g_q
+        always_ff @(posedge stage_clk[4]) begin
+          term_q4[k] <= product;
+        end
+      end
     end
   end
 
-  always_ff @(posedge stage4_clk) begin
-    term_w4 <= resp3;
-    term_i4 <= term_i3;
-    term_q4 <= term_q3;
+  always_ff @(posedge stage_clk[4]) begin
+    resp4 <= resp3;
     qubit4 <= qubit3;
   end
 
-  // 4, decay rounded to nearest, the sums wrap at their field widths
-  logic [2:0] shift;
-  logic [4:0] round_index;
+  // 4, decay rounded to nearest, from the statistics read at stage 1
 
-  // a local copy of the decay shift, so that its fanout starts here
-  always_ff @(posedge core_clk) begin
-    shift <= decay;
-  end
+  // One copy of the decay shift and its bit index s - 1 for each class, each
+  // behind a gate of its own, so that synthesis keeps the copies and every
+  // copy drives a third of the shifters.
+  logic [CLASSES-1:0][2:0] shift;
+  logic [CLASSES-1:0][2:0] round_index;
 
-  assign round_index = (shift == '0) ? '0 : 5'(shift - 3'd1);
+  for (genvar k = 0; k < CLASSES; k++) begin : g_shift
+    logic shift_clk;
 
-  // (X + 2^(s-1)) >>> s is (X >>> s) plus bit s - 1 of X, so the decayed field is
-  // X plus the inverted shift and a carry in. For s = 0 it is zero, and the field
-  // becomes its term.
-  logic [CLASSES-1:0][WEIGHT_BITS-1:0] decayed_weight4;
-  logic [CLASSES-1:0][FIRST_BITS-1:0]  decayed_i4;
-  logic [CLASSES-1:0][FIRST_BITS-1:0]  decayed_q4;
-  logic [CLASSES-1:0][SQUARE_BITS-1:0] decayed_ii4;
-  logic [CLASSES-1:0][CROSS_BITS-1:0]  decayed_iq4;
-  logic [CLASSES-1:0][SQUARE_BITS-1:0] decayed_qq4;
+    srq_clock_gate gate (
+      .clk       (core_clk),
+      .enable    (valid[2]),
+      .scan_en   (scan_en),
+      .gated_clk (shift_clk)
+    );
 
-  for (genvar k = 0; k < CLASSES; k++) begin : g_decay
-    logic [WEIGHT_BITS-1:0]        weight;
-    logic signed [FIRST_BITS-1:0]  sum_i;
-    logic signed [FIRST_BITS-1:0]  sum_q;
-    logic [SQUARE_BITS-1:0]        sum_ii;
-    logic signed [CROSS_BITS-1:0]  sum_iq;
-    logic [SQUARE_BITS-1:0]        sum_qq;
-    logic [5:0]                    keep_round;
-
-    assign weight = stats_data[k][0 +: WEIGHT_BITS];
-    assign sum_i = stats_data[k][WEIGHT_BITS +: FIRST_BITS];
-    assign sum_q = stats_data[k][WEIGHT_BITS + FIRST_BITS +: FIRST_BITS];
-    assign sum_ii = stats_data[CLASSES + k][0 +: SQUARE_BITS];
-    assign sum_iq = stats_data[CLASSES + k][SQUARE_BITS +: CROSS_BITS];
-    assign sum_qq = stats_data[CLASSES + k][SQUARE_BITS + CROSS_BITS +: SQUARE_BITS];
-
-    assign keep_round[0] = (shift == '0) | ~weight[round_index];
-    assign keep_round[1] = (shift == '0) | ~sum_i[round_index];
-    assign keep_round[2] = (shift == '0) | ~sum_q[round_index];
-    assign keep_round[3] = (shift == '0) | ~sum_ii[round_index];
-    assign keep_round[4] = (shift == '0) | ~sum_iq[round_index];
-    assign keep_round[5] = (shift == '0) | ~sum_qq[round_index];
-
-    always_ff @(posedge stage4_clk) begin
-      decayed_weight4[k] <= weight + ~(weight >> shift) + WEIGHT_BITS'(keep_round[0]);
-      decayed_i4[k] <= sum_i + ~(sum_i >>> shift) + FIRST_BITS'($signed({1'b0, keep_round[1]}));
-      decayed_q4[k] <= sum_q + ~(sum_q >>> shift) + FIRST_BITS'($signed({1'b0, keep_round[2]}));
-      decayed_ii4[k] <= sum_ii + ~(sum_ii >> shift) + SQUARE_BITS'(keep_round[3]);
-      decayed_iq4[k] <= sum_iq + ~(sum_iq >>> shift) + CROSS_BITS'($signed({1'b0, keep_round[4]}));
-      decayed_qq4[k] <= sum_qq + ~(sum_qq >> shift) + SQUARE_BITS'(keep_round[5]);
+    always_ff @(posedge shift_clk) begin
+      shift[k] <= decay;
+      round_index[k] <= decay - 3'd1;
     end
   end
 
-  // 5, accumulate
-  logic                                     stage5_clk;
+  // (X + 2^(s-1)) >> s is (X >> s) plus bit s - 1 of X, so the decayed field
+  // is X + ~(X >> s) with a carry-in of 1 - X[s-1]. For s = 0 that is
+  // X + ~X + 1 = 0, and the field becomes its term.
+  logic [CLASSES-1:0][5:0][FIRST_BITS-1:0] decayed4;
+
+  for (genvar k = 0; k < CLASSES; k++) begin : g_decay
+    for (genvar f = 0; f < 6; f++) begin : g_field
+      localparam int W = field_width(f);
+
+      logic [W-1:0] field;
+      logic [W-1:0] shifted;
+      logic         keep_round;
+      logic [W:0]   total;
+
+      assign field = stats_data[(f < 3) ? k : CLASSES + k][field_lsb(f) +: W];
+
+      if ((f == 1) || (f == 2) || (f == 4)) begin : g_signed
+        assign shifted = W'($signed(field) >>> shift[k]);
+      end else begin : g_unsigned
+        assign shifted = field >> shift[k];
+      end
+
+      assign keep_round = (shift[k] == '0) | ~field[5'(round_index[k])];
+      assign total = {field, keep_round} + {~shifted, keep_round};
+
+      always_ff @(posedge stage_clk[4]) begin
+        decayed4[k][f] <= FIRST_BITS'(total >> 1);
+      end
+    end
+  end
+
+  // 5, accumulate, the sums wrap at their field widths
+  // the rounding bit of a second-order term enters as the carry-in
   logic [STATS_MEMORIES-1:0][WORD_BITS-1:0] word5;
   logic [GLOBAL_QUBIT_BITS-1:0]             qubit5;
 
-  srq_clock_gate stage5_gate (
-    .clk       (core_clk),
-    .enable    (valid[4]),
-    .scan_en   (scan_en),
-    .gated_clk (stage5_clk)
-  );
-
   for (genvar k = 0; k < CLASSES; k++) begin : g_accumulate
-    logic [WEIGHT_BITS-1:0] next_weight;
-    logic [FIRST_BITS-1:0]  next_i;
-    logic [FIRST_BITS-1:0]  next_q;
-    logic [SQUARE_BITS-1:0] next_ii;
-    logic [CROSS_BITS-1:0]  next_iq;
-    logic [SQUARE_BITS-1:0] next_qq;
+    logic [5:0][FIRST_BITS-1:0] next;
 
-    assign next_weight = decayed_weight4[k] + WEIGHT_BITS'({term_w4[k], {WEIGHT_FRACTION_BITS{1'b0}}});
-    assign next_i = decayed_i4[k] + FIRST_BITS'($signed(term_i4[k]));
-    assign next_q = decayed_q4[k] + FIRST_BITS'($signed(term_q4[k]));
-    assign next_ii = decayed_ii4[k] + SQUARE_BITS'(term_ii4[k]);
-    assign next_iq = decayed_iq4[k] + CROSS_BITS'($signed(term_iq4[k]));
-    assign next_qq = decayed_qq4[k] + SQUARE_BITS'(term_qq4[k]);
+    for (genvar f = 0; f < 6; f++) begin : g_field
+      localparam int W = field_width(f);
 
-    always_ff @(posedge stage5_clk) begin
-      word5[k] <= {next_q, next_i, next_weight};
-      word5[CLASSES + k] <= {next_qq, next_iq, next_ii};
+      logic [W-1:0] term;
+      logic         round_bit;
+      logic [W:0]   total;
+
+      if (f == 0) begin : g_weight
+        assign term = W'({resp4[k], {WEIGHT_FRACTION_BITS{1'b0}}});
+        assign round_bit = 1'b0;
+      end else if (f < 3) begin : g_first
+        assign term = W'($signed((f == 1) ? term_i4[k] : term_q4[k]));
+        assign round_bit = 1'b0;
+      end else if (f == 4) begin : g_cross
+        assign term = W'($signed(term4[k][f-3][TERM_BITS-1:1]));
+        assign round_bit = term4[k][f-3][0];
+      end else begin : g_square
+        assign term = W'(term4[k][f-3][TERM_BITS-1:1]);
+        assign round_bit = term4[k][f-3][0];
+      end
+
+      assign total = {decayed4[k][f][W-1:0], round_bit} + {term, round_bit};
+      assign next[f] = FIRST_BITS'(total >> 1);
+    end
+
+    always_ff @(posedge stage_clk[5]) begin
+      word5[k] <= {next[2], next[1], next[0][WEIGHT_BITS-1:0]};
+      word5[CLASSES + k] <= {next[5][SQUARE_BITS-1:0], next[4], next[3][SQUARE_BITS-1:0]};
     end
   end
 
-  always_ff @(posedge stage5_clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     qubit5 <= qubit4;
   end
 
-  // 6, write back
+  // write back
   assign write_enable = valid[5];
   assign write_address = qubit5;
   assign write_data = word5;

@@ -21,8 +21,8 @@ package srq_top_pkg;
   localparam logic       SUSPEND_RESET = 1'b1;
   localparam logic [2:0] DECAY_RESET = 3'd3;
   localparam logic [2:0] DECAY_MAX = 3'd6;
-  localparam logic [15:0] WFLOOR_RESET = 16'd30;
-  localparam logic [15:0] VFLOOR_RESET = 16'd300;
+  localparam logic [15:0] WFLOOR_RESET = 16'd16;
+  localparam logic [15:0] VFLOOR_RESET = 16'd400;
 
   // statistics words, A is weight and first sums, B the second sums
   localparam int WEIGHT_BITS = 20;
@@ -33,6 +33,6 @@ package srq_top_pkg;
   localparam int STATS_MEMORIES = 2 * CLASSES;
 
   // M-step stages after the statistics read
-  localparam int MSTEP_STAGES = 34;
+  localparam int MSTEP_STAGES = 29;
 
 endpackage

@@ -55,11 +55,10 @@ module srq_update_seq
   localparam logic [GLOBAL_QUBIT_BITS-1:0] LAST_QUBIT = GLOBAL_QUBIT_BITS'(QUBITS - 1);
   localparam logic [1:0] LAST_CLASS = 2'(CLASSES - 1);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     REFRESH_IDLE,
     REFRESH_WAIT,
     REFRESH_COLLECT,
-    REFRESH_HOLD,
     REFRESH_MSTEP
   } refresh_t;
 
@@ -69,6 +68,7 @@ module srq_update_seq
   logic round_sample;
   logic round_previous;
   logic round_edge;
+  logic running;
   logic accepted;
 
   // the detector resets high, so a strobe held through a reset is not a round end
@@ -82,8 +82,11 @@ module srq_update_seq
     end
   end
 
+  // A command taken in the cycle before shows as a pulse on cmd_push or
+  // cmd_clear, one cycle ahead of its job, and counts as running.
   assign round_edge = round_sample & ~round_previous;
-  assign accepted = round_edge & ~refresh_active & ~suspend;
+  assign running = refresh_active | push_active | clear_active | cmd_push | cmd_clear;
+  assign accepted = round_edge & ~running & ~suspend;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -93,7 +96,7 @@ module srq_update_seq
     end else begin
       round_strobe <= round_edge;
       round_discard <= round_edge & ~accepted;
-      overrun_count <= round_edge & refresh_active & ~suspend;
+      overrun_count <= round_edge & running & ~suspend;
     end
   end
 
@@ -108,13 +111,16 @@ module srq_update_seq
   logic                         collect_done;
   logic                         mstep_start;
   logic                         mstep_done;
-  logic                         estep_idle;
+  logic                         estep_read_pending;
   logic                         record_valid;
 
+  // The M-step starts once the E-step has read the statistics of the last
+  // record, so their reads never meet. It reads qubit 0 first, long after
+  // the E-step has written it.
   assign collect_start = (refresh_state == REFRESH_WAIT) & (wait_count == WAIT_BITS'(SHOT_START_DELAY - 1))
-                       & ~clear_active & ~window_busy;
-  assign collect_done = (refresh_state == REFRESH_COLLECT) & records_done & estep_idle;
-  assign mstep_start = (collect_done | (refresh_state == REFRESH_HOLD)) & ~push_active;
+                       & ~window_busy;
+  assign collect_done = (refresh_state == REFRESH_COLLECT) & records_done & ~estep_read_pending;
+  assign mstep_start = collect_done;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -139,14 +145,7 @@ module srq_update_seq
           end
         end
         REFRESH_COLLECT: begin
-          if (mstep_start) begin
-            refresh_state <= REFRESH_MSTEP;
-          end else if (collect_done) begin
-            refresh_state <= REFRESH_HOLD;
-          end
-        end
-        REFRESH_HOLD: begin
-          if (mstep_start) begin
+          if (collect_done) begin
             refresh_state <= REFRESH_MSTEP;
           end
         end
@@ -163,8 +162,10 @@ module srq_update_seq
     end
   end
 
+  // an accepted round end makes the jobs busy in its own cycle, so that a
+  // command taken with it is refused
   assign refresh_active = refresh_state != REFRESH_IDLE;
-  assign job_busy = refresh_active | push_active | clear_active;
+  assign job_busy = running | accepted;
 
   // shot requests, one tile every Q cycles
   always_ff @(posedge core_clk) begin
@@ -248,7 +249,7 @@ module srq_update_seq
     .write_enable  (estep_write),
     .write_address (estep_write_address),
     .write_data    (estep_write_data),
-    .idle          (estep_idle)
+    .read_pending  (estep_read_pending)
   );
 
   // M-step
@@ -348,7 +349,7 @@ module srq_update_seq
     end
   end
 
-  // memory ports of the jobs, which never use one port in the same cycle
+  // memory ports, one job at a time
   logic [CLASSES-1:0] mstep_write;
 
   for (genvar k = 0; k < CLASSES; k++) begin : g_param_port

@@ -7,6 +7,7 @@ module srq_top_tb;
   localparam int QPT = QUBITS_PER_TILE;
   localparam int QB = QUBIT_BITS;
   localparam int LATENCY = 13;
+  localparam int REFRESH_LIMIT = 1000;
   localparam int HISTORY = 64;
   localparam int MAX_OPS = 16384;
   localparam int MAX_EPOCHS = 48;
@@ -55,7 +56,7 @@ module srq_top_tb;
   localparam int F_SCALES = 5;
 
   // special procedures
-  localparam int CALL_PUSH_SEARCH = 1;
+  localparam int CALL_PUSH_RACE = 1;
   localparam int CALL_CORE_SWEEP = 2;
   localparam int CALL_FABRIC_SWEEP = 3;
   localparam int CALL_RESET_BOTH = 4;
@@ -166,6 +167,7 @@ module srq_top_tb;
   int measure_at[$];
   int measure_epoch[$];
   int measure_qubit[$];
+  int measure_seen[$];
   int refresh_worst = -1;
   int skipped_reads = 0;
   int transfers = 0;
@@ -447,15 +449,12 @@ module srq_top_tb;
   int close_cycle [MAX_EPOCHS];
   longint candidates [QUBITS];
   longint added [QUBITS];
-  int switch_cycle [MAX_EPOCHS][QUBITS];
   int epochs_opened = 0;
 
   initial begin
     for (int e = 0; e < MAX_EPOCHS; e++) begin
       open_cycle[e] = 32'h7fffffff;
       close_cycle[e] = 32'h7fffffff;
-      for (int g = 0; g < QUBITS; g++)
-        switch_cycle[e][g] = -1;
     end
     for (int g = 0; g < QUBITS; g++) begin
       candidates[g] = 64'd1 << UNKNOWN;
@@ -470,6 +469,14 @@ module srq_top_tb;
     int lowest;
     string expected;
     g = tile * QPT + int'(point.qubit);
+
+    // Refresh lengths are taken apart from the windows below, so that a refresh that ends late is still measured.
+    for (int n = 0; n < measure_at.size(); n++)
+      if (measure_qubit[n] == g && measure_seen[n] < 0 && at >= measure_at[n] &&
+          got == epoch_llr(measure_epoch[n], g, int'($signed(point.i)), int'($signed(point.q))) &&
+          got != epoch_llr(measure_epoch[n] - 1, g, int'($signed(point.i)), int'($signed(point.q))))
+        measure_seen[n] = at;
+
     for (int e = 0; e < epochs_opened; e++)
       if (!added[g][e] && open_cycle[e] <= at) begin
         candidates[g][e] = 1'b1;
@@ -502,11 +509,8 @@ module srq_top_tb;
     lowest = 0;
     while (!hits[lowest])
       lowest++;
-    if ((set & ((64'd1 << lowest) - 1)) != 0) begin
+    if ((set & ((64'd1 << lowest) - 1)) != 0)
       candidates[g] = set & ~((64'd1 << lowest) - 1);
-      if (switch_cycle[lowest][g] < 0)
-        switch_cycle[lowest][g] = at;
-    end
   endtask
 
   // core side: points in, LLRs out
@@ -744,7 +748,7 @@ module srq_top_tb;
           active = -1;
         end else if (!ahb_hreadyout) begin
           xfers[active].waits++;
-          if (xfers[active].waits > 3000) begin
+          if (xfers[active].waits > 3 * REFRESH_LIMIT) begin
             fail($sformatf("%s hung with HREADYOUT low", xfer_text(xfers[active])));
             finish_run();
           end
@@ -883,13 +887,15 @@ module srq_top_tb;
 
   task automatic wait_idle(input string what);
     xfer_t x;
-    for (int n = 0; n < 300; n++) begin
+    int start;
+    start = cycle;
+    while (cycle - start < 2 * REFRESH_LIMIT) begin
       ahb_read(A_STATUS, x);
       expect_okay(x, "STATUS poll");
       if (!x.resp && !x.rdata[0])
         return;
     end
-    fail($sformatf("STATUS.busy never cleared (%s)", what));
+    fail($sformatf("STATUS.busy stayed set for %0d cycles (%s)", cycle - start, what));
   endtask
 
   // checks of one transfer against an op
@@ -1133,6 +1139,7 @@ module srq_top_tb;
           measure_at.push_back(base + int'(op[95:64]));
           measure_epoch.push_back(int'(op[63:32]));
           measure_qubit.push_back(int'(op[111:96]));
+          measure_seen.push_back(-1);
         end
         OP_CHECK_PD:
           check_pd(int'(op[111:96]), int'(op[63:32]));
@@ -1180,72 +1187,77 @@ module srq_top_tb;
       @(negedge fabric_clk);
   endtask
 
-  // A round end is moved against a push command, one cycle at a time, to find the earliest strobe that still
-  // finds the push running. The traffic has a gap around each nominal round end, so the shots are the same
-  // wherever the strobe falls in it, and the pushed records equal those in the tiles.
-  task automatic push_search(input int trials, input int first, input int spacing, input int packed_args);
+  // A round end is moved against a push command, one cycle at a time, toward the cycle where the two meet.
+  // Either the push is taken and the round end is an overrun, or the round end is accepted and the push gets
+  // ERROR. WFLOOR is at its maximum, so a refresh keeps every record, and each strobe falls in a gap in the
+  // traffic, so a refresh accumulates the same shots wherever the strobe falls.
+  task automatic push_race(input int trials, input int first, input int spacing, input int packed_args);
     int low;
     int high;
-    int qubit;
-    int epoch0;
-    int best_length;
+    int zero_set;
+    int first_set;
+    int watched [2];
     low = -1;
     high = 16;
-    best_length = -1;
-    qubit = packed_args & 255;
-    epoch0 = packed_args >>> 16;
+    zero_set = (packed_args >>> 24) & 255;
+    first_set = (packed_args >>> 16) & 255;
+    watched[0] = (packed_args >>> 8) & 255;
+    watched[1] = packed_args & 255;
     for (int j = 0; j < trials; j++) begin
       int nominal;
       int offset;
       int strobe_at;
       int start;
+      bit taken;
+      string winner;
+      logic [31:0] overruns;
+      logic [31:0] refreshes;
       xfer_t command;
       xfer_t clear;
+      xfer_t x;
       nominal = base + first + j * spacing;
       offset = high - low > 1 ? (low + high) / 2 : high;
+      ahb_read(A_OVERRUN, x);
+      expect_okay(x, "OVERRUN ahead of a push race");
+      overruns = x.rdata;
+      ahb_read(A_REFRESHES, x);
+      expect_okay(x, "REFRESHES ahead of a push race");
+      refreshes = x.rdata;
       wait_cycle(nominal - 16);
       @(negedge fabric_clk);
       start = cycle;
       strobe_at = start + 2 + offset;
       add_pulse(strobes, strobe_at, 1, "round end");
-      open_cycle[epoch0 + j] = strobe_at;
-      close_cycle[epoch0 + j] = strobe_at + 1000;
-      if (epoch0 + j + 1 > epochs_opened)
-        epochs_opened = epoch0 + j + 1;
       ahb_write(A_CMD, 32'h1, command);
       if (command.aborted)
         fail("push command cut by a fabric reset");
+      taken = !command.resp;
+      winner = taken ? "push" : "refresh";
       ahb_write(A_CMD, 32'h2, clear);
       expect_error(clear, "clear while a push or refresh runs");
-      read_expect(A_STATUS, command.resp ? 32'h03 : 32'h07, "STATUS with a refresh beside a push or alone");
+      read_expect(A_STATUS, taken ? 32'h05 : 32'h03, {"STATUS while the ", winner, " runs"});
       if (verbose)
-        $display("trial %0d: strobe %0d cycles after the push command, push %s", j, offset + 2,
-                 command.resp ? "refused" : "taken");
-      if (!command.resp && offset < high)
+        $display("trial %0d: strobe %0d cycles after the push command, the %s runs", j, offset + 2, winner);
+
+      // the job that lost must not run later either
+      wait_cycle(strobe_at + REFRESH_LIMIT);
+      wait_idle("push race");
+      read_expect(A_OVERRUN, taken ? overruns + 1 : overruns, {"OVERRUN after the ", winner, " won"});
+      read_expect(A_REFRESHES, (taken ? refreshes : refreshes + 1) & 32'hffff, {"REFRESHES after the ", winner,
+                  " won"});
+      for (int n = 0; n < 2; n++)
+        read_stats(watched[n], watched[n], taken ? zero_set : first_set + j);
+      write_okay(A_CMD, 32'h2, "clear after a push race");
+      wait_idle("clear after a push race");
+
+      if (taken && offset < high)
         high = offset;
-      else if (command.resp && offset > low)
+      else if (!taken && offset > low)
         low = offset;
-      wait_cycle(strobe_at + 1000 + LATENCY + 2);
-      if (switch_cycle[epoch0 + j][qubit] < 0) begin
-        fail($sformatf("trial %0d: no LLR of qubit %0d showed the refreshed record", j, qubit));
-      end else begin
-        int length;
-        length = switch_cycle[epoch0 + j][qubit] - strobe_at;
-        if (verbose)
-          $display("trial %0d: refresh took %0d cycles", j, length);
-        if (length >= 1000)
-          fail($sformatf("refresh after a push took %0d cycles", length));
-        if (!command.resp && offset == high)
-          best_length = length;
-        if (length > refresh_worst)
-          refresh_worst = length;
-      end
     end
     if (high >= 16 || low < 0)
-      fail($sformatf("the push search did not bracket the round end (%0d, %0d)", low, high));
-    $display("round end %0d cycles after the push command still found the push running", high + 2);
-    if (best_length >= 0)
-      $display("FIGURE refresh_after_push_cycles %0d", best_length);
+      fail($sformatf("the push race did not bracket the round end (%0d, %0d)", low, high));
+    $display("a round end %0d cycles after the push command met the push", high + 2);
   endtask
 
   // one parameter word, written through its staged low half, with a reset landing in the high-half transfer
@@ -1326,8 +1338,8 @@ module srq_top_tb;
     read_expect(A_STATUS, 32'h10, "STATUS after reset");
     read_expect(A_OVERRUN, 32'h0, "OVERRUN after reset");
     read_expect(A_REFRESHES, 32'h0, "REFRESHES after reset");
-    read_expect(A_WFLOOR, 32'd30, "WFLOOR after reset");
-    read_expect(A_VFLOOR, 32'd300, "VFLOOR after reset");
+    read_expect(A_WFLOOR, 32'd16, "WFLOOR after reset");
+    read_expect(A_VFLOOR, 32'd400, "VFLOOR after reset");
   endtask
 
   // Both resets at their minimum lengths, in a random order and overlap, at a random cycle of a busy window,
@@ -1432,10 +1444,10 @@ module srq_top_tb;
     wait_cycles(4);
     repeat (4)
       @(negedge fabric_clk);
-    read_expect(A_WFLOOR, x.resp ? 32'd30 : 32'h0055, "WFLOOR after the first write past a core reset");
+    read_expect(A_WFLOOR, x.resp ? 32'd16 : 32'h0055, "WFLOOR after the first write past a core reset");
     write_okay(A_WFLOOR, 32'h0077, "WFLOOR write after a core reset has settled");
     read_expect(A_WFLOOR, 32'h0077, "WFLOOR");
-    write_okay(A_WFLOOR, 32'd30, "WFLOOR");
+    write_okay(A_WFLOOR, 32'd16, "WFLOOR");
     write_okay(addr + 16'd4, 32'h0bad_cafe, "high half staged ahead of a core reset");
     read_expect(addr, 32'h600d_f00d, "low half staged ahead of a core reset");
     read_expect(addr + 16'd4, 32'h0bad_cafe, "high half");
@@ -1475,7 +1487,7 @@ module srq_top_tb;
 
   task automatic run_call(input int id, input int x, input int y, input int z);
     case (id)
-      CALL_PUSH_SEARCH: push_search(x >>> 20, x & 32'hfffff, y, z);
+      CALL_PUSH_RACE: push_race(x >>> 20, x & 32'hfffff, y, z);
       CALL_CORE_SWEEP: reset_sweep(1'b1, 16'(x), y);
       CALL_FABRIC_SWEEP: reset_sweep(1'b0, 16'(x), y);
       CALL_RESET_BOTH: reset_both(x, y, 16'(z));
@@ -1501,7 +1513,7 @@ module srq_top_tb;
     end
     for (int n = 0; n < measure_at.size(); n++) begin
       int at;
-      at = switch_cycle[measure_epoch[n]][measure_qubit[n]];
+      at = measure_seen[n];
       if (at < 0) begin
         note_error($sformatf("no LLR of qubit %0d showed the record of epoch %0d", measure_qubit[n], measure_epoch[n]));
       end else begin
@@ -1513,8 +1525,8 @@ module srq_top_tb;
     end
     if (refresh_worst >= 0) begin
       $display("FIGURE refresh_cycles %0d", refresh_worst);
-      if (refresh_worst >= 1000)
-        note_error($sformatf("a refresh took %0d cycles", refresh_worst));
+      if (refresh_worst > REFRESH_LIMIT)
+        note_error($sformatf("a refresh took %0d cycles, over the limit of %0d", refresh_worst, REFRESH_LIMIT));
     end
   endtask
 

@@ -35,7 +35,7 @@ OP_STREAM = 23
 
 F_ERROR, F_EITHER, F_PIPE, F_FAST, F_NOW, F_SCALES = (1 << n for n in range(6))
 
-CALL_PUSH_SEARCH, CALL_CORE_SWEEP, CALL_FABRIC_SWEEP, CALL_RESET_BOTH = 1, 2, 3, 4
+CALL_PUSH_RACE, CALL_CORE_SWEEP, CALL_FABRIC_SWEEP, CALL_RESET_BOTH = 1, 2, 3, 4
 CALL_CORE_PENDING, CALL_FABRIC_PENDING, CALL_CORE_FIRST, CALL_FABRIC_EARLY = 5, 6, 7, 8
 
 A_ID, A_CTRL, A_CMD, A_STATUS = 0x0000, 0x0004, 0x0008, 0x000C
@@ -44,8 +44,14 @@ ID_VALUE = 0x5352 << 16 | TILES << 8 | QPT
 
 CORE_WAITS = 2
 REFRESH_LIMIT = 1000
-NOMINAL_REFRESH = 700
 LATENCY = 13
+
+# A refresh runs for at least this long (the M-step alone issues its records over 767 cycles), so a strobe
+# earlier than this after an accepted round end must find the refresh running.
+REFRESH_MIN = 900
+
+# round ends far enough apart for the read-backs that follow each refresh
+PERIOD = REFRESH_LIMIT + 600
 
 # rough cost of one AHB transfer in core cycles, for the watchdog
 CROSSING = 30
@@ -200,8 +206,8 @@ class Case:
         self.stats = None
         self.suspend = 1
         self.decay = 3
-        self.wfloor = 30
-        self.vfloor = 300
+        self.wfloor = 16
+        self.vfloor = 400
         self.overrun = 0
         self.refreshes = 0
 
@@ -254,18 +260,19 @@ class Case:
     def ctrl(self, suspend):
         self.write_reg(A_CTRL, suspend | self.decay << 4)
 
-    def check_regs(self, status=None):
+    def check_regs(self, status=None, refreshes=True):
         self.read(A_ID, ID_VALUE, flags=F_FAST)
         self.read(A_CTRL, self.suspend | self.decay << 4, waits=CORE_WAITS)
         self.read(A_OVERRUN, self.overrun, waits=CORE_WAITS)
-        self.read(A_REFRESHES, self.refreshes & 0xFFFF, waits=CORE_WAITS)
+        if refreshes:
+            self.read(A_REFRESHES, self.refreshes & 0xFFFF, waits=CORE_WAITS)
         self.read(A_WFLOOR, self.wfloor, waits=CORE_WAITS)
         self.read(A_VFLOOR, self.vfloor, waits=CORE_WAITS)
         if status is not None:
             self.read(A_STATUS, status, waits=CORE_WAITS)
 
     def core_reset_state(self):
-        self.suspend, self.decay, self.wfloor, self.vfloor = 1, 3, 30, 300
+        self.suspend, self.decay, self.wfloor, self.vfloor = 1, 3, 16, 400
         self.overrun = 0
         self.refreshes = 0
 
@@ -283,7 +290,7 @@ class Case:
 
     def wait_idle(self):
         self.op(OP_WAIT_IDLE)
-        self.estimate += 1200
+        self.estimate += REFRESH_LIMIT + 200
 
     def deadline(self, rel):
         self.op(OP_DEADLINE, x=rel)
@@ -310,6 +317,11 @@ class Case:
             if old == entry:
                 return index
         self.stats_sets.append(entry)
+        assert len(self.stats_sets) <= MAX_STATS, "too many statistics sets"
+        return len(self.stats_sets) - 1
+
+    def new_stats_slot(self, stats):
+        self.stats_sets.append([list(row) for row in stats])
         assert len(self.stats_sets) <= MAX_STATS, "too many statistics sets"
         return len(self.stats_sets) - 1
 
@@ -347,11 +359,19 @@ class Case:
         self.stats = [[(0, 0)] * CLASSES for _ in range(QUBITS)]
         self.wait_idle()
 
-    def push(self, settle_by=None):
-        """Push the master copy; the records are settled in the tiles by rel cycle settle_by of this segment."""
+    def push(self, settle_by=None, strobe=False):
+        """Push the master copy; the records are settled in the tiles by rel cycle settle_by of this segment.
+
+        With strobe, a round end comes during the push. The caller makes sure that a later round end decides
+        the live buffers."""
         epoch = self.new_epoch(self.master, self.scales)
         self.op(OP_OPEN, F_NOW, x=0, y=epoch)
         self.write(A_CMD, 1, waits=CORE_WAITS)
+        if strobe:
+            assert self.suspend
+            self.op(OP_STROBE, F_NOW, x=6, y=1)
+            self.wait(10)
+            self.read(A_STATUS, 0x15, waits=CORE_WAITS)
         self.wait_idle()
         self.op(OP_CLOSE, F_NOW, x=LATENCY + 8, y=epoch)
         if self.rebased and settle_by is not None:
@@ -455,8 +475,10 @@ class Case:
             shots.append(model.ShotRecord(i, q, *result.resp, g % QPT, 1))
         return shots
 
-    def round_end(self, rel, kind, length=1, emit=True, window=None):
-        """A round end at rel; kind is accepted, overrun or suspended. Returns the new epoch if accepted."""
+    def round_end(self, rel, kind, length=1, emit=True, window=None, job="refresh"):
+        """A round end at rel; kind is accepted, overrun or suspended. Returns the new epoch if accepted.
+
+        An overrun meets a running refresh unless job names the push or clear that the caller has started."""
         if emit:
             self.op(OP_STROBE, x=rel, y=length)
         cut = rel + 4
@@ -479,8 +501,9 @@ class Case:
             self.accepted_at = rel
             result = epoch
         elif kind == "overrun":
-            assert self.accepted_at is not None and rel < self.accepted_at + NOMINAL_REFRESH - 100, \
-                f"{self.name}: overrun at {rel} is not clearly inside a refresh"
+            if job == "refresh":
+                assert self.accepted_at is not None and rel < self.accepted_at + REFRESH_MIN, \
+                    f"{self.name}: overrun at {rel} is not clearly inside a refresh"
             self.overrun = min(self.overrun + 1, 0xFFFF)
             result = None
         else:
@@ -492,9 +515,11 @@ class Case:
         return result
 
     def pick_probe(self, g, old, new):
-        """A point whose LLR differs between two records of qubit g, or None."""
-        old_words, old_scales = self.epochs[old][0][g], self.epochs[old][1][g]
-        new_words, new_scales = self.epochs[new][0][g], self.epochs[new][1][g]
+        """A point whose LLR differs between two epochs' records of qubit g, or None."""
+        return self.pick_probe_words(self.epochs[old][0][g], self.epochs[old][1][g], self.epochs[new][0][g],
+                                     self.epochs[new][1][g])
+
+    def pick_probe_words(self, old_words, old_scales, new_words, new_scales):
         if None in old_words or None in new_words:
             return None
         means = [model.unpack_record(word) for word in new_words]
@@ -589,7 +614,7 @@ def refresh_round(case, rel, following, samples, probe=True, length=1, kind="acc
         if point is not None:
             probe_traffic = Traffic(traffic.rate, traffic.tiles, traffic.qubits, (LAST_TILE, LAST_QUBIT, *point))
             case.set_traffic(rel + 12, probe_traffic)
-            case.set_traffic(rel + REFRESH_LIMIT, traffic)
+            case.set_traffic(rel + REFRESH_LIMIT + 100, traffic)
             case.measure(LAST, rel, epoch)
     if samples:
         case.at(rel + 20)
@@ -619,9 +644,11 @@ def workload():
     case.set_traffic(21, IDLE)
     case.op(OP_LATENCY, x=20)
     case.set_traffic(40, FULL)
-    case.op(OP_COUNT, x=100, y=5500)
-    period = 1100
+
+    # the fabric runs at 4 ns here, so the read-backs need a longer round
+    period = PERIOD + 200
     ends = [period * n for n in range(1, 6)]
+    case.op(OP_COUNT, x=100, y=ends[-1])
     for n, rel in enumerate(ends):
         following = ends[n + 1] if n + 1 < len(ends) else rel + period
         refresh_round(case, rel, following, [(37 * n + 5) % QUBITS, LAST])
@@ -636,30 +663,31 @@ def rounds():
     case.prologue(decay=3, wfloor=20, vfloor=256)
     case.rebase()
     case.set_traffic(0, FULL)
-    refresh_round(case, 1000, 2100, [0, 64])
-    set_decay(case, 4, 2100)
+    ends = [1000 + PERIOD * n for n in range(5)]
+    refresh_round(case, ends[0], ends[1], [0, 64])
+    set_decay(case, 4, ends[1])
 
     # tiles 0 to 7 have no point from the strobe to four cycles after the cut
-    case.set_traffic(2100 + 1, Traffic(tiles=0xFF00))
-    case.set_traffic(2100 + 9, FULL)
-    refresh_round(case, 2100, 3200, [3, 77])
-    set_decay(case, 5, 3200)
+    case.set_traffic(ends[1] + 1, Traffic(tiles=0xFF00))
+    case.set_traffic(ends[1] + 9, FULL)
+    refresh_round(case, ends[1], ends[2], [3, 77])
+    set_decay(case, 5, ends[2])
 
     # sparse traffic
-    case.set_traffic(3200 - 80, Traffic(rate=90))
-    case.set_traffic(3200 + 10, FULL)
-    refresh_round(case, 3200, 4300, [12, 99], traffic=FULL)
-    set_decay(case, 6, 4300)
+    case.set_traffic(ends[2] - 80, Traffic(rate=90))
+    case.set_traffic(ends[2] + 10, FULL)
+    refresh_round(case, ends[2], ends[3], [12, 99], traffic=FULL)
+    set_decay(case, 6, ends[3])
 
     # no point on any tile in the strobe or the cut cycle
-    case.set_traffic(4300 - 1, IDLE)
-    case.set_traffic(4300 + 6, FULL)
-    refresh_round(case, 4300, 5400, [])
-    case.at(4300 + 30)
+    case.set_traffic(ends[3] - 1, IDLE)
+    case.set_traffic(ends[3] + 6, FULL)
+    refresh_round(case, ends[3], ends[4], [])
+    case.at(ends[3] + 30)
     case.read_stats(ALL)
     case.read_params(list(range(0, QPT)) + list(range(QUBITS - QPT, QUBITS)))
     case.check_regs(status=0x00)
-    case.estimate += 5400
+    case.estimate += ends[4]
     return case
 
 
@@ -668,107 +696,168 @@ def overrun():
     case.prologue(decay=3, wfloor=20, vfloor=256)
     case.rebase()
     case.set_traffic(0, FULL)
+    ends = [1000 + PERIOD * n for n in range(4)]
 
     # a strobe held for two cycles counts once
-    refresh_round(case, 1000, 2100, [1, 90], length=2)
+    refresh_round(case, ends[0], ends[1], [1, 90], length=2)
     case.read(A_OVERRUN, 0, waits=CORE_WAITS)
 
     # back-to-back strobes
-    case.round_end(2100, "accepted")
-    case.round_end(2102, "overrun")
-    case.at(2100 + 60)
+    case.round_end(ends[1], "accepted")
+    case.round_end(ends[1] + 2, "overrun")
+    case.at(ends[1] + 60)
     case.read(A_STATUS, 0x03, waits=CORE_WAITS)
-    case.before(2100 + 400)
+    case.before(ends[1] + 400)
     case.read(A_OVERRUN, 1, waits=CORE_WAITS)
 
-    # a strobe during the shot collection and one during the M-step; after the first, qubits 0 to 3 of every
-    # tile get no point, so the next accepted round must find them unseen
-    case.round_end(3200, "accepted")
-    case.round_end(3240, "overrun")
-    case.set_traffic(3245, Traffic(qubits=0xF0))
-    case.round_end(3600, "overrun")
-    case.set_traffic(4300 + 5, FULL)
-    case.round_end(4300, "accepted")
-    case.at(4300 + 100)
+    # strobes during the shot collection, early in the M-step and late in it; after the first, qubits 0 to 3
+    # of every tile get no point, so the next accepted round must find them unseen
+    case.round_end(ends[2], "accepted")
+    case.round_end(ends[2] + 40, "overrun")
+    case.set_traffic(ends[2] + 45, Traffic(qubits=0xF0))
+    case.round_end(ends[2] + 400, "overrun")
+    case.round_end(ends[2] + REFRESH_MIN - 50, "overrun")
+    case.set_traffic(ends[3] + 5, FULL)
+    case.round_end(ends[3], "accepted")
+    case.at(ends[3] + 100)
     case.read(A_STATUS, 0x03, waits=CORE_WAITS)
-    case.before(4300 + 400)
+    case.read(A_OVERRUN, 4, waits=CORE_WAITS)
+    case.before(ends[3] + 400)
     watched = [g for t in (0, 7, 8, 15) for g in range(t * QPT, t * QPT + QPT)]
     case.read_params(watched)
     case.read_stats(watched)
-    case.read(A_OVERRUN, 3, waits=CORE_WAITS)
+    case.read(A_OVERRUN, 4, waits=CORE_WAITS)
     case.write_reg(A_OVERRUN, 0x1234)
     case.read(A_OVERRUN, 0, waits=CORE_WAITS)
     case.check_regs(status=0x00)
-    case.estimate += 4400
+    case.estimate += ends[3] + 4000
     return case
 
 
 def overlap():
     case = Case("overlap", 41)
-    case.prologue(decay=3, wfloor=20, vfloor=256)
+    case.prologue(decay=3, wfloor=20, vfloor=400)
     case.rebase()
     case.set_traffic(0, FULL)
-    refresh_round(case, 1000, 2200, [], probe=False)
-
-    # round ends moved against push commands; the bench places each strobe inside a gap in the traffic
-    trials = 4
-    first = 2400
-    spacing = 1500
-    first_epoch = len(case.epochs)
-    for j in range(trials):
-        nominal = first + j * spacing
-        case.set_traffic(nominal - 22, IDLE)
-        epoch = case.round_end(nominal, "accepted", emit=False, window=(nominal - 16, nominal + 14 + REFRESH_LIMIT))
-        assert epoch == first_epoch + j
-        point = case.pick_probe(LAST, epoch - 1, epoch)
-        assert point is not None, "no probe point tells the push-search records apart"
-        case.set_traffic(nominal + 26, Traffic(probe=(LAST_TILE, LAST_QUBIT, *point)))
-        case.set_traffic(nominal + 1060, FULL)
-    case.op(OP_CALL, a=CALL_PUSH_SEARCH, x=trials << 20 | first, y=spacing, z=first_epoch << 16 | LAST)
-    after = first + trials * spacing
 
     # push and clear refused while a refresh runs, and a window read held until it ends
-    epoch = case.round_end(after, "accepted")
-    case.at(after + 50)
+    case.round_end(1000, "accepted")
+    case.at(1050)
     case.write(A_CMD, 1, flags=F_ERROR)
     case.write(A_CMD, 2, flags=F_ERROR)
+    case.write(A_CMD, 3, flags=F_ERROR)
     case.read(A_STATUS, 0x03, waits=CORE_WAITS)
-    case.before(after + 400)
+    case.before(1400)
     word = case.master[70][1]
     case.read(param_addr(70, 1), word & MASK32, waits=60)
     case.read(param_addr(70, 1) + 4, word >> 32)
     case.read_stats([70, 71])
+    case.read(A_REFRESHES, case.refreshes, waits=CORE_WAITS)
 
-    # push refused during a push, and CMD with both bits
-    case.at(after + 1100)
+    # New records for the last tile are pushed with the rounds running, and a round end comes during the push.
+    # The strobe falls in a gap in the traffic. The probe tells the pushed records of the last qubit from those
+    # that a refresh of this round would give.
+    gap = 3000
+    last_tile = range(LAST_TILE * QPT, QUBITS)
+    case.load(last_tile, {g: case.calibration.records(g, widen=1.4) for g in last_tile})
+    case.before(gap - 20)
+    case.set_traffic(gap - 10, IDLE)
+    case.advance(gap + 54)
+    shots = case.shots(gap + 54)
+    _, refitted = model.refresh(case.stats, shots, case.master, case.decay, case.wfloor, case.vfloor)
+    point = case.pick_probe_words(case.master[LAST], case.scales[LAST], refitted[LAST], case.scales[LAST])
+    assert point is not None, "no probe point tells the pushed records from refitted ones"
+    case.set_traffic(gap + 160, Traffic(probe=(LAST_TILE, LAST_QUBIT, *point)))
+    case.set_traffic(gap + REFRESH_LIMIT + 200, FULL)
+    pushed = case.new_epoch(case.master, case.scales)
+    case.at(gap)
+    case.op(OP_OPEN, F_NOW, x=0, y=pushed)
     case.write(A_CMD, 1, waits=CORE_WAITS)
+    case.op(OP_STROBE, F_NOW, x=6, y=1)
+    case.wait(10)
+    case.read(A_STATUS, 0x05, waits=CORE_WAITS)
+    case.before(gap + 100)
+    case.round_end(gap + 50, "overrun", emit=False, job="push")
+
+    # push, clear and both refused during a push, and a window read held behind it
     case.write(A_CMD, 1, flags=F_ERROR)
     case.write(A_CMD, 2, flags=F_ERROR)
     case.write(A_CMD, 3, flags=F_ERROR)
     case.read(A_STATUS, 0x05, waits=CORE_WAITS)
     case.read(param_addr(5, 2), case.master[5][2] & MASK32, waits=30)
     case.wait_idle()
+    case.op(OP_CLOSE, F_NOW, x=LATENCY + 8, y=pushed)
+    case.before(gap + 700)
+    case.windows.append((pushed, gap, gap + 730))
 
-    # a round end while a clear runs waits for it; the strobe falls in a gap in the traffic
-    gap = after + 2000
+    # no refresh, no accumulation, and the tiles keep the pushed records
+    case.at(gap + REFRESH_LIMIT + 100)
+    case.read(A_OVERRUN, case.overrun, waits=CORE_WAITS)
+    case.read(A_REFRESHES, case.refreshes, waits=CORE_WAITS)
+    case.read_stats([0, 70, LAST - 1, LAST])
+    case.read_params(last_tile)
+    case.check_regs(status=0x00)
+
+    # a round end during a clear, likewise an overrun
+    gap = 6000
+    case.before(gap - 20)
     case.set_traffic(gap - 10, IDLE)
     case.set_traffic(gap + 160, FULL)
     case.at(gap)
     case.write(A_CMD, 2, waits=CORE_WAITS)
     case.op(OP_STROBE, F_NOW, x=6, y=1)
-    case.wait(20)
-    case.read(A_STATUS, 0x0B, waits=CORE_WAITS)
-    case.before(gap + 120)
+    case.wait(10)
+    case.read(A_STATUS, 0x09, waits=CORE_WAITS)
+    case.write(A_CMD, 1, flags=F_ERROR)
+    case.write(A_CMD, 2, flags=F_ERROR)
+    case.before(gap + 100)
+    case.round_end(gap + 50, "overrun", emit=False, job="clear")
     case.stats = [[(0, 0)] * CLASSES for _ in range(QUBITS)]
-    epoch = case.round_end(gap + 100, "accepted", emit=False, window=(gap, gap + 150 + REFRESH_LIMIT))
-    case.op(OP_OPEN, F_NOW, x=0, y=epoch)
-    case.op(OP_CLOSE, F_NOW, x=REFRESH_LIMIT + 20, y=epoch)
     case.wait_idle()
-    case.read_stats(range(0, 16))
-    case.read_stats(range(112, 128))
-    case.read_params(range(0, 8))
+    case.at(gap + REFRESH_LIMIT + 100)
+    case.read(A_OVERRUN, case.overrun, waits=CORE_WAITS)
+    case.read(A_REFRESHES, case.refreshes, waits=CORE_WAITS)
+    case.read_stats([0, 1, 64, LAST])
+    case.read_params([0, LAST])
+
+    # the next accepted round starts from the cleared statistics and the shots after the overrun
+    ends = [8000, 8000 + PERIOD]
+    refresh_round(case, ends[0], ends[1], [3, LAST])
+    case.at(ends[1] - 100)
     case.check_regs(status=0x00)
-    case.estimate += gap + 2000
+
+    # Round ends moved against push commands, one cycle at a time. WFLOOR at its maximum makes every refresh
+    # keep its records, and each trial ends with a clear, so the state after a trial is the same whichever job
+    # ran. Each strobe falls inside a gap in the traffic.
+    case.write_reg(A_WFLOOR, 0xFFFF)
+    case.clear()
+    zero_set = case.stats_slot()
+    trials = 4
+    first = ends[1] + 600
+    spacing = PERIOD
+    first_set = None
+    for j in range(trials):
+        nominal = first + j * spacing
+        case.set_traffic(nominal - 22, IDLE)
+        case.set_traffic(nominal + 26, FULL)
+        case.advance(nominal + 4)
+        shots = case.shots(nominal + 4)
+        stats, params = model.refresh(case.stats, shots, case.master, case.decay, case.wfloor, case.vfloor)
+        assert params == case.master
+        slot = case.new_stats_slot(stats)
+        first_set = slot if first_set is None else first_set
+        assert slot == first_set + j
+        case.last = [None] * QUBITS
+        case.maybe_live = set()
+        case.now_min = nominal
+    case.before(first - 100)
+    case.op(OP_CALL, a=CALL_PUSH_RACE, x=trials << 20 | first, y=spacing,
+            z=zero_set << 24 | first_set << 16 | 70 << 8 | LAST)
+    case.write_reg(A_OVERRUN, 0)
+    case.read_stats([0, LAST])
+    case.read_params(range(0, 8))
+    case.check_regs(status=0x00, refreshes=False)
+    case.estimate += first + trials * spacing + 3000
     return case
 
 
@@ -777,7 +866,7 @@ def suspend():
     case.prologue(decay=3, wfloor=20, vfloor=256)
     case.rebase()
     case.set_traffic(0, FULL)
-    period = 1100
+    period = PERIOD
     case.round_end(1000, "accepted")
 
     # suspend while the refresh runs; it completes
@@ -787,7 +876,7 @@ def suspend():
     case.read_params([3, 100])
 
     # new calibration loaded while rounds go on
-    end_load = 1000 + 700 + 7000
+    end_load = 1000 + REFRESH_LIMIT + 7000
     rel = 1000 + period
     while rel < end_load + 600:
         case.round_end(rel, "suspended")
@@ -797,7 +886,10 @@ def suspend():
     records = [case.calibration.records(g, widen=1.3) for g in range(QUBITS)]
     case.load(range(0, QUBITS, 2), records, scales)
     case.clear()
-    case.push(settle_by=resume_at)
+
+    # a round end during the push is only discarded, because the top is suspended
+    case.push(settle_by=resume_at, strobe=True)
+    case.before(rel - period - 100)
     case.read_params([0, 50, 127])
     case.read_stats([0, 127])
     case.at(resume_at)
@@ -822,12 +914,12 @@ def reset_core():
     case.prologue(decay=3, wfloor=20, vfloor=256)
     case.rebase()
     case.set_traffic(0, FULL)
-    settled = refresh_round(case, 1000, 2000, [4, 120], probe=False)
+    settled = refresh_round(case, 1000, 2500, [4, 120], probe=False)
 
     # the core reset alone in mid-traffic, with no job running
-    case.at(1900)
-    case.op(OP_CORE_RESET, x=2200, y=16)
-    case.at(2260)
+    case.at(2400)
+    case.op(OP_CORE_RESET, x=2500, y=16)
+    case.at(2560)
     case.core_reset_state()
     case.check_regs(status=0x10)
     case.read_params([4, 120])
@@ -875,7 +967,7 @@ def reset_core():
     case.read_params(range(0, 16))
     case.read_stats(range(112, 128))
     case.check_regs(status=0x00)
-    case.estimate += 4000
+    case.estimate += 3000 + REFRESH_LIMIT
     return case
 
 
@@ -913,7 +1005,7 @@ def reset_fabric():
     # the fabric reset in each cycle of a transfer
     case.op(OP_CALL, a=CALL_FABRIC_SWEEP, x=param_addr(12, 1), y=8)
     case.op(OP_CALL, a=CALL_FABRIC_SWEEP, x=param_addr(13, 0), y=8)
-    case.estimate += 16 * 150 + 2000
+    case.estimate += 16 * 150 + 1000 + REFRESH_LIMIT
     case.write_reg(A_WFLOOR, 20)
 
     case.rebase()
@@ -922,7 +1014,7 @@ def reset_fabric():
     case.read_params(range(0, 16))
     case.read_stats(range(112, 128))
     case.check_regs(status=0x00)
-    case.estimate += 2000
+    case.estimate += 800 + REFRESH_LIMIT
     return case
 
 
@@ -937,7 +1029,7 @@ def reset_both():
     case.op(OP_STROBE, x=1000, y=1)
     case.op(OP_OPEN, x=1000, y=epoch)
     case.op(OP_CALL, a=CALL_RESET_BOTH, x=1020, y=1600, z=param_addr(20, 0))
-    case.estimate += 2000
+    case.estimate += 1000 + REFRESH_LIMIT
     case.core_reset_state()
     case.stats = None
     case.master = [[None] * CLASSES for _ in range(QUBITS)]
@@ -969,7 +1061,7 @@ def reset_both():
     case.read_params(range(64, 80))
     case.read_stats(range(0, 16))
     case.check_regs(status=0x00)
-    case.estimate += 2000
+    case.estimate += 1000 + REFRESH_LIMIT
     return case
 
 
@@ -1103,7 +1195,7 @@ def ahb():
     case.read_params(tile0)
     case.read_stats(tile0)
     case.check_regs(status=0x00)
-    case.estimate += 5000
+    case.estimate += 7000 + REFRESH_LIMIT
     return case
 
 
@@ -1140,7 +1232,7 @@ def refit():
     mask = sum(1 << t for t in tiles)
     traffic = Traffic(tiles=mask)
     case.set_traffic(0, traffic)
-    period = 1100
+    period = PERIOD
     for n in range(1, 9):
         rel = n * period
         case.round_end(rel, "accepted")
