@@ -22,7 +22,11 @@ if {![info exists ::env(SRQ_SCAN_EN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written with SRQ_VIEWS set and no driving cell, since
+# write_timing_model would add the driver's delay to every arc of the view.
+if {![info exists ::env(SRQ_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers

@@ -84,7 +84,26 @@ cell area without fill.
      - n/a
      - n/a
      - 158,777 with macros
+   * - top_cts_1
+     - 049ef6a
+     - clock tree, global route stopped
+     - -1,252 (no setup repair)
+     - -982,000
+     - -2.6 (FF)
+     - 47,669 at 15 iterations
+     - n/a
+     - 162,380 with macros
+   * - top_cts_2
+     - bd25dd3 and uncommitted M-step
+     - clock tree, global route stopped
+     - -267.3
+     - -92,100
+     - -43.3 (FF)
+     - 896 at round 2, iteration 25
+     - n/a
+     - 155,884 with macros
 
 Sign-off of the second routed tile (``signoff_srq_tile.txt``, run 2) passed
 23 checks and missed port-register skew and the VSS drop by a small margin.
-The top has not been routed.
+The top has not been routed. Neither of its global routes converged
+(``top_cts_1`` on the old RTL, ``top_cts_2`` on the smaller M-step).

@@ -10,18 +10,22 @@ tile_slow = "srq_tile_WC.lib"
 tile_typical = "srq_tile_TC.lib"
 tile_fast = "srq_tile_BC.lib"
 
+# The GDS holds the tiles' own layout, merged from the tile's build. Sign-off
+# writes the final netlist and extracts the parasitics itself; the flow's
+# 6_final.v and 6_final.spef beside the database go to the chip with the views.
 [files]
 synth = "build/srq_top/results/asap7/srq_top/base/1_2_yosys.v"
 odb = "build/srq_top/results/asap7/srq_top/base/6_final.odb"
 gds = "build/srq_top/results/asap7/srq_top/base/6_final.gds"
 
-# The scan ports carry data only in shift. In func they get half the period
-# of their chain's clock each way, as the constraints give them.
+# The scan ports carry data only in shift. In func the chain ports get a tenth
+# of their chain's period outside each way, as the constraints give them, and
+# scan_en half of it.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -36,7 +40,7 @@ sdc = ["constraints/srq_top.shift.sdc"]
 [[macro]]
 name = "srq_tile"
 lef = "$tile_views/srq_tile.lef"
-gds = "build/srq_tile/results/asap7/srq_tile/base/6_final.gds"
+gds = "$tile_views/6_final.gds"
 lib = { slow = "$tile_views/$tile_slow", typical = "$tile_views/$tile_typical", fast = "$tile_views/$tile_fast" }
 
 # The kit ships no usable model of either SRAM, so the project's own models

@@ -5,7 +5,8 @@ source $::env(SRQ_TOP_FLOW)/scan.tcl
 # the timing-driven placement and its repair see the stitched chains. With
 # -skip_io it diverged (GPL-0305), so the placed pins are kept in.
 global_placement -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
 
 # scan chains
 # The top's core flops form chains 16 to 18 and its fabric flops chain 19. A

@@ -21,10 +21,13 @@ SRQ_TILE_VIEWS ?= $(PROJECT_ROOT)/build/srq_tile/results/asap7/srq_tile/base
 ifneq ($(wildcard $(SRQ_TILE_VIEWS)/srq_tile.lef),)
 export SRQ_TILE_LEF = $(SRQ_TILE_VIEWS)/srq_tile.lef
 export SRQ_TILE_SLOW_LIB = $(SRQ_TILE_VIEWS)/srq_tile_WC.lib
+export SRQ_TILE_TYPICAL_LIB = $(SRQ_TILE_VIEWS)/srq_tile_TC.lib
 export SRQ_TILE_FAST_LIB = $(SRQ_TILE_VIEWS)/srq_tile_BC.lib
+export SRQ_TILE_GDS = $(SRQ_TILE_VIEWS)/6_final.gds
 else
 export SRQ_TILE_LEF = $(PROJECT_ROOT)/build/srq_top/abstract/srq_tile.lef
 export SRQ_TILE_SLOW_LIB = $(PROJECT_ROOT)/build/srq_top/abstract/srq_tile_slow.lib
+export SRQ_TILE_TYPICAL_LIB = $(PROJECT_ROOT)/build/srq_top/abstract/srq_tile_typ.lib
 export SRQ_TILE_FAST_LIB = $(PROJECT_ROOT)/build/srq_top/abstract/srq_tile_fast.lib
 endif
 
@@ -32,6 +35,7 @@ export ADDITIONAL_LEFS = $(SRQ_TILE_LEF) $(SRQ_SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRQ_TILE_SLOW_LIB) $(SRQ_SRAM_LIBS)
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRQ_TILE_SLOW_LIB) $(SRQ_SRAM_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRQ_TILE_FAST_LIB) $(SRQ_SRAM_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRQ_TILE_TYPICAL_LIB) $(SRQ_SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # constraints
@@ -72,11 +76,36 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(SRQ_TOP_FLOW)/pdn.tcl
 
 # placement
+# With the stock step bound of 1.05 the placer diverged on the top after the
+# M-step shrank: near iteration 400 the wirelength grew 50 times, cells were
+# thrown over the tiles and the overflow then held at 0.84. A bound of 1.02
+# took it down steadily, to 0.17 by iteration 1,050.
 export PLACE_DENSITY = 0.45
+export MAX_PLACE_STEP_COEF = 1.02
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRQ_TOP_FLOW)/chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(SRQ_TOP_FLOW)/place.tcl
 
 # clock tree
+# Clock wires are estimated on M5, where the tree is routed. The SRAMs and
+# tiles leave the core clock for the build. The SRAMs then join the register
+# tree, and each tile a tree net early by the insertion delay that its
+# Liberty view gives.
+export LAYER_PARASITICS_FILE = $(SRQ_TOP_FLOW)/set_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(SRQ_TOP_FLOW)/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRQ_TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export SRQ_CLOCK_LAYERS = M5-M6
+export PRE_GLOBAL_ROUTE_TCL = $(SRQ_TOP_FLOW)/route.tcl
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final
+# The tile's GDS is merged in. The kit's SRAM cells have no layout.
+export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = $(SRQ_TOP_FLOW)/final.tcl
+export ADDITIONAL_GDS = $(SRQ_TILE_GDS)

@@ -25,6 +25,8 @@ swap_top_scan_flops scan_en
 sta::clear_sta
 read_sdc $::env(SRQ_FLOW_SDC)
 
+source $::env(SRQ_TOP_FLOW)/scan_enable.tcl
+
 # macros
 set tiles {}
 set srams {}
