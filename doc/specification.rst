@@ -374,11 +374,11 @@ M-step schedule
 
 The M-step takes one class record every second cycle, so 384 records take
 768 cycles. The arithmetic is exactly as above. The gap lets each multiplier
-serve two products of the same record: a product at stage s and one at stage
-s + 1 share a multiplier, because records are two cycles apart and never
-stall, so no record stands at stage s + 1 while one stands at stage s. The
-first product's result is held one more
-cycle, so that both reach the next step together. The pairs are:
+serve two products of the same record that stand an odd number of stages
+apart, because records are two cycles apart and never stall, so no record
+stands at stage s + 1 (or s + 3, s + 5 and so on) while one stands at stage s.
+Most pairs are one stage apart, and the first product's result is held one
+more cycle, so that both reach the next step together. The pairs are:
 
 ================================  ==============================  ===========
 First product                     Second product                  Widths
@@ -386,12 +386,11 @@ First product                     Second product                  Widths
 M x y0 (Newton)                   (2^32 - M x y0) x y0            32 x 16
 S_I x y1                          S_Q x y1                        22 x 24
 S_II x y1                         S_QQ x y1                       22 x 24
-S_IQ x y1                         none                            22 x 24
+S_IQ x y1                         -cov x rD                       25 x 22
 x_I x x_I                         x_Q x x_Q                       20 x 20
 x_I x x_Q                         none                            20 x 20
 v_I x v_Q                         cov x cov                       24 x 24
 v_Q x rD                          v_I x rD                        25 x 16
--cov x rD                         none                            25 x 16
 b x b                             a x c                           10 x 10
 ================================  ==============================  ===========
 
@@ -400,7 +399,7 @@ it can start two stages later at the earliest. At that even distance it would
 meet the next record's first product, so the two stand three stages apart.
 Each multiplier forms radix-4 Booth partial products and reduces
 them to a carry-save pair, which is registered. The carry-propagate sum is
-formed in the next stage. A 22 x 24 product then needs two stages at SS
+formed in the next stage. A 25 x 22 product then needs two stages at SS
 where nibble products needed three. Each record still needs about 7,150
 partial-product bits, but the multiplier arrays that serve them shrink to
 about 4,360 bits before Booth recoding halves their rows.
@@ -460,14 +459,19 @@ receives its request at S + 16, two cycles after its marker reaches R10 at S +
 14. A tile in row 2 or above, if it were requested first, would receive its
 request before its marker.
 
-The RTL's M-step has 29 stages. A record's previous word P is read two
-cycles before the record is written (L mod 6 = 2). Word B of its class is
-read seven cycles after word A, in an odd cycle that no issue uses. The E-step
-has five stages and reads the statistics one cycle after a
-record arrives, and the M-step's first read follows the E-step's last read
-by one cycle. The first shot request leaves the sequencer eight cycles after
-the port strobe. With these depths a refresh takes at most 955 cycles at the
-ports (top testbench, runs workload and rounds).
+The RTL's M-step has 29 stages. The products S_IQ x y1 and -cov x rD are 13
+stages apart, so they share one multiplier. A record's previous word P is read
+one cycle before the record is written (L mod 6 = 1). Word B of its class is
+read seven cycles after word A, in an odd cycle that no issue uses, and word A
+of the class is read again in the same cycle for the first sums. The read data
+of the parameter SRAMs is not registered. Its users take it straight from the
+SRAM, which holds it until its next access. The E-step has four stages. It
+reads the statistics one cycle after a record arrives and writes the updated
+words three cycles after the read, from its adders without a register. The
+M-step's first read follows the E-step's last read by one cycle. The first
+shot request leaves the sequencer eight cycles after the port strobe. With
+these depths a refresh takes at most 955 cycles at the ports (top testbench,
+runs workload and rounds).
 
 The shot collection requests the tiles one after another, Q cycles apart.
 Every tile has the same number of registers from ``shot_req`` to its records'

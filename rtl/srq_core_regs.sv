@@ -322,34 +322,12 @@ module srq_core_regs
   assign stats_write_address = job_stats_write_address;
   assign stats_write_data = job_stats_write_data;
 
-  // read data registered beside each memory
-  for (genvar k = 0; k < CLASSES; k++) begin : g_param_data
-    logic                 pending;
-    logic                 data_clk;
-    logic [WORD_BITS-1:0] data;
+  // Parameter words go to their users unregistered. Each memory holds its
+  // output until its next access, so the push, the M-step and the window
+  // response take the word straight from the memory.
+  assign param_data = param_read_data;
 
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        pending <= 1'b0;
-      end else begin
-        pending <= param_enable[k] & ~param_write[k];
-      end
-    end
-
-    srq_clock_gate gate (
-      .clk       (core_clk),
-      .enable    (pending),
-      .scan_en   (scan_en),
-      .gated_clk (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      data <= param_read_data[k];
-    end
-
-    assign param_data[k] = data;
-  end
-
+  // statistics read data registered beside each memory
   for (genvar s = 0; s < STATS_MEMORIES; s++) begin : g_stats_data
     logic                 pending;
     logic                 data_clk;

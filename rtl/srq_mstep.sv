@@ -161,9 +161,10 @@ module srq_mstep
     .gated_clk (newton_pair_clk)
   );
 
-  // word A of every class, class k only for its weight and first sums
+  // word A of every class for the weights, and of class k again with its word
+  // B for the first sums, so that the sums are not carried to stage 8
   for (genvar k = 0; k < CLASSES; k++) begin : g_read
-    assign stats_read_enable[k] = issue_now;
+    assign stats_read_enable[k] = issue_now | stats_read_enable[CLASSES + k];
   end
 
   // word B of class k, read on the odd cycle that the issue leaves free
@@ -195,17 +196,15 @@ module srq_mstep
 
   // 1, weight, total weight, weight floor
   logic [1:0]              klass;
-  logic [WORD_BITS-1:0]    word_a;
   logic [WEIGHT_BITS-1:0]  weight;
   logic                    light;
   logic [WEIGHT_BITS-1:0]  weight1;
   logic [WEIGHT_BITS+1:0]  total1;
-  logic [2*FIRST_BITS-1:0] sums1;
   logic [1:0]              klass1;
 
   assign klass = read_class[1];
-  assign word_a = (klass == 2'd0) ? stats_data[0] : (klass == 2'd1) ? stats_data[1] : stats_data[2];
-  assign weight = word_a[0 +: WEIGHT_BITS];
+  assign weight = (klass == 2'd0) ? stats_data[0][0 +: WEIGHT_BITS] : (klass == 2'd1) ? stats_data[1][0 +: WEIGHT_BITS]
+                : stats_data[2][0 +: WEIGHT_BITS];
   assign light = (weight == '0) | (16'(weight[WEIGHT_BITS-1:WEIGHT_FRACTION_BITS]) < wfloor);
 
   always_ff @(posedge stage_clk[1]) begin
@@ -213,7 +212,6 @@ module srq_mstep
     total1 <= (WEIGHT_BITS + 2)'(stats_data[0][0 +: WEIGHT_BITS])
             + (WEIGHT_BITS + 2)'(stats_data[1][0 +: WEIGHT_BITS])
             + (WEIGHT_BITS + 2)'(stats_data[2][0 +: WEIGHT_BITS]);
-    sums1 <= word_a[WEIGHT_BITS +: 2 * FIRST_BITS];
     klass1 <= klass;
   end
 
@@ -241,7 +239,6 @@ module srq_mstep
   logic [10:0]             weight_log;
   logic [10:0]             total_log;
   logic signed [11:0]      ratio3;
-  logic [2*FIRST_BITS-1:0] sums3;
   logic [1:0]              klass3;
 
   assign y0 = recip(mantissa2[14:8]);
@@ -251,7 +248,6 @@ module srq_mstep
 
   always_ff @(posedge stage_clk[3]) begin
     ratio3 <= $signed({1'b0, weight_log}) - $signed({1'b0, total_log});
-    sums3 <= sums1;
     klass3 <= klass1;
   end
 
@@ -341,32 +337,39 @@ module srq_mstep
   end
 
   // carried to the products of the sums
-  logic [2*FIRST_BITS-1:0] sums5;
-  logic [2*FIRST_BITS-1:0] sums7;
-  logic [1:0]              klass5;
-  logic [1:0]              klass7;
+  logic [1:0] klass5;
+  logic [1:0] klass7;
 
   always_ff @(posedge stage_clk[5]) begin
-    sums5 <= sums3;
     klass5 <= klass3;
   end
 
   always_ff @(posedge stage_clk[7]) begin
-    sums7 <= sums5;
     klass7 <= klass5;
   end
 
-  // 8, operands: S_I then S_Q, S_II then S_QQ, and S_IQ, word B read at stage 5
+  // 8, operands: S_I then S_Q, S_II then S_QQ, and S_IQ, both words read at stage 5
+  // The next issue replaces word A in its read register, so S_Q is held here
+  // for the second cycle. Word B stays in its read register for both.
+  logic [2*FIRST_BITS-1:0]      sums7;
   logic [WORD_BITS-1:0]         word_b;
+  logic signed [FIRST_BITS-1:0] sum_q8;
   logic signed [FIRST_BITS-1:0] mean_operand;
   logic [SQUARE_BITS-1:0]       moment_operand;
   logic signed [CROSS_BITS-1:0] cross_operand;
 
+  assign sums7 = (klass7 == 2'd0) ? stats_data[0][WEIGHT_BITS +: 2 * FIRST_BITS]
+               : (klass7 == 2'd1) ? stats_data[1][WEIGHT_BITS +: 2 * FIRST_BITS]
+               : stats_data[2][WEIGHT_BITS +: 2 * FIRST_BITS];
   assign word_b = (klass7 == 2'd0) ? stats_data[CLASSES] : (klass7 == 2'd1) ? stats_data[CLASSES + 1]
                 : stats_data[CLASSES + 2];
 
+  always_ff @(posedge stage_clk[8]) begin
+    sum_q8 <= sums7[FIRST_BITS +: FIRST_BITS];
+  end
+
   always_ff @(posedge shared_clk[8]) begin
-    mean_operand <= valid[8] ? sums7[FIRST_BITS +: FIRST_BITS] : sums7[0 +: FIRST_BITS];
+    mean_operand <= valid[8] ? sum_q8 : sums7[0 +: FIRST_BITS];
     moment_operand <= valid[8] ? word_b[SQUARE_BITS + CROSS_BITS +: SQUARE_BITS] : word_b[0 +: SQUARE_BITS];
   end
 
@@ -413,21 +416,6 @@ module srq_mstep
     .addend       (46'({weight_onehot8, 2'd0})),
     .sum          (moment_sum),
     .carry        (moment_carry)
-  );
-
-  srq_booth_multiplier #(
-    .MULTIPLICAND_BITS   (24),
-    .MULTIPLICAND_SIGNED (1'b0),
-    .MULTIPLIER_BITS     (CROSS_BITS),
-    .MULTIPLIER_SIGNED   (1'b1),
-    .PRODUCT_BITS        (46),
-    .ADDEND_ROW          (1'b1)
-  ) cross_product (
-    .multiplicand (y1_8),
-    .multiplier   (cross_operand),
-    .addend       (46'({weight_onehot8, 2'd0})),
-    .sum          (cross_sum),
-    .carry        (cross_carry)
   );
 
   always_ff @(posedge shared_clk[9]) begin
@@ -755,11 +743,9 @@ module srq_mstep
     det_mask23 <= '1 << det_msb22;
   end
 
-  // 22, v_Q x rD then v_I x rD, and -cov x rD
+  // 22, v_Q x rD then v_I x rD, and -cov x rD on the multiplier of S_IQ
   logic [45:0] inverse_sum;
   logic [45:0] inverse_carry;
-  logic [45:0] negated_sum;
-  logic [45:0] negated_carry;
   logic [45:0] inverse_pair [2];
   logic [45:0] negated_pair [2];
 
@@ -778,19 +764,29 @@ module srq_mstep
     .carry        (inverse_carry)
   );
 
+  // S_IQ x y1 at stage 9 and -cov x rD at stage 22 share one multiplier,
+  // because 13 stages apart they never fall in the same cycle
+  logic signed [24:0]           shared_x;
+  logic signed [CROSS_BITS-1:0] shared_y;
+  logic [45:0]                  shared_addend;
+
+  assign shared_x = valid[21] ? negated21 : $signed({1'b0, y1_8});
+  assign shared_y = valid[21] ? $signed(CROSS_BITS'(recip_b21)) : cross_operand;
+  assign shared_addend = valid[21] ? '0 : 46'({weight_onehot8, 2'd0});
+
   srq_booth_multiplier #(
     .MULTIPLICAND_BITS   (25),
     .MULTIPLICAND_SIGNED (1'b1),
-    .MULTIPLIER_BITS     (16),
-    .MULTIPLIER_SIGNED   (1'b0),
+    .MULTIPLIER_BITS     (CROSS_BITS),
+    .MULTIPLIER_SIGNED   (1'b1),
     .PRODUCT_BITS        (46),
-    .ADDEND_ROW          (1'b0)
-  ) negated_product (
-    .multiplicand (negated21),
-    .multiplier   (recip_b21),
-    .addend       ('0),
-    .sum          (negated_sum),
-    .carry        (negated_carry)
+    .ADDEND_ROW          (1'b1)
+  ) cross_product (
+    .multiplicand (shared_x),
+    .multiplier   (shared_y),
+    .addend       (shared_addend),
+    .sum          (cross_sum),
+    .carry        (cross_carry)
   );
 
   always_ff @(posedge shared_clk[22]) begin
@@ -799,8 +795,8 @@ module srq_mstep
   end
 
   always_ff @(posedge stage_clk[22]) begin
-    negated_pair[0] <= negated_sum;
-    negated_pair[1] <= negated_carry;
+    negated_pair[0] <= cross_sum;
+    negated_pair[1] <= cross_carry;
   end
 
   // 23, the products z x rD
@@ -1018,12 +1014,6 @@ module srq_mstep
     end
   end
 
-  for (genvar k = 0; k < CLASSES; k++) begin : g_param_read
-    assign param_read_enable[k] = valid[READ_STAGE] & (read_klass == 2'(k));
-  end
-
-  assign param_read_address = read_qubit;
-
   always_ff @(posedge core_clk) begin
     if (valid[READ_STAGE]) begin
       scale_qubit <= read_qubit;
@@ -1032,6 +1022,12 @@ module srq_mstep
   end
 
   assign scale_address = scale_qubit;
+
+  for (genvar k = 0; k < CLASSES; k++) begin : g_param_read
+    assign param_read_enable[k] = valid[SCALE_STAGE] & (scale_klass == 2'(k));
+  end
+
+  assign param_read_address = scale_qubit;
 
   always_ff @(posedge core_clk) begin
     if (valid[SCALE_STAGE]) begin

@@ -45,20 +45,20 @@ module srq_stats_update
     endcase
   endfunction
 
-  logic [5:0] valid;
-  logic [5:1] stage_clk;
+  logic [4:0] valid;
+  logic [4:1] stage_clk;
 
   assign valid[0] = record_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      valid[5:1] <= '0;
+      valid[4:1] <= '0;
     end else begin
-      valid[5:1] <= valid[4:0];
+      valid[4:1] <= valid[3:0];
     end
   end
 
-  for (genvar stage = 1; stage <= 5; stage++) begin : g_gate
+  for (genvar stage = 1; stage <= 4; stage++) begin : g_gate
     srq_clock_gate gate (
       .clk       (core_clk),
       .enable    (valid[stage-1]),
@@ -320,10 +320,10 @@ module srq_stats_update
     end
   end
 
-  // 5, accumulate, the sums wrap at their field widths
-  // the rounding bit of a second-order term enters as the carry-in
-  logic [STATS_MEMORIES-1:0][WORD_BITS-1:0] word5;
-  logic [GLOBAL_QUBIT_BITS-1:0]             qubit5;
+  // write back, accumulated straight into the write data
+  // The adders drive the SRAM write pins without a register, so the write
+  // goes out in the cycle after the decay. The sums wrap at their field
+  // widths, and the rounding bit of a second-order term enters as the carry-in.
 
   for (genvar k = 0; k < CLASSES; k++) begin : g_accumulate
     logic [5:0][FIRST_BITS-1:0] next;
@@ -353,19 +353,11 @@ module srq_stats_update
       assign next[f] = FIRST_BITS'(total >> 1);
     end
 
-    always_ff @(posedge stage_clk[5]) begin
-      word5[k] <= {next[2], next[1], next[0][WEIGHT_BITS-1:0]};
-      word5[CLASSES + k] <= {next[5][SQUARE_BITS-1:0], next[4], next[3][SQUARE_BITS-1:0]};
-    end
+    assign write_data[k] = {next[2], next[1], next[0][WEIGHT_BITS-1:0]};
+    assign write_data[CLASSES + k] = {next[5][SQUARE_BITS-1:0], next[4], next[3][SQUARE_BITS-1:0]};
   end
 
-  always_ff @(posedge stage_clk[5]) begin
-    qubit5 <= qubit4;
-  end
-
-  // write back
-  assign write_enable = valid[5];
-  assign write_address = qubit5;
-  assign write_data = word5;
+  assign write_enable = valid[4];
+  assign write_address = qubit4;
 
 endmodule

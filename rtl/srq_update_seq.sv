@@ -350,15 +350,18 @@ module srq_update_seq
   end
 
   // memory ports, one job at a time
+  // a push reads its word a cycle after the issue, for the beat to take it
+  // from the memory
   logic [CLASSES-1:0] mstep_write;
 
   for (genvar k = 0; k < CLASSES; k++) begin : g_param_port
     assign mstep_write[k] = mstep_valid & (mstep_class == 2'(k));
-    assign job_param_enable[k] = (push_issuing & (push_class == 2'(k))) | mstep_param_read[k] | mstep_write[k];
+    assign job_param_enable[k] = (push_valid[0] & (push_class_delay[0] == 2'(k))) | mstep_param_read[k]
+                               | mstep_write[k];
     assign job_param_write[k] = mstep_write[k];
     assign job_param_address[k] = mstep_write[k] ? mstep_qubit
                                 : mstep_param_read[k] ? mstep_param_address
-                                : push_qubit;
+                                : push_qubit_delay[0];
   end
 
   assign job_param_write_data = mstep_record;
