@@ -10,7 +10,7 @@ FLOW_CPUS ?= 4-11
 ci: model-test fourstate function-tile function-top tile-ci early-top
 
 .PHONY: ci tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side clean-tile \
-  tile-cts tile-grt tile-route tile-final tile-views tile-recover tile-report-cts tile-report-final tile-image-route
+  tile-cts tile-grt tile-route tile-final tile-views tile-report-cts tile-report-final tile-image-route
 FORCE:
 
 # srq_tile
@@ -55,11 +55,13 @@ $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.key $(TILE_BUILD)/synth.do
 	touch $@
 
 $(TILE_BUILD)/place.key: FORCE | $(TILE_BUILD)/floorplan.key
-	@$(STAGE_KEY) $@ --files flow/srq_tile/scan.tcl flow/srq_tile/place.tcl flow/lib/scan.tcl \
+	@$(STAGE_KEY) $@ --files flow/srq_tile/scan.tcl flow/srq_tile/pins.tcl flow/srq_tile/place.tcl flow/lib/scan.tcl \
 	  --config $(TILE_CONFIG) --sections placement --after $(TILE_BUILD)/floorplan.key
 
 $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.key $(TILE_BUILD)/floorplan.done
-	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TILE_ORFS) do-3_1_place_gp_skip_io
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srq_tile/pins.tcl RUN_LOG_NAME_STEM=3_2_place_iop
+	$(TILE_ORFS) do-3_3_place_gp
 	touch $@
 
 tile-cts: $(TILE_BUILD)/cts.done
@@ -92,18 +94,16 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.key $(TILE_BUILD)/grt.done
 	touch $@
 
 $(TILE_BUILD)/final.key: FORCE | $(TILE_BUILD)/route.key
-	@$(STAGE_KEY) $@ --config $(TILE_CONFIG) --sections final --after $(TILE_BUILD)/route.key
+	@$(STAGE_KEY) $@ --files flow/srq_tile/recover.tcl flow/lib/report.tcl \
+	  --config $(TILE_CONFIG) --sections final --after $(TILE_BUILD)/route.key
 
-# fill cells, the final report and the GDS
+# fill cells, the final database and report, Vt recovery in place on
+# 6_final, and the GDS of the recovered tile
 $(TILE_BUILD)/final.done: $(TILE_BUILD)/final.key $(TILE_BUILD)/route.done
-	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srq_tile/recover.tcl RUN_LOG_NAME_STEM=6_recover
+	$(TILE_ORFS) do-gds
 	touch $@
-
-# Vt recovery by slack on the routed tile, into 7_recover.odb
-tile-recover: $(TILE_BUILD)/final.done
-	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srq_tile/recover.tcl RUN_LOG_NAME_STEM=7_recover SRQ_RECOVER_MARGIN=15
-	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_recover REPORT_ODB=$(TILE_RESULTS)/7_recover.odb \
-	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_SPEF=$(TILE_RESULTS)/6_final.spef
 
 # Hand-off views beside the routed database, where the top reads them:
 # srq_tile.lef, srq_tile_WC.lib, srq_tile_TC.lib and srq_tile_BC.lib, with
@@ -126,6 +126,8 @@ tile-report-cts: $(TILE_BUILD)/cts.done
 	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_CORNERS=TC
 
 tile-report-final: $(TILE_BUILD)/final.done
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_unrecovered REPORT_ODB=$(TILE_RESULTS)/6_1_fill.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_SPEF=$(TILE_RESULTS)/6_final.spef
 	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_final REPORT_ODB=$(TILE_RESULTS)/6_final.odb \
 	  REPORT_SDC=$(PROJECT_ROOT)/constraints/srq_tile.func.sdc REPORT_SPEF=$(TILE_RESULTS)/6_final.spef
 	$(TILE_REPORT) RUN_LOG_NAME_STEM=report_final_shift REPORT_ODB=$(TILE_RESULTS)/6_final.odb \
@@ -163,7 +165,7 @@ tile-image: $(TILE_BUILD)/place.done
 # A copy of the placed DEF with iq_i[0] moved to the east edge, which the
 # floorplan check must refuse. signoff plants it in a copy of the project.
 tile-fault-pin-side:
-	awk '/^DIEAREA/ {x = $$7 - 42} /^ *- iq_i\[0\] / {p = 1} p && /PLACED/ {sub(/PLACED \( -?[0-9]+/, "PLACED ( " x); p = 0} {print}' \
+	awk '/^DIEAREA/ {x = $$7 - 42} /^ *- iq_i\[0\] / {p = 1} p && /(PLACED|FIXED)/ {sub(/(PLACED|FIXED) \( -?[0-9]+/, "FIXED ( " x); p = 0} {print}' \
 	  $(TILE_RESULTS)/3_3_place_gp.def > $(TILE_BUILD)/fault.def
 	mv $(TILE_BUILD)/fault.def $(TILE_RESULTS)/3_3_place_gp.def
 

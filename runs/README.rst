@@ -75,6 +75,15 @@ cell area without fill.
      - 0
      - 0
      - 5,392
+   * - tile_route_3
+     - 6f81f5b
+     - GDS after Vt recovery, sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 5,516
    * - top_place_1
      - 049ef6a
      - global placement
@@ -103,7 +112,8 @@ cell area without fill.
      - n/a
      - 155,884 with macros
 
-Sign-off of the second routed tile (``signoff_srq_tile.txt``, run 2) passed
-23 checks and missed port-register skew and the VSS drop by a small margin.
-The top has not been routed. Neither of its global routes converged
+Sign-off of the third routed tile (``signoff_srq_tile.txt``, run 3) clears
+the port-register skew and the VSS drop that the second missed. Its outline
+and pins are again those of the first route, which the top is floorplanned
+against. The top has not been routed. Neither of its global routes converged
 (``top_cts_1`` on the old RTL, ``top_cts_2`` on the smaller M-step).

@@ -28,6 +28,101 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 
+# port registers
+# Port budgets count from the mean clock arrival of the registers on port
+# paths, and sign-off holds each of them within 5% of the period of it.
+# scan_en is free here and would bring in every register.
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] eq "scan_en"} continue
+  lappend port_registers {*}[get_fanout -from $port -endpoints_only -only_cells]
+}
+foreach port [all_outputs] {
+  lappend port_registers {*}[get_fanin -to $port -startpoints_only -only_cells]
+}
+set port_clock_pins {}
+foreach cell [lsort -unique $port_registers] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+    lappend port_clock_pins $pin
+  }
+}
+
+proc report_port_arrival {pins} {
+  set total 0.0
+  set worst_pin ""
+  set worst 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  foreach pin $pins {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  utl::info FLW 940 [format "port registers: %d, mean clock arrival %.1f ps, worst %+.1f ps at %s" \
+    [llength $pins] $mean $worst $worst_pin]
+  return $mean
+}
+
+# late port registers
+# A clock gate with only a few registers still gets a root buffer and a level
+# of leaf buffers, and the latency balancing ahead of the gate then leaves them
+# up to 50 ps after the mean (the three llr_qubit registers on g_carry[13]).
+# Each port register more than 25 ps late on a leaf of four registers at most
+# moves up to the net that drives its leaf buffer. Larger groups stay, since
+# moved to the root they slow it and delay the rest of their gate's registers.
+set mean [report_port_arrival $port_clock_pins]
+set block [ord::get_db_block]
+set moved 0
+foreach pin $port_clock_pins {
+  if {[get_property $pin arrival_max_rise] - $mean <= 25} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf [$iterm getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || [llength [$leaf getITerms]] > 5} continue
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set parent [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  incr moved
+}
+
+# Leaf buffers left with no register, and their dummy loads, are removed.
+set idle {}
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match clkload* [[$iterm getInst] getName]]} {
+      set dummies ""
+      break
+    }
+    lappend dummies [$iterm getInst]
+  }
+  if {$dummies ne "" || [llength [$net getITerms]] == 1} {
+    lappend idle [list $buffer $net $dummies]
+  }
+}
+foreach entry $idle {
+  lassign $entry buffer net dummies
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+utl::info FLW 941 "$moved port registers moved up one tree level"
+estimate_parasitics -placement
+report_port_arrival $port_clock_pins
+
 # scan_en was constant until here, so repair_design left its 4,600 loads on
 # the port's one net. It gets its buffer tree now, ahead of timing repair.
 repair_design_helper

@@ -26,6 +26,7 @@ export ADDER_MAP_FILE =
 
 # floorplan
 export CORE_UTILIZATION = 58
+export SRQ_CORE_SIDE = 92.34
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -43,7 +44,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/set_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/srq_tile/clock.tcl
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold 3.6 ps under the flow's final figure, routing took
+# another 5 ps from the tree's, and flat timing at the top reads 4 to 6 ps
+# less again, so the tree and global route repair hold to 18 ps.
+export HOLD_SLACK_MARGIN = 18
 
 # global route
 export SRQ_CLOCK_LAYERS = M5-M6
@@ -54,3 +58,5 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # final
 export USE_FILL = 0
+# Vt recovery leaves every path with 15 ps of setup slack at least.
+export SRQ_RECOVER_MARGIN = 15

@@ -7,18 +7,20 @@ set block [ord::get_db_block]
 swap_scan_flops scan_en
 eliminate_dead_logic
 
-# square core at the target utilization of the scan netlist
+# square core
+# The top is floorplanned against a 94.5 um tile, so the core side is fixed and
+# the utilization of the scan netlist follows from it.
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set row_height 0.270
-set side [expr {$row_height * ceil(sqrt($cell_area * 100.0 / $::env(CORE_UTILIZATION)) / $row_height)}]
+set side $::env(SRQ_CORE_SIDE)
 set margin $::env(CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]
-utl::info FLW 910 [format "cell area %.1f um2, core %.3f um square, die %.3f um" $cell_area $side $die]
+utl::info FLW 910 [format "cell area %.1f um2, core %.3f um square, %.1f%% utilization (target %s%%), die %.3f um" \
+  $cell_area $side [expr {100.0 * $cell_area / $side / $side}] $::env(CORE_UTILIZATION) $die]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die $die] \
   -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
@@ -28,22 +30,6 @@ source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-
-# pin sides
-# The point enters and leaves on the west edge, IQ below LLR, and every pin
-# toward the spine is on the east edge. place_pins sets the order later.
-set west_iq [get_ports iq_*]
-set west_llr [get_ports llr_*]
-set east {}
-foreach port [get_ports *] {
-  if {![string match iq_* [get_name $port]] && ![string match llr_* [get_name $port]]} {
-    lappend east $port
-  }
-}
-set half [expr {$die / 2}]
-set_io_pin_constraint -region left:0-$half -pin_names $west_iq
-set_io_pin_constraint -region left:$half-$die -pin_names $west_llr
-set_io_pin_constraint -region right:* -pin_names $east
 
 # taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
@@ -56,6 +42,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# With a 92.34 um core the last M5 pair falls 0.24 um inside the east edge.
+# A 91.8 um core left 4.9 um there without a strap, fed only along the rails,
+# and its VSS drop broke the 0.5% limit.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}

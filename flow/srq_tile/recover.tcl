@@ -1,11 +1,10 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/lib/report.tcl
+load_design 6_final.odb 6_final.sdc
 
-# Vt recovery on the routed tile. The kit's RVT, LVT and SLVT cells share one
-# footprint and pin layout, so a swap needs no new routing, only a new GDS.
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
+# Vt recovery on the final database, which it replaces. The kit's RVT, LVT and
+# SLVT cells share one footprint and pin layout, so a swap needs no new
+# routing, only a new netlist, extraction and GDS.
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -13,12 +12,23 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set margin $::env(SRQ_RECOVER_MARGIN)
 
-# Worst setup slack through an instance's output pins, in ps.
+# Worst setup slack at an instance's outputs and at the drivers of its inputs,
+# in ps. A swap changes the cell's input capacitance and, in a flop, its setup
+# time, which slow paths that run past the cell's own outputs.
 proc instance_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set slack [get_property [get_pins [$iterm getName]] slack_max]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      set pin $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [$net getFirstOutput]
+      if {$pin eq "NULL"} { set pin $iterm }
+    } else {
+      continue
+    }
+    set slack [get_property [get_pins [$pin getName]] slack_max]
     if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
   }
   return $worst
@@ -34,13 +44,18 @@ puts "before recovery"
 report_worst_slack -max
 report_worst_slack -min
 report_vt_mix
+report_leakage WC
 
-# Each round swaps every cell whose slack is above the round's threshold, then
-# puts back each swapped cell that now sits on a path under the margin. A cell
-# put back is not tried again.
+# Each round swaps every cell whose setup slack is above the round's
+# threshold, then puts back each cell swapped so far that now sits on a path
+# under the margin. A cell put back is not tried again. Timing is updated in
+# full after each batch, since the incremental update after swapMaster once
+# read the worst slack 1 ns low.
+set before [sta::worst_slack_cmd max]
+set swapped {}
 set kept {}
 foreach threshold [list 150 100 70 50 35 [expr {$margin + 10}]] {
-  set swapped {}
+  set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [dict exists $kept [$inst getName]]} continue
@@ -48,22 +63,37 @@ foreach threshold [list 150 100 70 50 35 [expr {$margin + 10}]] {
     if {$twin eq "" || [instance_slack $inst] < $threshold} continue
     lappend swapped [list $inst $master]
     $inst swapMaster $twin
+    incr count
   }
+  sta::find_timing_cmd 1
   set restored 0
   for {set pass 0} {$pass < 4} {incr pass} {
-    set count 0
+    set back 0
     foreach pair $swapped {
       lassign $pair inst master
       if {[dict exists $kept [$inst getName]] || [instance_slack $inst] >= $margin} continue
       $inst swapMaster $master
       dict set kept [$inst getName] 1
-      incr count
+      incr back
     }
-    incr restored $count
-    if {$count == 0} break
+    sta::find_timing_cmd 1
+    incr restored $back
+    if {$back == 0} break
   }
   utl::info FLW 930 [format "threshold %d ps: %d cells to RVT, %d put back, worst slack %.1f ps" \
-    $threshold [llength $swapped] $restored [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    $threshold $count $restored [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+# Recovery must not cost slack that the tile needs. If the worst path ends
+# under both the margin and its slack before recovery, every swap is undone.
+set after [sta::worst_slack_cmd max]
+if {$after < min($before, $margin * 1e-12) - 1e-12} {
+  foreach pair $swapped {
+    lassign $pair inst master
+    $inst swapMaster $master
+  }
+  utl::warn FLW 931 [format "recovery undone: worst slack %.1f ps after it, %.1f ps before" \
+    [expr {$after * 1e12}] [expr {$before * 1e12}]]
 }
 
 puts "after recovery"
@@ -71,4 +101,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_vt_mix
-write_db $::env(RESULTS_DIR)/7_recover.odb
+report_leakage WC
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The database and DEF are written ahead of the extraction, which drops the
+# router's patch wires from the session.
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
