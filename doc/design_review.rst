@@ -242,7 +242,8 @@ Faults and fixes
        reduced to carry-save form. Its arithmetic is unchanged. Round ends
        during a push or clear become overruns, so that no refresh waits and
        the refresh still lands within 1,000 cycles. Reviewed as DR-33 to
-       DR-39.
+       DR-39. With fewer registers around the SRAMs the top synthesizes to
+       55,740 cells, so the row stays open at 3% over the limit.
      - ``signoff`` size, top:workload
    * - DR-33
      - Loading a calibration cleared the statistics, pushed and cleared
@@ -262,7 +263,9 @@ Faults and fixes
      - The round end wins and the command gets ERROR. The refresh still runs
        in its last beat's cycle, so that round end is an overrun. A round end
        sees the suspend bit from before the write.
-     - top:overlap
+     - top:overlap (its push race checks that exactly one job runs, but
+       does not pin which side wins in the shared cycle); the other two
+       cases have no test yet
    * - DR-35
      - Text still gave the old behaviour: the M-step at one record a cycle,
        ``round_end_discard`` set only for a running refresh, and the nibble
@@ -307,4 +310,5 @@ First synthesis
 The first synthesis of the tile at Q = 8, with scan flops swapped in, gave
 33,579 cells (4,404 flops), above the 26,700 below which Q would be raised.
 Q therefore stays 8, with 16 tiles and 17.0 G points/s (run
-``tile_place_1``). The top's own logic gave 87,139 cells (DR-32).
+``tile_place_1``). The top's own logic gave 87,139 cells (DR-32), and 55,740
+after the M-step change.
