@@ -37,7 +37,7 @@ says otherwise. The runs are described in `runs/`.
 | tile TT leakage | reported | 79.3 uW before recovery, 67.5 uW after | tile_route_3 |
 | tile DRC, LVS | clean | clean | tile_route_3 |
 | tile scan shift | every chain | 4 chains of 1,162 and 1,163 flops pass | `make scan-shift-tile` on tile_route_3 |
-| top placed WNS | no worse than -47 ps | TOP_PLACED_WNS | TOP_PLACED_RUN |
+| top placed WNS | no worse than -47 ps | not measured on 9f26079 (its placement had not finished at this landing); -1,156 ps on the old M-step, **over** | top_place_1 |
 | top after the clock tree | 941 ps at SS, hold at FF | setup -267 ps, hold -43 ps, **over** | top_cts_2 (M-step before 9f26079) |
 | top routing, IR, sign-off | as locked | global route does not converge; not routed | top_cts_2 |
 
