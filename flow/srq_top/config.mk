@@ -58,6 +58,7 @@ endif
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+export SYNTH_SCRIPT = $(SRQ_TOP_FLOW)/synth.tcl
 
 # floorplan
 # Sizes in um. The die follows from the tile's LEF and these.

@@ -44,7 +44,7 @@ $(SRQ_TOP_KEY)/abstract: FORCE
 
 $(SRQ_TOP_KEY)/synth: $(SRQ_TOP_STAMP)/abstract FORCE
 	@$(SRQ_TOP_KEYGEN) $@ --files $(SRQ_TOP_RTL) designs/srq_top.json constraints/srq_top.func.sdc \
-	  constraints/srq_top.common.sdc $(SRQ_TOP_TILE_VIEWS) \
+	  constraints/srq_top.common.sdc $(SRQ_TOP_TILE_VIEWS) flow/srq_top/synth.tcl flow/srq_top/unbuffer.v \
 	  --config $(SRQ_TOP_CONFIG) --sections "libraries and corners" constraints synthesis \
 	  --text "$(SRQ_TOP_DONT_USE)"
 
