@@ -263,9 +263,12 @@ Faults and fixes
      - The round end wins and the command gets ERROR. The refresh still runs
        in its last beat's cycle, so that round end is an overrun. A round end
        sees the suspend bit from before the write.
-     - top:overlap (its push race checks that exactly one job runs, but
-       does not pin which side wins in the shared cycle); the other two
-       cases have no test yet
+     - top:overlap (push race, its shared cycle found by a ``CTRL`` write
+       from the same fabric edge), top:overrun (round end swept across the
+       refresh's last beat), top:suspend (suspend write both ways). Seen
+       from the ports only: the overrun sweep finds the one-cycle boundary
+       and checks both sides, but cannot show that it lies on the last
+       beat's own cycle
    * - DR-35
      - Text still gave the old behaviour: the M-step at one record a cycle,
        ``round_end_discard`` set only for a running refresh, and the nibble

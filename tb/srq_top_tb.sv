@@ -64,6 +64,18 @@ module srq_top_tb;
   localparam int CALL_FABRIC_PENDING = 6;
   localparam int CALL_CORE_FIRST = 7;
   localparam int CALL_FABRIC_EARLY = 8;
+  localparam int CALL_SUSPEND_TRIAL = 9;
+  localparam int CALL_REFRESH_END_TRIAL = 10;
+  localparam int CALL_RACE_CHECK = 11;
+
+  // same-cycle races
+  localparam int RACE_PUSH = 0;
+  localparam int RACE_SUSPEND_SET = 1;
+  localparam int RACE_SUSPEND_CLEAR = 2;
+  localparam int RACE_REFRESH_END = 3;
+  localparam int RACES = 4;
+  localparam int RACE_SPAN = 16;
+  localparam real ALIGN_NS = 0.22;
 
   // register map
   localparam logic [15:0] A_ID = 16'h0000;
@@ -1187,18 +1199,104 @@ module srq_top_tb;
       @(negedge fabric_clk);
   endtask
 
+  // race bookkeeping
+  realtime core_rise_ns = 0.0;
+  int race_low [RACES] = '{default: -1};
+  int race_high [RACES] = '{default: RACE_SPAN};
+  int race_trials [RACES] = '{default: 0};
+  string race_log [RACES];
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  function automatic string race_name(input int kind);
+    case (kind)
+      RACE_PUSH: return "push race";
+      RACE_SUSPEND_SET: return "CTRL.suspend 0->1 race";
+      RACE_SUSPEND_CLEAR: return "CTRL.suspend 1->0 race";
+      default: return "refresh-end race";
+    endcase
+  endfunction
+
+  function automatic string race_sides(input int kind);
+    case (kind)
+      RACE_PUSH: return "ahead = the round end won and the push got ERROR";
+      RACE_SUSPEND_SET: return "ahead = the round end saw suspend 0 and was accepted";
+      RACE_SUSPEND_CLEAR: return "ahead = the round end saw suspend 1 and was discarded";
+      default: return "ahead = the refresh still ran and the round end was an overrun";
+    endcase
+  endfunction
+
+  // Each race starts its transfer on a fabric edge that trails a core edge by the same amount, so the request
+  // reaches the core side in the same core cycle after the start in every trial. The window is one phase step
+  // wide, and at 0.22 ns no fabric edge of the first five after the start falls on a core edge.
+  task automatic aligned_fabric_edge();
+    real step;
+    real lag;
+    step = fabric_period_ns - core_period_ns * $floor(fabric_period_ns / core_period_ns);
+    do begin
+      @(negedge fabric_clk);
+      lag = $realtime - core_rise_ns;
+    end while (lag < ALIGN_NS || lag >= ALIGN_NS + step);
+  endtask
+
+  // A race with a leader repeats the leader's two bracket offsets, alternately; otherwise it halves its own bracket
+  // and, once the bracket is one cycle wide, repeats both ends.
+  function automatic int race_offset(input int kind, input int leader);
+    int offset;
+    if (leader >= 0)
+      offset = race_trials[kind] % 2 == 0 ? race_low[leader] : race_high[leader];
+    else if (race_high[kind] - race_low[kind] > 1)
+      offset = (race_low[kind] + race_high[kind]) / 2;
+    else
+      offset = race_trials[kind] % 2 == 0 ? race_low[kind] : race_high[kind];
+    if (offset < 0)
+      offset = 0;
+    if (offset >= RACE_SPAN)
+      offset = RACE_SPAN - 1;
+    return offset;
+  endfunction
+
+  task automatic race_record(input int kind, input int offset, input bit ahead);
+    race_trials[kind]++;
+    race_log[kind] = {race_log[kind], $sformatf(" %0d:%s", offset, ahead ? "ahead" : "behind")};
+    if (verbose)
+      $display("%s: offset %0d, %s", race_name(kind), offset, ahead ? "ahead" : "behind");
+    if (ahead ? offset >= race_high[kind] : offset <= race_low[kind])
+      fail($sformatf("%s: offset %0d contradicts the trials before it (%s;%s)", race_name(kind), offset,
+                     race_sides(kind), race_log[kind]));
+    else if (ahead && offset > race_low[kind])
+      race_low[kind] = offset;
+    else if (!ahead && offset < race_high[kind])
+      race_high[kind] = offset;
+  endtask
+
+  // The last offset on the ahead side is the trial whose round end met the other request in its own cycle, so a
+  // race passes only with both ends of a one-cycle bracket tried. A race with a leader must find the same cycle.
+  task automatic race_check(input int kind, input int leader);
+    if (race_low[kind] < 0 || race_high[kind] >= RACE_SPAN || race_high[kind] != race_low[kind] + 1) begin
+      fail($sformatf("%s never met its request in one core cycle (%s;%s)", race_name(kind), race_sides(kind),
+                     race_log[kind]));
+      return;
+    end
+    if (leader >= 0 && race_low[kind] != race_low[leader]) begin
+      fail($sformatf("%s meets its request at offset %0d, the %s at offset %0d; both requests reach the core side in the same cycle, so one of them breaks its same-cycle rule (%s;%s) (%s;%s)",
+                     race_name(kind), race_low[kind], race_name(leader), race_low[leader], race_sides(kind),
+                     race_log[kind], race_sides(leader), race_log[leader]));
+      return;
+    end
+    $display("%s: the round end met its request in one cycle at offset %0d, trials%s", race_name(kind),
+             race_low[kind], race_log[kind]);
+  endtask
+
   // A round end is moved against a push command, one cycle at a time, toward the cycle where the two meet.
   // Either the push is taken and the round end is an overrun, or the round end is accepted and the push gets
   // ERROR. WFLOOR is at its maximum, so a refresh keeps every record, and each strobe falls in a gap in the
   // traffic, so a refresh accumulates the same shots wherever the strobe falls.
   task automatic push_race(input int trials, input int first, input int spacing, input int packed_args);
-    int low;
-    int high;
     int zero_set;
     int first_set;
     int watched [2];
-    low = -1;
-    high = 16;
     zero_set = (packed_args >>> 24) & 255;
     first_set = (packed_args >>> 16) & 255;
     watched[0] = (packed_args >>> 8) & 255;
@@ -1216,15 +1314,15 @@ module srq_top_tb;
       xfer_t clear;
       xfer_t x;
       nominal = base + first + j * spacing;
-      offset = high - low > 1 ? (low + high) / 2 : high;
+      offset = race_offset(RACE_PUSH, -1);
       ahb_read(A_OVERRUN, x);
       expect_okay(x, "OVERRUN ahead of a push race");
       overruns = x.rdata;
       ahb_read(A_REFRESHES, x);
       expect_okay(x, "REFRESHES ahead of a push race");
       refreshes = x.rdata;
-      wait_cycle(nominal - 16);
-      @(negedge fabric_clk);
+      wait_cycle(nominal - 34);
+      aligned_fabric_edge();
       start = cycle;
       strobe_at = start + 2 + offset;
       add_pulse(strobes, strobe_at, 1, "round end");
@@ -1249,15 +1347,197 @@ module srq_top_tb;
         read_stats(watched[n], watched[n], taken ? zero_set : first_set + j);
       write_okay(A_CMD, 32'h2, "clear after a push race");
       wait_idle("clear after a push race");
-
-      if (taken && offset < high)
-        high = offset;
-      else if (!taken && offset > low)
-        low = offset;
+      race_record(RACE_PUSH, offset, !taken);
     end
-    if (high >= 16 || low < 0)
-      fail($sformatf("the push race did not bracket the round end (%0d, %0d)", low, high));
-    $display("a round end %0d cycles after the push command met the push", high + 2);
+    race_check(RACE_PUSH, -1);
+  endtask
+
+  // register steps, run from one loop so that each trial task holds a single AHB call site
+  localparam int STEP_READ = 0;
+  localparam int STEP_EXPECT = 1;
+  localparam int STEP_WRITE = 2;
+  localparam int STEP_IDLE = 3;
+  localparam int STEP_AT = 4;
+
+  typedef struct {
+    int kind;
+    logic [15:0] addr;
+    logic [31:0] data;
+    string what;
+  } step_t;
+
+  step_t steps[$];
+  logic [31:0] step_reads[$];
+
+  function automatic void step(input int kind, input logic [15:0] addr, input logic [31:0] data, input string what);
+    steps.push_back('{kind: kind, addr: addr, data: data, what: what});
+  endfunction
+
+  function automatic void stats_steps(input int g, input int set);
+    for (int n = 0; n < 6; n++) begin
+      logic [63:0] want;
+      logic [15:0] addr;
+      string what;
+      want = data_mem[stats_word(set, g, n)];
+      addr = A_STATS + 16'((n / 2) * 16'h0800 + (n % 2) * 16'h0400 + g * 8);
+      what = $sformatf("statistics word %s of qubit %0d class %0d (set %0d)", n % 2 ? "B" : "A", g, n / 2, set);
+      step(STEP_EXPECT, addr, want[31:0], what);
+      step(STEP_EXPECT, addr + 16'd4, want[63:32], what);
+    end
+  endfunction
+
+  task automatic run_steps();
+    xfer_t x;
+    int idle_from;
+    step_reads.delete();
+    for (int n = 0; n < steps.size(); n++) begin
+      step_t s;
+      s = steps[n];
+      if (s.kind == STEP_AT) begin
+        wait_cycle(s.data);
+        continue;
+      end
+      idle_from = cycle;
+      do begin
+        ahb_one(make_xfer(s.kind == STEP_WRITE, s.kind == STEP_IDLE ? A_STATUS : s.addr, s.data), x);
+        expect_okay(x, s.what);
+      end while (s.kind == STEP_IDLE && !x.resp && !x.aborted && x.rdata[0] && cycle - idle_from < 2 * REFRESH_LIMIT);
+      if (s.kind == STEP_IDLE && x.rdata[0])
+        fail($sformatf("STATUS.busy stayed set for %0d cycles (%s)", cycle - idle_from, s.what));
+      if (s.kind == STEP_EXPECT && !x.resp && !x.aborted && x.rdata !== s.data)
+        fail($sformatf("read %h (%s) gave %h, expected %h", s.addr, s.what, x.rdata, s.data));
+      step_reads.push_back(x.rdata);
+    end
+    steps.delete();
+  endtask
+
+  // A CTRL.suspend write against a round end, placed from an aligned fabric edge as in the push race. The strobe
+  // falls in a gap in the traffic, WFLOOR is at its maximum and the trial ends with a clear, so an accepted round
+  // end leaves the same statistics wherever it falls.
+  task automatic suspend_trial(input int nominal, input int kind, input int leader, input int packed_sets);
+    int zero_set;
+    int accept_set;
+    int watched [2];
+    bit to_suspend;
+    int offset;
+    int strobe_at;
+    bit accepted;
+    logic [31:0] ctrl;
+    logic [31:0] overruns;
+    logic [31:0] refreshes;
+    logic [31:0] want;
+    string name;
+    zero_set = (packed_sets >>> 24) & 255;
+    accept_set = (packed_sets >>> 16) & 255;
+    watched[0] = (packed_sets >>> 8) & 255;
+    watched[1] = packed_sets & 255;
+    to_suspend = kind == RACE_SUSPEND_SET;
+    offset = race_offset(kind, leader);
+    name = race_name(kind);
+    for (int stage = 0; stage < 3; stage++) begin
+      case (stage)
+        0: begin
+          step(STEP_READ, A_CTRL, '0, {"CTRL ahead of the ", name});
+          step(STEP_READ, A_OVERRUN, '0, {"OVERRUN ahead of the ", name});
+          step(STEP_READ, A_REFRESHES, '0, {"REFRESHES ahead of the ", name});
+        end
+        1: begin
+          ctrl = step_reads[0];
+          overruns = step_reads[1];
+          refreshes = step_reads[2];
+          if (ctrl[0] == to_suspend)
+            fail($sformatf("CTRL is %h ahead of the %s", ctrl, name));
+          wait_cycle(base + nominal - 34);
+          aligned_fabric_edge();
+          strobe_at = cycle + 2 + offset;
+          add_pulse(strobes, strobe_at, 1, "round end");
+          step(STEP_WRITE, A_CTRL, {ctrl[31:1], to_suspend}, "CTRL.suspend write against a round end");
+          step(STEP_AT, '0, strobe_at + 8, "");
+          step(STEP_READ, A_STATUS, '0, {"STATUS after the ", name});
+        end
+        default: begin
+          accepted = step_reads[1][1];
+          want = {27'd0, to_suspend, 2'b00, accepted, accepted};
+          if (step_reads[1] != want)
+            fail($sformatf("STATUS read %h after the %s at offset %0d, expected %h", step_reads[1], name, offset,
+                           want));
+          race_record(kind, offset, to_suspend ? accepted : !accepted);
+
+          // accepted: one refresh, never counted; discarded: nothing runs or accumulates
+          step(STEP_AT, '0, strobe_at + REFRESH_LIMIT, "");
+          step(STEP_IDLE, '0, '0, name);
+          step(STEP_EXPECT, A_OVERRUN, overruns, {"OVERRUN after the ", name});
+          step(STEP_EXPECT, A_REFRESHES, (refreshes + 32'(accepted)) & 32'hffff, {"REFRESHES after the ", name});
+          for (int n = 0; n < 2; n++)
+            stats_steps(watched[n], accepted ? accept_set : zero_set);
+          step(STEP_WRITE, A_CTRL, ctrl, {"CTRL restored after the ", name});
+          step(STEP_WRITE, A_CMD, 32'h2, {"clear after the ", name});
+          step(STEP_IDLE, '0, '0, {"clear after the ", name});
+        end
+      endcase
+      run_steps();
+    end
+  endtask
+
+  // A round end swept across the end of a refresh, between two accepted round ends of the case's own. The round
+  // end is an overrun up to and including the cycle in which the refresh's last update beat leaves, and accepted
+  // after it. Points that come after the first round end and before the swept one go only to the live buffers,
+  // so the round end after it accumulates them only if the swept round end was accepted or sent without discard.
+  task automatic refresh_end_trial(input int first, input int from, input int last, input int packed_sets);
+    int over_set;
+    int accept_set;
+    int watched [2];
+    int offset;
+    int swept;
+    bit overrun;
+    logic [31:0] overruns;
+    logic [31:0] refreshes;
+    over_set = (packed_sets >>> 24) & 255;
+    accept_set = (packed_sets >>> 16) & 255;
+    watched[0] = (packed_sets >>> 8) & 255;
+    watched[1] = packed_sets & 255;
+    offset = race_offset(RACE_REFRESH_END, -1);
+    for (int stage = 0; stage < 3; stage++) begin
+      case (stage)
+        0: begin
+          step(STEP_READ, A_OVERRUN, '0, "OVERRUN ahead of a refresh-end race");
+          step(STEP_READ, A_REFRESHES, '0, "REFRESHES ahead of a refresh-end race");
+        end
+        1: begin
+          overruns = step_reads[0];
+          refreshes = step_reads[1];
+          swept = base + first + from + offset;
+          add_pulse(strobes, swept, 1, "round end");
+          step(STEP_AT, '0, swept + 12, "");
+          step(STEP_READ, A_OVERRUN, '0, "OVERRUN after the swept round end");
+        end
+        default: begin
+          overrun = step_reads[0] == ((overruns + 1) & 32'hffff);
+          if (!overrun && step_reads[0] != overruns)
+            fail($sformatf("OVERRUN went from %h to %h on one round end", overruns, step_reads[0]));
+          race_record(RACE_REFRESH_END, offset, overrun);
+
+          // an overrun starts nothing; an accepted round end runs its own refresh
+          step(STEP_AT, '0, base + first + REFRESH_LIMIT, "");
+          step(STEP_EXPECT, A_STATUS, overrun ? 32'h00 : 32'h03, overrun ?
+               "STATUS after a refresh that ended beside an overrun" : "STATUS while the swept round end's refresh runs");
+          step(STEP_AT, '0, base + last - 60, "");
+          step(STEP_EXPECT, A_STATUS, 32'h00, "STATUS ahead of the next round end");
+          step(STEP_EXPECT, A_REFRESHES, (refreshes + (overrun ? 1 : 2)) & 32'hffff,
+               "REFRESHES after the swept round end");
+          step(STEP_AT, '0, base + last + REFRESH_LIMIT, "");
+          step(STEP_IDLE, '0, '0, "refresh-end race");
+          step(STEP_EXPECT, A_OVERRUN, (overruns + 32'(overrun)) & 32'hffff, "OVERRUN after a refresh-end race");
+          step(STEP_EXPECT, A_REFRESHES, (refreshes + (overrun ? 2 : 3)) & 32'hffff,
+               "REFRESHES after a refresh-end race");
+          for (int n = 0; n < 2; n++)
+            stats_steps(watched[n], overrun ? over_set : accept_set);
+          step(STEP_WRITE, A_CMD, 32'h2, "clear after a refresh-end race");
+          step(STEP_IDLE, '0, '0, "clear after a refresh-end race");
+        end
+      endcase
+      run_steps();
+    end
   endtask
 
   // one parameter word, written through its staged low half, with a reset landing in the high-half transfer
@@ -1495,6 +1775,9 @@ module srq_top_tb;
       CALL_FABRIC_PENDING: fabric_pending(16'(x), 3'(y));
       CALL_CORE_FIRST: core_first(16'(x));
       CALL_FABRIC_EARLY: fabric_early();
+      CALL_SUSPEND_TRIAL: suspend_trial(x, y & 255, (y >>> 8) - 1, z);
+      CALL_REFRESH_END_TRIAL: refresh_end_trial(x, y & 16'hffff, y >>> 16, z);
+      CALL_RACE_CHECK: race_check(x, y - 1);
       default: fail($sformatf("unknown procedure %0d", id));
     endcase
   endtask

@@ -37,6 +37,9 @@ F_ERROR, F_EITHER, F_PIPE, F_FAST, F_NOW, F_SCALES = (1 << n for n in range(6))
 
 CALL_PUSH_RACE, CALL_CORE_SWEEP, CALL_FABRIC_SWEEP, CALL_RESET_BOTH = 1, 2, 3, 4
 CALL_CORE_PENDING, CALL_FABRIC_PENDING, CALL_CORE_FIRST, CALL_FABRIC_EARLY = 5, 6, 7, 8
+CALL_SUSPEND_TRIAL, CALL_REFRESH_END_TRIAL, CALL_RACE_CHECK = 9, 10, 11
+RACE_PUSH, RACE_SUSPEND_SET, RACE_SUSPEND_CLEAR, RACE_REFRESH_END = range(4)
+RACE_SPAN = 16
 
 A_ID, A_CTRL, A_CMD, A_STATUS = 0x0000, 0x0004, 0x0008, 0x000C
 A_OVERRUN, A_REFRESHES, A_WFLOOR, A_VFLOOR = 0x0010, 0x0014, 0x0018, 0x001C
@@ -55,6 +58,13 @@ PERIOD = REFRESH_LIMIT + 600
 
 # rough cost of one AHB transfer in core cycles, for the watchdog
 CROSSING = 30
+
+# five halvings close a bracket of RACE_SPAN offsets to one cycle
+RACE_TRIALS = 5
+
+# The swept round end of the refresh-end race starts this many cycles after the accepted one, a little ahead of
+# the cycle in which the refresh's last update beat leaves.
+REFRESH_END_FROM = 940
 
 
 def param_addr(qubit, klass):
@@ -324,6 +334,22 @@ class Case:
         self.stats_sets.append([list(row) for row in stats])
         assert len(self.stats_sets) <= MAX_STATS, "too many statistics sets"
         return len(self.stats_sets) - 1
+
+    def stats_index(self, stats):
+        entry = [list(row) for row in stats]
+        if entry in self.stats_sets:
+            return self.stats_sets.index(entry)
+        return self.new_stats_slot(stats)
+
+    def settle_epochs(self):
+        """Every refresh so far has landed, so the tiles hold the latest epoch from the next segment on."""
+        self.tile_epoch = [self.epoch_at(g, 10 ** 9) for g in range(QUBITS)]
+
+    def forget(self, rel):
+        """A round end at rel has cleared every live record."""
+        self.last = [None] * QUBITS
+        self.maybe_live = set()
+        self.now_min = max(self.now_min, rel)
 
     def read_params(self, qubits, scales=True):
         slot = self.epoch_slot(self.master, self.scales)
@@ -633,6 +659,80 @@ def set_decay(case, decay, following):
     case.before(following - 20)
 
 
+# same-cycle races
+
+def kept_refresh(case, stats, shots):
+    stats, params = model.refresh(stats, shots, case.master, case.decay, case.wfloor, case.vfloor)
+    assert params == case.master, "a race refresh changed a record"
+    return stats
+
+
+def race_setup(case):
+    """Every refresh keeps its records, and the statistics start cleared."""
+    case.wait_idle()
+    case.write_reg(A_WFLOOR, 0xFFFF)
+    case.clear()
+    case.settle_epochs()
+
+
+def suspend_race(case, kind, trials, leader=None, watched=(70, LAST)):
+    """CTRL.suspend writes against round ends, one segment each, so that every trial sees the same points."""
+    zero = [[(0, 0)] * CLASSES for _ in range(QUBITS)]
+    nominal = 300
+    follow = 0 if leader is None else leader + 1
+    for _ in range(trials):
+        case.rebase()
+        case.set_traffic(0, FULL)
+        case.set_traffic(nominal - 44, IDLE)
+        case.set_traffic(nominal + 26, FULL)
+        case.advance(nominal + 4)
+        accept = case.stats_index(kept_refresh(case, zero, case.shots(nominal + 4)))
+        case.forget(nominal + 26)
+        case.op(OP_CALL, a=CALL_SUSPEND_TRIAL, x=nominal, y=kind | follow << 8,
+                z=case.stats_index(zero) << 24 | accept << 16 | watched[0] << 8 | watched[1])
+        case.estimate += nominal + REFRESH_LIMIT + 1000
+    case.op(OP_CALL, a=CALL_RACE_CHECK, x=kind, y=follow)
+
+
+def refresh_end_race(case, trials, watched=(70, LAST)):
+    """A round end swept across the end of a refresh, between two accepted ones, one segment a trial.
+
+    A burst of points after the first round end reaches only the live buffers. An accepted swept round end
+    accumulates it; an overrun, sent with discard, drops it. The last round end then accumulates the points after
+    the swept one."""
+    zero = [[(0, 0)] * CLASSES for _ in range(QUBITS)]
+    first = 300
+    swept = first + REFRESH_END_FROM + RACE_SPAN
+    last = swept + REFRESH_LIMIT + 60
+    for _ in range(trials):
+        case.rebase()
+        case.set_traffic(0, FULL)
+        case.set_traffic(first - 22, IDLE)
+        case.set_traffic(first + 40, FULL)
+        case.set_traffic(first + 100, IDLE)
+        case.set_traffic(swept + 30, FULL)
+        case.set_traffic(last - 22, IDLE)
+        case.op(OP_STROBE, x=first, y=1)
+        case.op(OP_STROBE, x=last, y=1)
+        case.advance(first + 4)
+        after_first = kept_refresh(case, zero, case.shots(first + 4))
+        case.forget(first)
+        case.advance(swept + 4)
+        after_swept = kept_refresh(case, after_first, case.shots(swept + 4))
+        assert after_swept != after_first
+        case.forget(swept)
+        case.advance(last + 4)
+        shots = case.shots(last + 4)
+        over = case.stats_index(kept_refresh(case, after_first, shots))
+        accept = case.stats_index(kept_refresh(case, after_swept, shots))
+        assert over != accept
+        case.forget(last)
+        case.op(OP_CALL, a=CALL_REFRESH_END_TRIAL, x=first, y=REFRESH_END_FROM | last << 16,
+                z=over << 24 | accept << 16 | watched[0] << 8 | watched[1])
+        case.estimate += last + REFRESH_LIMIT + 1000
+    case.op(OP_CALL, a=CALL_RACE_CHECK, x=RACE_REFRESH_END, y=0)
+
+
 # cases
 
 def workload():
@@ -731,6 +831,12 @@ def overrun():
     case.read(A_OVERRUN, 0, waits=CORE_WAITS)
     case.check_regs(status=0x00)
     case.estimate += ends[3] + 4000
+
+    # a round end in the cycle in which a refresh's last update beat leaves
+    race_setup(case)
+    refresh_end_race(case, RACE_TRIALS)
+    case.write_reg(A_OVERRUN, 0)
+    case.check_regs(status=0x00, refreshes=False)
     return case
 
 
@@ -832,13 +938,13 @@ def overlap():
     case.write_reg(A_WFLOOR, 0xFFFF)
     case.clear()
     zero_set = case.stats_slot()
-    trials = 4
+    trials = RACE_TRIALS
     first = ends[1] + 600
     spacing = PERIOD
     first_set = None
     for j in range(trials):
         nominal = first + j * spacing
-        case.set_traffic(nominal - 22, IDLE)
+        case.set_traffic(nominal - 44, IDLE)
         case.set_traffic(nominal + 26, FULL)
         case.advance(nominal + 4)
         shots = case.shots(nominal + 4)
@@ -858,6 +964,13 @@ def overlap():
     case.read_params(range(0, 8))
     case.check_regs(status=0x00, refreshes=False)
     case.estimate += first + trials * spacing + 3000
+
+    # A CTRL write crosses as the push command does, so a suspend write from the same aligned start finds the
+    # cycle in which the command met the round end. There the round end wins.
+    case.now_min = max(case.now_min, first + (trials - 1) * spacing + 26)
+    case.settle_epochs()
+    suspend_race(case, RACE_SUSPEND_SET, 2, leader=RACE_PUSH)
+    case.check_regs(status=0x00, refreshes=False)
     return case
 
 
@@ -906,6 +1019,13 @@ def suspend():
     case.read_stats(range(0, 16))
     case.check_regs(status=0x00)
     case.estimate += first + 2 * period
+
+    # a CTRL.suspend write in the cycle of a round end, both ways
+    race_setup(case)
+    suspend_race(case, RACE_SUSPEND_SET, RACE_TRIALS)
+    case.ctrl(1)
+    suspend_race(case, RACE_SUSPEND_CLEAR, 2, leader=RACE_SUSPEND_SET)
+    case.check_regs(status=0x10, refreshes=False)
     return case
 
 
