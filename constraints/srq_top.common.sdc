@@ -87,12 +87,27 @@ set fabric_reset_syncs [get_pins {fabric_reset_sync.meta*/D core_regs.fabric_res
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 
+# The bounds give each reset one core period from the outside edge to its
+# synchronizers. That edge is the registers' mean clock arrival, which the
+# input delays above add to the path and -ignore_clock_latency does not take
+# off again, so each bound is the period plus that arrival. With several
+# corners loaded (the flow), the latest corner's arrival is taken: the bound
+# is then exact at the slow corner, where it binds, and looser at the fast
+# one. Sign-off loads one corner at a time. Before the tree the arrival is 0.
+proc srq_latest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return 0.0 }
+  return [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $means]]]
+}
+set core_reset_bound [expr {$crossing_bound + [srq_latest_mean_arrival core_clk]}]
+set fabric_reset_bound [expr {$crossing_bound + [srq_latest_mean_arrival fabric_clk]}]
+
 # core reset into its synchronizer
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay -ignore_clock_latency $core_reset_bound -from [get_ports core_rst_n] -to $core_reset_sync
 # an asynchronous input has no hold check
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 
 # fabric reset into its synchronizers
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports fabric_rst_n] -to $fabric_reset_syncs
+set_max_delay -ignore_clock_latency $fabric_reset_bound -from [get_ports fabric_rst_n] -to $fabric_reset_syncs
 # an asynchronous input has no hold check
 set_false_path -hold -from [get_ports fabric_rst_n] -to $fabric_reset_syncs

@@ -18,14 +18,15 @@ synth = "build/srq_top/results/asap7/srq_top/base/1_2_yosys.v"
 odb = "build/srq_top/results/asap7/srq_top/base/6_final.odb"
 gds = "build/srq_top/results/asap7/srq_top/base/6_final.gds"
 
-# The scan ports carry data only in shift. In func the chain ports get a tenth
-# of their chain's period outside each way, as the constraints give them, and
-# scan_en half of it.
+# The scan ports carry data only in shift. In func the chain inputs get a
+# tenth of their chain's period outside, the chain outputs none, since nothing
+# reads them in func, and scan_en half of the period, as the constraints give
+# them.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_pct = [0, 10]
-output_pct = [0, 10]
+output_pct = [0, 0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -53,43 +54,55 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# Feed points at the bumps, one every other M9 strap of each rail and every
-# 50 um up the die. The chip's bump map replaces them when it is known.
+# Feed points at the bumps, one every other M9 strap of each rail (the straps
+# stand every 21.6 um from x = 2.0 for VDD and 5.2 for VSS, on the 253.8 x
+# 818.6 um die) and every 50 um up the die. The chip's bump map replaces
+# them when it is known.
 [power]
 mode = "func"
 sources.VDD = [
   ["M9", 2.0, 25.0], ["M9", 2.0, 75.0], ["M9", 2.0, 125.0], ["M9", 2.0, 175.0], ["M9", 2.0, 225.0],
   ["M9", 2.0, 275.0], ["M9", 2.0, 325.0], ["M9", 2.0, 375.0], ["M9", 2.0, 425.0], ["M9", 2.0, 475.0],
-  ["M9", 2.0, 525.0], ["M9", 2.0, 575.0], ["M9", 2.0, 625.0], ["M9", 2.0, 675.0],
-  ["M9", 45.2, 25.0], ["M9", 45.2, 75.0], ["M9", 45.2, 125.0], ["M9", 45.2, 175.0], ["M9", 45.2, 225.0],
-  ["M9", 45.2, 275.0], ["M9", 45.2, 325.0], ["M9", 45.2, 375.0], ["M9", 45.2, 425.0], ["M9", 45.2, 475.0],
-  ["M9", 45.2, 525.0], ["M9", 45.2, 575.0], ["M9", 45.2, 625.0], ["M9", 45.2, 675.0],
-  ["M9", 88.4, 25.0], ["M9", 88.4, 75.0], ["M9", 88.4, 125.0], ["M9", 88.4, 175.0], ["M9", 88.4, 225.0],
-  ["M9", 88.4, 275.0], ["M9", 88.4, 325.0], ["M9", 88.4, 375.0], ["M9", 88.4, 425.0], ["M9", 88.4, 475.0],
-  ["M9", 88.4, 525.0], ["M9", 88.4, 575.0], ["M9", 88.4, 625.0], ["M9", 88.4, 675.0],
-  ["M9", 131.6, 25.0], ["M9", 131.6, 75.0], ["M9", 131.6, 125.0], ["M9", 131.6, 175.0], ["M9", 131.6, 225.0],
-  ["M9", 131.6, 275.0], ["M9", 131.6, 325.0], ["M9", 131.6, 375.0], ["M9", 131.6, 425.0], ["M9", 131.6, 475.0],
-  ["M9", 131.6, 525.0], ["M9", 131.6, 575.0], ["M9", 131.6, 625.0], ["M9", 131.6, 675.0],
-  ["M9", 174.8, 25.0], ["M9", 174.8, 75.0], ["M9", 174.8, 125.0], ["M9", 174.8, 175.0], ["M9", 174.8, 225.0],
-  ["M9", 174.8, 275.0], ["M9", 174.8, 325.0], ["M9", 174.8, 375.0], ["M9", 174.8, 425.0], ["M9", 174.8, 475.0],
-  ["M9", 174.8, 525.0], ["M9", 174.8, 575.0], ["M9", 174.8, 625.0], ["M9", 174.8, 675.0],
+  ["M9", 2.0, 525.0], ["M9", 2.0, 575.0], ["M9", 2.0, 625.0], ["M9", 2.0, 675.0], ["M9", 2.0, 725.0],
+  ["M9", 2.0, 775.0], ["M9", 45.2, 25.0], ["M9", 45.2, 75.0], ["M9", 45.2, 125.0], ["M9", 45.2, 175.0],
+  ["M9", 45.2, 225.0], ["M9", 45.2, 275.0], ["M9", 45.2, 325.0], ["M9", 45.2, 375.0], ["M9", 45.2, 425.0],
+  ["M9", 45.2, 475.0], ["M9", 45.2, 525.0], ["M9", 45.2, 575.0], ["M9", 45.2, 625.0], ["M9", 45.2, 675.0],
+  ["M9", 45.2, 725.0], ["M9", 45.2, 775.0], ["M9", 88.4, 25.0], ["M9", 88.4, 75.0], ["M9", 88.4, 125.0],
+  ["M9", 88.4, 175.0], ["M9", 88.4, 225.0], ["M9", 88.4, 275.0], ["M9", 88.4, 325.0], ["M9", 88.4, 375.0],
+  ["M9", 88.4, 425.0], ["M9", 88.4, 475.0], ["M9", 88.4, 525.0], ["M9", 88.4, 575.0], ["M9", 88.4, 625.0],
+  ["M9", 88.4, 675.0], ["M9", 88.4, 725.0], ["M9", 88.4, 775.0], ["M9", 131.6, 25.0], ["M9", 131.6, 75.0],
+  ["M9", 131.6, 125.0], ["M9", 131.6, 175.0], ["M9", 131.6, 225.0], ["M9", 131.6, 275.0], ["M9", 131.6, 325.0],
+  ["M9", 131.6, 375.0], ["M9", 131.6, 425.0], ["M9", 131.6, 475.0], ["M9", 131.6, 525.0], ["M9", 131.6, 575.0],
+  ["M9", 131.6, 625.0], ["M9", 131.6, 675.0], ["M9", 131.6, 725.0], ["M9", 131.6, 775.0], ["M9", 174.8, 25.0],
+  ["M9", 174.8, 75.0], ["M9", 174.8, 125.0], ["M9", 174.8, 175.0], ["M9", 174.8, 225.0], ["M9", 174.8, 275.0],
+  ["M9", 174.8, 325.0], ["M9", 174.8, 375.0], ["M9", 174.8, 425.0], ["M9", 174.8, 475.0], ["M9", 174.8, 525.0],
+  ["M9", 174.8, 575.0], ["M9", 174.8, 625.0], ["M9", 174.8, 675.0], ["M9", 174.8, 725.0], ["M9", 174.8, 775.0],
+  ["M9", 218.0, 25.0], ["M9", 218.0, 75.0], ["M9", 218.0, 125.0], ["M9", 218.0, 175.0], ["M9", 218.0, 225.0],
+  ["M9", 218.0, 275.0], ["M9", 218.0, 325.0], ["M9", 218.0, 375.0], ["M9", 218.0, 425.0], ["M9", 218.0, 475.0],
+  ["M9", 218.0, 525.0], ["M9", 218.0, 575.0], ["M9", 218.0, 625.0], ["M9", 218.0, 675.0], ["M9", 218.0, 725.0],
+  ["M9", 218.0, 775.0],
 ]
 sources.VSS = [
   ["M9", 26.8, 25.0], ["M9", 26.8, 75.0], ["M9", 26.8, 125.0], ["M9", 26.8, 175.0], ["M9", 26.8, 225.0],
   ["M9", 26.8, 275.0], ["M9", 26.8, 325.0], ["M9", 26.8, 375.0], ["M9", 26.8, 425.0], ["M9", 26.8, 475.0],
-  ["M9", 26.8, 525.0], ["M9", 26.8, 575.0], ["M9", 26.8, 625.0], ["M9", 26.8, 675.0],
-  ["M9", 70.0, 25.0], ["M9", 70.0, 75.0], ["M9", 70.0, 125.0], ["M9", 70.0, 175.0], ["M9", 70.0, 225.0],
-  ["M9", 70.0, 275.0], ["M9", 70.0, 325.0], ["M9", 70.0, 375.0], ["M9", 70.0, 425.0], ["M9", 70.0, 475.0],
-  ["M9", 70.0, 525.0], ["M9", 70.0, 575.0], ["M9", 70.0, 625.0], ["M9", 70.0, 675.0],
-  ["M9", 113.2, 25.0], ["M9", 113.2, 75.0], ["M9", 113.2, 125.0], ["M9", 113.2, 175.0], ["M9", 113.2, 225.0],
-  ["M9", 113.2, 275.0], ["M9", 113.2, 325.0], ["M9", 113.2, 375.0], ["M9", 113.2, 425.0], ["M9", 113.2, 475.0],
-  ["M9", 113.2, 525.0], ["M9", 113.2, 575.0], ["M9", 113.2, 625.0], ["M9", 113.2, 675.0],
-  ["M9", 156.4, 25.0], ["M9", 156.4, 75.0], ["M9", 156.4, 125.0], ["M9", 156.4, 175.0], ["M9", 156.4, 225.0],
-  ["M9", 156.4, 275.0], ["M9", 156.4, 325.0], ["M9", 156.4, 375.0], ["M9", 156.4, 425.0], ["M9", 156.4, 475.0],
-  ["M9", 156.4, 525.0], ["M9", 156.4, 575.0], ["M9", 156.4, 625.0], ["M9", 156.4, 675.0],
-  ["M9", 199.6, 25.0], ["M9", 199.6, 75.0], ["M9", 199.6, 125.0], ["M9", 199.6, 175.0], ["M9", 199.6, 225.0],
-  ["M9", 199.6, 275.0], ["M9", 199.6, 325.0], ["M9", 199.6, 375.0], ["M9", 199.6, 425.0], ["M9", 199.6, 475.0],
-  ["M9", 199.6, 525.0], ["M9", 199.6, 575.0], ["M9", 199.6, 625.0], ["M9", 199.6, 675.0],
+  ["M9", 26.8, 525.0], ["M9", 26.8, 575.0], ["M9", 26.8, 625.0], ["M9", 26.8, 675.0], ["M9", 26.8, 725.0],
+  ["M9", 26.8, 775.0], ["M9", 70.0, 25.0], ["M9", 70.0, 75.0], ["M9", 70.0, 125.0], ["M9", 70.0, 175.0],
+  ["M9", 70.0, 225.0], ["M9", 70.0, 275.0], ["M9", 70.0, 325.0], ["M9", 70.0, 375.0], ["M9", 70.0, 425.0],
+  ["M9", 70.0, 475.0], ["M9", 70.0, 525.0], ["M9", 70.0, 575.0], ["M9", 70.0, 625.0], ["M9", 70.0, 675.0],
+  ["M9", 70.0, 725.0], ["M9", 70.0, 775.0], ["M9", 113.2, 25.0], ["M9", 113.2, 75.0], ["M9", 113.2, 125.0],
+  ["M9", 113.2, 175.0], ["M9", 113.2, 225.0], ["M9", 113.2, 275.0], ["M9", 113.2, 325.0], ["M9", 113.2, 375.0],
+  ["M9", 113.2, 425.0], ["M9", 113.2, 475.0], ["M9", 113.2, 525.0], ["M9", 113.2, 575.0], ["M9", 113.2, 625.0],
+  ["M9", 113.2, 675.0], ["M9", 113.2, 725.0], ["M9", 113.2, 775.0], ["M9", 156.4, 25.0], ["M9", 156.4, 75.0],
+  ["M9", 156.4, 125.0], ["M9", 156.4, 175.0], ["M9", 156.4, 225.0], ["M9", 156.4, 275.0], ["M9", 156.4, 325.0],
+  ["M9", 156.4, 375.0], ["M9", 156.4, 425.0], ["M9", 156.4, 475.0], ["M9", 156.4, 525.0], ["M9", 156.4, 575.0],
+  ["M9", 156.4, 625.0], ["M9", 156.4, 675.0], ["M9", 156.4, 725.0], ["M9", 156.4, 775.0], ["M9", 199.6, 25.0],
+  ["M9", 199.6, 75.0], ["M9", 199.6, 125.0], ["M9", 199.6, 175.0], ["M9", 199.6, 225.0], ["M9", 199.6, 275.0],
+  ["M9", 199.6, 325.0], ["M9", 199.6, 375.0], ["M9", 199.6, 425.0], ["M9", 199.6, 475.0], ["M9", 199.6, 525.0],
+  ["M9", 199.6, 575.0], ["M9", 199.6, 625.0], ["M9", 199.6, 675.0], ["M9", 199.6, 725.0], ["M9", 199.6, 775.0],
+  ["M9", 242.8, 25.0], ["M9", 242.8, 75.0], ["M9", 242.8, 125.0], ["M9", 242.8, 175.0], ["M9", 242.8, 225.0],
+  ["M9", 242.8, 275.0], ["M9", 242.8, 325.0], ["M9", 242.8, 375.0], ["M9", 242.8, 425.0], ["M9", 242.8, 475.0],
+  ["M9", 242.8, 525.0], ["M9", 242.8, 575.0], ["M9", 242.8, 625.0], ["M9", 242.8, 675.0], ["M9", 242.8, 725.0],
+  ["M9", 242.8, 775.0],
 ]
 
 # AHB crossing

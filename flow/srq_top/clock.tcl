@@ -49,55 +49,40 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 959 "$moved leaf buffers moved to their flops"
+
+# long clock wires
+# With the clock wires estimated on M5, 51 tree nets still broke the 60 ps
+# clock slew at TT, the worst a leaf of eight flops spread over 111 um
+# (152 ps). Every clock wire longer than 50 um gets buffers.
+repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 
-# SRAM clocks
-# Each SRAM clock pin joins the register leaf whose driver is nearest, so that
-# the SRAM is clocked with its flops.
-set tile_pins {}
-foreach entry $::macro_clock_pins {
-  lassign $entry iterm net_name
-  if {[[[$iterm getInst] getMaster] getName] eq "srq_tile"} {
-    lappend tile_pins $entry
-    continue
-  }
-  set root [$block findNet $net_name]
-  if {$root eq "NULL"} {
-    utl::error FLW 952 "clock net $net_name of [$iterm getName] is gone after the tree"
-  }
-  lassign [box_centre [$iterm getBBox]] pin_x pin_y
-  set best ""
-  foreach entry [tree_nets $root] {
-    lassign $entry net flops
-    if {$flops == 0} continue
-    lassign [box_centre [[[net_driver $net] getInst] getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
-  }
-  if {$best eq ""} {
-    utl::error FLW 953 "no register leaf under $net_name for [$iterm getName]"
-  }
-  lassign $best net distance
-  $iterm connect $net
-  utl::info FLW 954 [format "%s on %s, %.1f um from its driver" [$iterm getName] [$net getName] \
-    [expr {double($distance) / $dbu}]]
-}
-
-# tile clocks
-# Each tile is clocked through a chain of buffers that starts at the driver of
-# the tree net at which the tile's registers come out nearest the mean of the
-# top's registers at SS, and runs to the tile's clock pin with a buffer every
-# 80 um. The tree net then carries one buffer pin more and no long wire, so
-# that its own registers do not move. A first guess takes 35 ps a buffer and
+# macro clocks
+# Each tile and SRAM is clocked through a chain of buffers that starts at the
+# driver of a tree net and ends beside its clock pins, with a buffer at least
+# every 50 um. With a buffer every 80 um, the tile pins saw 72 to 100 ps of
+# slew at TT, and an SRAM's two clock pins of 25 fF each saw up to 169 ps
+# from a last buffer 50 um away.
+# The net is picked so that the macro comes out at the mean arrival at SS of
+# the top's registers that it exchanges data with, a tile counting its own
+# insertion delay from its Liberty view. The tree net then carries one buffer
+# pin more and no long wire, so that its own registers do not move.
+#
+# Hung on the nearest register leaf, the SRAMs came out 40 to 80 ps after the
+# flops that feed them, and hold at their write pins missed by 64 ps at FF.
+# Tiles held to the mean of all registers missed it by 70 ps in the north row,
+# where the tree ends late. The search reaches the whole die height, because
+# the tree climbs from the south edge. A first guess takes 35 ps a buffer and
 # 0.15 ps an um. Each pass then corrects the pick from the arrival that the
-# tile got.
-proc register_mean {} {
-  set arrivals [lsearch -all -inline -not -exact [lmap pin [core_register_pins] { clock_arrival $pin WC }] ""]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# macro got.
+proc chain_length {distance} {
+  return [expr {max(2, int(ceil($distance / 50.0)) + 1)}]
 }
 
-proc chain_length {distance} {
-  return [expr {max(1, int(ceil($distance / 80.0)))}]
+proc pins_centre {iterms} {
+  set points [lmap iterm $iterms { box_centre [$iterm getBBox] }]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
 }
 
 proc pick_tree_net {candidates pin_x pin_y target dbu} {
@@ -105,7 +90,7 @@ proc pick_tree_net {candidates pin_x pin_y target dbu} {
   foreach candidate $candidates {
     lassign $candidate net arrival x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {$distance > 400} continue
+    if {$distance > 900} continue
     set guess [expr {$arrival + 35 * [chain_length $distance] + 0.15 * $distance}]
     if {$best eq "" || abs($guess - $target) < abs([lindex $best 1] - $target)} {
       set best [list $net $guess $x $y $distance]
@@ -114,36 +99,86 @@ proc pick_tree_net {candidates pin_x pin_y target dbu} {
   return $best
 }
 
-# Builds tile index's chain from net, whose driver stands at x y, and returns
-# the chain's instances and nets.
-proc hang_tile {index iterm net x y chain} {
+# Builds macro index's chain from net, whose driver stands at x y, to the
+# macro's clock pins, and returns the chain's instances and nets.
+proc hang_macro {index iterms net x y chain} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  $iterm disconnect
+  foreach iterm $iterms { $iterm disconnect }
   foreach object $chain {
     if {[string match *dbInst* $object]} { odb::dbInst_destroy $object } else { odb::dbNet_destroy $object }
   }
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  lassign [pins_centre $iterms] pin_x pin_y
   set count [chain_length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
   set chain {}
   for {set step 0} {$step < $count} {incr step} {
-    set buffer [odb::dbInst_create $block $master tile_clock_${index}_$step]
-    $buffer setLocation [expr {round($x + ($pin_x - $x) * $step / double($count)) - [$master getWidth] / 2}] \
-      [expr {round($y + ($pin_y - $y) * $step / double($count)) - [$master getHeight] / 2}]
+    set buffer [odb::dbInst_create $block $master macro_clock_${index}_$step]
+    set fraction [expr {double($step) / ($count - 1)}]
+    $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction) - [$master getWidth] / 2}] \
+      [expr {round($y + ($pin_y - $y) * $fraction) - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block tile_clock_${index}_$step]
+    set net [odb::dbNet_create $block macro_clock_${index}_$step]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend chain $buffer $net
   }
-  $iterm connect $net
+  foreach iterm $iterms { $iterm connect $net }
   return $chain
 }
 
-set insertion [block_insertion $::env(SRQ_TILE_SLOW_LIB) core_clk]
-set root [$block findNet [lindex $tile_pins 0 1]]
+# The clock pins of the top's registers that drive a macro's inputs or take
+# its outputs.
+proc talking_registers {cell} {
+  set registers {}
+  foreach pin [core_register_pins] { dict set registers [get_full_name $pin] $pin }
+  set found {}
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $registers $name]} { dict set found $name [dict get $registers $name] }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] != 1} continue
+    set name [get_full_name $clock_pin]
+    if {[dict exists $registers $name]} { dict set found $name [dict get $registers $name] }
+  }
+  return [dict values $found]
+}
+
+proc mean_arrival {pins corner} {
+  set arrivals [lsearch -all -inline -not -exact [lmap pin $pins { clock_arrival $pin $corner }] ""]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# one entry for each macro: its clock pins, the registers that it talks to,
+# and its insertion delay
+set tile_insertion [block_insertion $::env(SRQ_TILE_SLOW_LIB) core_clk]
+set macros {}
+set root ""
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm net_name
+  if {$root eq ""} { set root [$block findNet $net_name] }
+  dict lappend macros [$iterm getInst] $iterm
+}
+if {$root eq "NULL"} {
+  utl::error FLW 952 "clock net of the macros is gone after the tree"
+}
+set entries {}
+dict for {inst iterms} $macros {
+  set cell [get_cells [$inst getName]]
+  set talking [talking_registers $cell]
+  if {[llength $talking] == 0} {
+    utl::error FLW 953 "[$inst getName] exchanges data with no register of the top"
+  }
+  set insertion [expr {[[$inst getMaster] getName] eq "srq_tile" ? $tile_insertion : 0.0}]
+  set sta_pins [lmap iterm $iterms { get_pins [$iterm getName] }]
+  lappend entries [list $inst $iterms $sta_pins $talking $insertion]
+}
+
 set candidates {}
 foreach entry [tree_nets $root] {
   set net [lindex $entry 0]
@@ -153,23 +188,26 @@ foreach entry [tree_nets $root] {
   if {$arrival eq ""} continue
   lappend candidates [list $net $arrival {*}[box_centre [[$driver getInst] getBBox]]]
 }
-set tile_sta_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == srq_tile"] -filter "is_clock"] {
-  dict set tile_sta_pins [sta::sta_to_db_pin $pin] $pin
-}
 
-# iterm, chain, its tree net, bias of the guess, best error and its tree net
-set tiles [lmap entry $tile_pins { list [lindex $entry 0] {} "" 0.0 "" "" }]
+# chain, its tree net, bias of the guess, best error and its tree net
+# The wanted arrivals are taken once, and each pass reads every macro's
+# arrival before it moves any chain, since each move makes the timer propagate
+# the whole clock network again.
+set wanted [lmap entry $entries { expr {[mean_arrival [lindex $entry 3] WC] - [lindex $entry 4]} }]
+set state [lmap entry $entries { list {} "" 0.0 "" "" }]
 for {set pass 0} {$pass < 8} {incr pass} {
-  set target [expr {[register_mean] - $insertion}]
+  set arrivals [lmap entry $entries previous $state {
+    expr {[lindex $previous 1] eq "" ? "" : [mean_arrival [lindex $entry 2] WC]}
+  }]
   set moved 0
   set next {}
   set index 0
-  foreach tile $tiles {
-    lassign $tile iterm chain net bias best_error best_net
-    lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  foreach entry $entries previous $state target $wanted arrival $arrivals {
+    lassign $entry inst iterms sta_pins talking insertion
+    lassign $previous chain net bias best_error best_net
+    lassign [pins_centre $iterms] pin_x pin_y
     if {$net ne ""} {
-      set error [expr {[clock_arrival [dict get $tile_sta_pins $iterm] WC] - $target}]
+      set error [expr {$arrival - $target}]
       if {$best_error eq "" || abs($error) < abs($best_error)} {
         set best_error $error
         set best_net $net
@@ -179,29 +217,30 @@ for {set pass 0} {$pass < 8} {incr pass} {
     if {$net eq "" || abs($error) > 15} {
       lassign [pick_tree_net $candidates $pin_x $pin_y [expr {$target - $bias}] $dbu] net guess x y
       if {$net eq ""} {
-        utl::error FLW 956 "no tree net within 400 um of [$iterm getName]"
+        utl::error FLW 956 "no tree net within 900 um of [$inst getName]"
       }
-      set chain [hang_tile $index $iterm $net $x $y $chain]
+      set chain [hang_macro $index $iterms $net $x $y $chain]
       incr moved
     }
-    lappend next [list $iterm $chain $net $bias $best_error $best_net]
+    lappend next [list $chain $net $bias $best_error $best_net]
     incr index
   }
-  set tiles $next
+  set state $next
   estimate_parasitics -placement
   if {$moved == 0} break
 }
 
-# Each tile goes back to its best pick where a later pass did worse.
-set target [expr {[register_mean] - $insertion}]
+# Each macro goes back to its best pick where a later pass did worse.
 set moved 0
 set index 0
-foreach tile $tiles {
-  lassign $tile iterm chain net bias best_error best_net
-  set error [expr {[clock_arrival [dict get $tile_sta_pins $iterm] WC] - $target}]
+set arrivals [lmap entry $entries { mean_arrival [lindex $entry 2] WC }]
+foreach entry $entries previous $state target $wanted arrival $arrivals {
+  lassign $entry inst iterms sta_pins talking insertion
+  lassign $previous chain net bias best_error best_net
+  set error [expr {$arrival - $target}]
   if {$best_net ne "" && $best_net ne $net && abs($error) > abs($best_error) + 5} {
     set candidate [lsearch -inline -index 0 $candidates $best_net]
-    hang_tile $index $iterm $best_net [lindex $candidate 2] [lindex $candidate 3] $chain
+    hang_macro $index $iterms $best_net [lindex $candidate 2] [lindex $candidate 3] $chain
     incr moved
   }
   incr index
@@ -209,13 +248,11 @@ foreach tile $tiles {
 if {$moved} {
   estimate_parasitics -placement
 }
-set target [expr {[register_mean] - $insertion}]
-utl::info FLW 955 [format "registers at %.1f ps, tile insertion %.1f ps, tile pins wanted at %.1f ps" \
-  [expr {$target + $insertion}] $insertion $target]
-foreach pin [dict values $tile_sta_pins] {
-  set arrival [clock_arrival $pin WC]
-  utl::info FLW 958 [format "%s at %.1f ps, %+.1f ps from the wanted arrival" [get_full_name $pin] $arrival \
-    [expr {$arrival - $target}]]
+foreach entry $entries target $wanted {
+  lassign $entry inst iterms sta_pins talking insertion
+  set arrival [mean_arrival $sta_pins WC]
+  utl::info FLW 958 [format "%s at %.1f ps, %+.1f ps from the %d registers that it talks to" [$inst getName] \
+    $arrival [expr {$arrival - $target}] [llength $talking]]
 }
 global_connect
 

@@ -61,10 +61,13 @@ export ADDER_MAP_FILE =
 export SYNTH_SCRIPT = $(SRQ_TOP_FLOW)/synth.tcl
 
 # floorplan
-# Sizes in um. The die follows from the tile's LEF and these.
+# Sizes in um. The die follows from the tile's LEF and these. The logic
+# column beside the SRAM stack is 30 um: at 12 um, global route overflowed at
+# the stack's south end, where the register file and the AHB side reach north
+# past the first SRAM (run top_cts_2).
 export SRQ_STRIP_WIDTH = 5
 export SRQ_CHANNEL_WIDTH = 6
-export SRQ_LOGIC_COLUMN = 12
+export SRQ_LOGIC_COLUMN = 30
 export SRQ_SPINE_UTILIZATION = 50
 export SRQ_SRAM_PITCH = 50
 export SRQ_TILE_HALO = 1
