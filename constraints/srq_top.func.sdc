@@ -25,18 +25,20 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # scan ports
 # They carry data only in shift. In func the chain inputs get a tenth of
-# their chain's period outside and the outputs none, since nothing reads them
-# and a north tile's chain runs 800 um to its pin on the south edge after the
-# tile has used half the period inside.
+# their chain's period outside and the outputs a fiftieth, since nothing
+# reads them and a north tile's chain runs 800 um to its pin on the south
+# edge after the tile has used half the period inside.
 set core_tenth [expr {0.1 * $core_period}]
 set fabric_tenth [expr {0.1 * $fabric_period}]
+set core_fiftieth [expr {0.02 * $core_period}]
+set fabric_fiftieth [expr {0.02 * $fabric_period}]
 set_input_delay {*}$core_outside -max $core_tenth $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max $core_fiftieth $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$fabric_outside -max $fabric_tenth $fabric_scan_in
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
-set_output_delay {*}$fabric_outside -max 0 $fabric_scan_out
+set_output_delay {*}$fabric_outside -max $fabric_fiftieth $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
 # scan_en at half the period of each clock that it reaches

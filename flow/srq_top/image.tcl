@@ -21,7 +21,7 @@ switch $heat_map {
     }
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    gui::set_heatmap RoutingCongestion ShowLegend 1
+    gui::set_heatmap Routing ShowLegend 1
   }
 }
 # markers of a report in the router's format, such as the congestion report

@@ -42,6 +42,8 @@ if {$parasitics in {placement global_routing}} {
 # clock slew alone, where the session has only the typical corner
 if {$::env(CORNERS) eq "TC"} {
   report_clock_slew
+  report_vt_mix
+  report_leakage TC
   exit
 }
 

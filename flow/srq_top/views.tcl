@@ -17,7 +17,7 @@ read_spef $::env(VIEW_SPEF)
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
-if {$corner ne "WC"} return
+if {$corner ne "WC"} exit
 
 # abstract
 # Every occupied layer is obstructed whole, M7 too, where the chip needs the
