@@ -45,7 +45,7 @@ Faults and fixes
      - medium
      - A tile drives ``shot_data`` to zero without ``shot_valid``, and each
        spine stage ORs in only valid records.
-     - tile:sends, top:rounds, four-state reset simulation (not yet built)
+     - tile:sends, top:rounds, ``make fourstate`` (in CI)
    * - DR-4
      - Requests Q cycles apart made near and far tiles' records collide in the
        shot chain.
@@ -91,7 +91,7 @@ Faults and fixes
      - medium
      - Registers with a reset are ungated, or their gate's enable includes the
        reset.
-     - tile:reset, four-state reset simulation (not yet built)
+     - tile:reset, ``make fourstate`` (in CI)
    * - DR-11
      - An M7 reservation on one track in three left no room for power straps
        and inverted the LEF.
@@ -104,7 +104,9 @@ Faults and fixes
      - high
      - SRAMs spread one per 50 um, bumps given at their width, IR split 0.5%
        tile and 2.5% top.
-     - ``signoff`` ir at both levels (not yet run)
+     - ``signoff`` ir at both levels: the tile 0.40% VDD and 0.41% VSS
+       (tile_route_3), the top 3.64% VDD and 3.06% VSS, over its 2.5%
+       (top_route_1)
    * - DR-13
      - A 70 um tile could not hold 27,000 cells at 58%.
      - medium
@@ -114,7 +116,9 @@ Faults and fixes
      - Column-joined scan chains were about 7,900 flops long.
      - medium
      - Four chains in the tile, joined by half-column at the top.
-     - scan shift simulation (not yet built)
+     - ``make scan-shift-tile`` (4 chains) and ``make scan-shift-top`` (16
+       joined chains of 4,648 and 4,652 flops and the top's 4), both on
+       final netlists
    * - DR-15
      - After an overrun during the M-step, each tile's marker found send-full
        clear and loaded the overrun round. The next accepted round then found

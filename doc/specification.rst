@@ -602,7 +602,10 @@ tiles are placed R0 and east-column tiles MY, so that every tile's IQ and LLR
 pins face the die edge and its other pins face the spine. Tile t stands in
 row t mod 8, west for t < 8. Channels between tiles are 6 um against the limit
 of 12. A strip about 5 um wide between each tile column and the die edge
-holds the IQ and LLR port buffers. The spine runs the full height. The nine
+holds the IQ and LLR port buffers. The spine runs the full height and is
+54.7 um wide: a 6 um channel in front of the west tiles' pins, the SRAM
+column and a 30 um logic column, wide enough for the logic south of the
+SRAM stack to reach north past it. The die is 253.8 x 818.6 um. The nine
 SRAMs stand along its west side over the middle rows, about one every 50 um,
 with their pins (all on one edge, M4) facing the spine's logic column. The
 sequencer, E-step and M-step sit in the logic column beside them, a spine
@@ -624,3 +627,10 @@ Cells are mapped with SLVT, LVT and RVT available, flops and clock buffers
 RVT. The mix is recovered after closure by a scripted swap to RVT by slack,
 and measured before and after with the TT leakage. Each tile and the top must
 have SLVT at most 28% and RVT at least 30% of their cells, with timing met.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f26079, whose tile units are unchanged since
+commit 6f81f5b. A later change under ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its commit message names it.

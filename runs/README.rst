@@ -111,9 +111,37 @@ cell area without fill.
      - 896 at round 2, iteration 25
      - n/a
      - 155,884 with macros
+   * - top_place_2
+     - 9f26079
+     - global placement
+     - -103.5
+     - -2,980
+     - -3.1
+     - n/a
+     - n/a
+     - 154,407 with macros
+   * - top_cts_3
+     - 9f26079
+     - clock tree, global route
+     - -6.9 (global route)
+     - -17
+     - met (FF)
+     - 0
+     - n/a
+     - 155,170 with macros
+   * - top_route_1
+     - 9f26079
+     - GDS, views, sign-off
+     - -45.4 (sign-off)
+     - -414
+     - -8.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off, sampled)
+     - 155,170 with macros
 
 Sign-off of the third routed tile (``signoff_srq_tile.txt``, run 3) clears
 the port-register skew and the VSS drop that the second missed. Its outline
 and pins are again those of the first route, which the top is floorplanned
-against. The top has not been routed. Neither of its global routes converged
-(``top_cts_1`` on the old RTL, ``top_cts_2`` on the smaller M-step).
+against. The top was first routed in ``top_route_1``, after the floorplan
+change of ``top_place_2`` let its global route converge
+(``signoff_srq_top.txt`` holds its sign-off run).

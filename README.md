@@ -16,12 +16,13 @@ nine SRAM macros, the refit engine and an AHB-Lite slave.
 ## Targets and results
 
 Tile figures come from run tile_route_3 on the tile RTL of commit 6f81f5b.
-Top figures come from the top RTL of commit 9f26079 unless the run column
-says otherwise. The runs are described in `runs/`.
+Top figures come from the top RTL of commit 9f26079, the frozen RTL, laid
+out with the flow of commit 78e93a0 in the runs that the last column names.
+The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | tile_route_3 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | tile_route_3 |
 | core clock, tile | 941 ps at SS, hold at SS and FF | setup +8.7 ps, hold +11.1 ps at FF (sign-off) | tile_route_3 |
 | tile placed WNS | no worse than -47 ps | -12.5 ps | tile_place_2 |
 | throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench, workload |
@@ -29,7 +30,7 @@ says otherwise. The runs are described in `runs/`.
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
 | refresh after round end | 1,000 cycles | 955 cycles | top bench, workload and rounds |
 | tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_3 |
-| top cells (own logic) | 54,000 (1.5 x 36,000) | 55,740, **over** (87,139 before the M-step change) | synthesis of 9f26079 |
+| top cells (own logic) | 54,000 (1.5 x 36,000) | 51,114 (55,740 with ABC's fanout buffers) | synthesis of 9f26079 |
 | tile static IR drop | 0.5% | 0.40% VDD, 0.41% VSS | tile_route_3 |
 | tile port-register skew | 47.05 ps | 34.4 ps | tile_route_3 |
 | tile clock-tree slew at TT | 60 ps | 48.7 ps (`make clock-tree-tile`) | tile_route_3 |
@@ -37,41 +38,105 @@ says otherwise. The runs are described in `runs/`.
 | tile TT leakage | reported | 79.3 uW before recovery, 67.5 uW after | tile_route_3 |
 | tile DRC, LVS | clean | clean | tile_route_3 |
 | tile scan shift | every chain | 4 chains of 1,162 and 1,163 flops pass | `make scan-shift-tile` on tile_route_3 |
-| top placed WNS | no worse than -47 ps | not measured on 9f26079 (its placement had not finished at this landing); -1,156 ps on the old M-step, **over** | top_place_1 |
-| top after the clock tree | 941 ps at SS, hold at FF | setup -267 ps, hold -43 ps, **over** | top_cts_2 (M-step before 9f26079) |
-| top routing, IR, sign-off | as locked | global route does not converge; not routed | top_cts_2 |
+| top placed WNS | no worse than -47 ps | -103.5 ps with ideal clocks and no setup repair, **over**; -50.7 ps after the tree's repair, -6.9 ps after global route | top_place_2, top_cts_3 |
+| top hold after the tree | met at SS and FF | met in func and shift | top_cts_3 |
+| top clock-pin slew at TT | 60 ps | 45.2 ps after the tree (placement parasitics) | top_cts_3 |
+| top global route | no overflow | 0 overflowed gcells | top_cts_3 |
+| top sign-off | SIGNOFF PASS | not passed: setup, hold, port-register skew, slew, IR drop and the RTL comparison miss (below) | top_route_1 |
+| core clock, top | 941 ps at SS, hold at SS and FF | setup -45.4 ps (63 endpoints), hold -8.8 ps at FF (43 endpoints), **over** (sign-off) | top_route_1 |
+| top flat timing | met at SS and FF, func and shift | **fails** (`make flat-timing`): func setup -45.4 ps at SS as in sign-off, hold -21.9 ps at FF into the spine stages; in shift `scan_en` reaches the tiles' clock gates about 5.5 ns after its port | top_route_1 |
+| top port-register skew | 47.05 ps | 81.2 ps at SS, **over** | top_route_1 |
+| top clock-tree slew at TT | 60 ps | 52.2 ps (`make clock-tree-top`) | top_route_1 |
+| top static IR drop | 2.5% | 3.64% VDD, 3.06% VSS, **over** | top_route_1 |
+| top LVS, routing | clean | clean (routing after the stale pending row was removed) | top_route_1 |
+| top DRC | clean | pass (sign-off's deck on 427 of the die's 2,132 windows, the SRAMs as LEF pins) | top_route_1 |
+| top scan shift | every chain | 20 chains, 81,611 scan flops, pass (`make scan-shift-top`) | top_route_1 |
+| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 10.3%, 78.0% before recovery | top_route_1 |
+| top TT leakage | reported | 1.25 mW for the whole block with the tiles and SRAMs by their Liberty views, before recovery | top_route_1 |
 
 ## Status
 
 The tile is signed off: `signoff run signoff/srq_tile.toml` gives SIGNOFF
 PASS on the routed, Vt-recovered tile of tile_route_3, and the project's
-clock-tree and scan-shift scripts pass on it. The top is not signed off.
+clock-tree and scan-shift scripts pass on it.
+
+The top is routed to GDS with its hand-off views, but not signed off. Its
+RTL is frozen at commit 9f26079 (see the specification). On the final
+database of top_route_1 the flow's own report reads setup -45.4 ps at SS and
+hold -8.8 ps at FF. `signoff run signoff/srq_top.toml` passes the
+bench, gate-level simulation, mutants, coverage, size, equivalence of the
+final to the synthesized netlist, crossings, placement, routing and LVS, and
+fails on slack, port-register skew, slew, IR drop and the comparison of the
+final netlist with the RTL (`runs/signoff_srq_top.txt`). DRC, levels and
+goals pass. Its record check fails because no run has been made with
+`--record` yet.
 
 Closed: the specification and its reviews, the reference model, the RTL of
-both levels, both testbenches (passing, with coverage and mutants in CI),
-the tile's flow to GDS and hand-off views, the top's flow through the clock
-tree, and the scripts for scan shift, flat timing and clock-tree slew.
+both levels and its freeze, both testbenches (passing, with coverage and
+mutants in CI), both levels' flows to GDS and hand-off views, the top's
+size, and the scripts for scan shift, flat timing and clock-tree slew, each
+run on the final netlists of both levels (`make scan-shift-top` passes on all
+20 chains, 81,611 scan flops; `make clock-tree-top` reads 52.2 ps at TT).
 
 Open, with their rows in `signoff/pending`:
 
-- The top's own logic is 55,740 cells against 54,000. The M-step now takes a
-  record every second cycle with shared Booth multipliers (87,139 before, see
-  DR-32 to DR-39 in the design review), and the rest of the gap is still to
-  be found in the RTL.
-- Top timing is not met. After the clock tree the E-step's decay stage is
-  267 ps short at SS and hold at FF is 43 ps short (top_cts_2, on the M-step
-  of the first rewrite).
-- The top's global route does not converge: it overflows at the south end
-  of the SRAM stack, which needs a floorplan change. So the top has no
-  routed database, GDS or views yet, and no top sign-off, flat timing or top
-  scan-shift run on final files exists. The flat-timing and top scan-shift
-  scripts were run on the placed top only.
-- RTL freeze is not declared, because the top's size and timing still call
-  for RTL changes.
+- Top timing (`srq_top:slack`): setup -45.4 ps at SS, in the core register
+  file's decay field and AHB read data, the E-step's decay registers and the
+  M-step's determinant, and -39.9 ps at a north tile's LLR outputs; hold
+  -8.8 ps at FF at the write pins of one statistics SRAM. A scripted ECO
+  on the routed database is the next step.
+- Port-register skew (`srq_top:clocks`): 81.2 ps at SS against 47.05, at
+  the east spine stage of row 1.
+- Slew (`srq_top:electrical`): 401 ps against 320 at SS on the enable of one
+  E-step clock gate.
+- IR drop (`srq_top:ir`): 3.64% VDD and 3.06% VSS against 2.5%, worst at a
+  statistics SRAM, with one bump every other M9 strap of each rail and
+  every 50 um, each taken as a 16 um pad. The SRAMs' supply path through
+  their macro grid has not been looked at yet.
+- Flat timing (`flat-timing`): beyond the sign-off misses, hold at FF from
+  the tiles' shot outputs into the spine stages misses by 21.9 ps, which the
+  tile's Liberty view hides, and in shift `scan_en` takes about 5.5 ns to
+  the tiles' clock-gate enables (setup -3,274 ps against half the 5 ns
+  period). The flow leaves the enable tree out of setup repair, and the
+  tile's view carries no `scan_en` timing, so only the flat run sees it.
+- The north tiles are clocked 137 to 144 ps after the top registers that
+  they talk to (run top_cts_3), since a buffer chain from the south root
+  cannot reach them earlier. Timing repair takes this up, but it costs hold
+  buffers and setup margin at their ports.
+- RTL comparison (`srq_top:rtl`): sign-off matches the final netlist's
+  registers to the RTL's by name, and synthesis renamed or merged 827 of
+  them. 254 matched registers are reported as differing and 25 as
+  undecided. The cause is not shown yet. The final netlist is proved equal
+  to the synthesized one, and the bench passes on both netlists. Keeping the
+  flops' names through synthesis needs the top synthesized and laid out
+  again.
+- Placed timing: with ideal clocks and before any setup repair the placed
+  top reads -103.5 ps, over the -47 ps bound. The tree's repair brings it
+  to -50.7 ps and global route to -6.9 ps.
+
+Known gaps:
+
+- `make signoff` has not yet run as one command. Its parts ran one by one
+  on the files of tile_route_3 and top_route_1: both sign-off runs,
+  `scan-shift-tile`, `scan-shift-top`, `flat-timing`, `clock-tree-tile` and
+  `clock-tree-top`.
+
 - One mutant survives at the top (`srq_shot_buffer.sv`, the seen bit that
   gates `shot_valid` stuck at 1). It changes only unseen shot records, which
-  the E-step multiplies by zero, so no top output shows it. The tile testbench
-  catches it, and the top's bars pass with it.
+  the E-step multiplies by zero, so no top output shows it. The tile
+  testbench catches it, and the top's bars pass with it.
+- The top bench sees only the ports. Its overrun sweep finds the one-cycle
+  boundary between a refresh's end and an accepted round end and checks
+  both sides, but cannot show that the boundary is the last beat's own
+  cycle.
+- The top's synthesized netlist is written without ABC's fanout buffers,
+  which placement removed before anyway. With them it would be 55,740
+  cells, over the limit.
+- The stages of top_place_2 to top_route_1 were run from synthesis done
+  before two constraint changes that bind only once the tree exists (the
+  reset bounds and the func budget of the scan outputs), with make's `-o`
+  for the earlier stamps. A clean build runs them all from the committed
+  files.
 
 The SRAM macros have typical-only Liberty and no layout, so every figure that
 rests on them is an estimate.
@@ -95,7 +160,7 @@ committed.
 |---|---|
 | `make ci` | the checks above |
 | `make tile-final tile-views` | `srq_tile` to GDS and its hand-off views |
-| `make srq_top-place`, `srq_top-cts`, `srq_top-grt` | `srq_top` through placement, the clock tree and global route |
+| `make srq_top-final srq_top-views` | `srq_top` to GDS and its hand-off views, by the stages `srq_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` and `-final` |
 | `make fourstate` | four-state reset simulations of both levels (Icarus) |
 | `make model-test` | the reference model's self-test |
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
