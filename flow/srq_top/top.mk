@@ -192,3 +192,4 @@ srq_top-clean:
 
 .PHONY: FORCE
 FORCE:
+include flow/srq_top/eco.mk

@@ -1,0 +1,19 @@
+# ECO on the routed top
+# The final database is repaired against its own extraction and its changed
+# nets are routed again. The final stage then runs on the result as the eco
+# variant, whose files are the hand-off.
+SRQ_TOP_ECO_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
+
+.PHONY: srq_top-eco
+srq_top-eco: $(SRQ_TOP_STAMP)/eco
+
+$(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
+	  flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
+
+$(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
+	mkdir -p $(SRQ_TOP_ECO_RESULTS)
+	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_ODB=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef
+	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@mkdir -p $(@D) && touch $@

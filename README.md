@@ -83,8 +83,12 @@ Open, with their rows in `signoff/pending`:
 - Top timing (`srq_top:slack`): setup -45.4 ps at SS, in the core register
   file's decay field and AHB read data, the E-step's decay registers and the
   M-step's determinant, and -39.9 ps at a north tile's LLR outputs; hold
-  -8.8 ps at FF at the write pins of one statistics SRAM. A scripted ECO
-  on the routed database is the next step.
+  -8.8 ps at FF at the write pins of one statistics SRAM. The scripted ECO
+  stage on the routed database (`make srq_top-eco`, `flow/srq_top/eco.tcl`)
+  is written. In its first run, repair against the routed parasitics
+  reached +4.9 ps of setup and +8.3 ps of hold by its own estimate, short
+  of its 10 ps margins. The run was stopped in detailed route at this
+  landing, so it has no routed or signed-off result yet.
 - Port-register skew (`srq_top:clocks`): 81.2 ps at SS against 47.05, at
   the east spine stage of row 1.
 - Slew (`srq_top:electrical`): 401 ps against 320 at SS on the enable of one
@@ -160,6 +164,7 @@ committed.
 |---|---|
 | `make ci` | the checks above |
 | `make tile-final tile-views` | `srq_tile` to GDS and its hand-off views |
+| `make srq_top-eco` | the routed top repaired and routed again as the eco variant (not yet run to the end) |
 | `make srq_top-final srq_top-views` | `srq_top` to GDS and its hand-off views, by the stages `srq_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` and `-final` |
 | `make fourstate` | four-state reset simulations of both levels (Icarus) |
 | `make model-test` | the reference model's self-test |
