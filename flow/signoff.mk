@@ -4,7 +4,7 @@ CHECK_OUT = build/scripts
 CHECK_JOBS ?= 3
 # about 10 GB a session at the top
 FLAT_TIMING_JOBS ?= 1
-SRQ_TOP_RESULTS ?= build/srq_top/results/asap7/srq_top/base
+SRQ_TOP_SIGNED ?= build/srq_top/results/asap7/srq_top/eco
 SRQ_TILE_VIEWS ?= build/srq_tile/results/asap7/srq_tile/base
 SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
@@ -22,13 +22,13 @@ scan-shift-tile:
 	  --work $(CHECK_OUT)/scan_shift_tile)
 
 scan-shift-top:
-	@$(call check_logged,scan_shift_top,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TOP_RESULTS)/6_final.v \
+	@$(call check_logged,scan_shift_top,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TOP_SIGNED)/6_final.v \
 	  --block $(TILE_RESULTS)/6_final.v --simulator verilator --work $(CHECK_OUT)/scan_shift_top)
 
 # flat timing of the top with every tile's netlist and parasitics
 flat-timing:
 	@$(call check_logged,flat_timing,$(CHECK_RUN) $(PYTHON) scripts/flat_timing.py --top srq_top \
-	  --netlist $(SRQ_TOP_RESULTS)/6_final.v --spef $(SRQ_TOP_RESULTS)/6_final.spef \
+	  --netlist $(SRQ_TOP_SIGNED)/6_final.v --spef $(SRQ_TOP_SIGNED)/6_final.spef \
 	  --block srq_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
 	  --sdc func constraints/srq_top.func.sdc --sdc shift constraints/srq_top.shift.sdc --shift-mode shift \
 	  --corner SS WC_NLDM_LIB_FILES --corner FF BC_NLDM_LIB_FILES --config flow/srq_top/config.mk \
@@ -46,7 +46,7 @@ clock-tree-tile:
 
 clock-tree-top:
 	@$(call check_logged,clock_tree_top,$(CHECK_RUN) $(PYTHON) scripts/clock_tree.py --design srq_top \
-	  --odb $(SRQ_TOP_RESULTS)/6_final.odb --spef $(SRQ_TOP_RESULTS)/6_final.spef \
+	  --odb $(SRQ_TOP_SIGNED)/6_final.odb --spef $(SRQ_TOP_SIGNED)/6_final.spef \
 	  --sdc func constraints/srq_top.func.sdc --sdc shift constraints/srq_top.shift.sdc --shift-mode shift \
 	  --corner WC WC_NLDM_LIB_FILES --corner TC TC_NLDM_LIB_FILES --corner BC BC_NLDM_LIB_FILES \
 	  --corner-lib WC $(SRQ_TILE_VIEWS)/srq_tile_WC.lib --corner-lib TC $(SRQ_TILE_VIEWS)/srq_tile_TC.lib \
@@ -73,5 +73,5 @@ SIGNOFF_CHECKS = signoff-tile signoff-top fourstate scan-shift-tile scan-shift-t
 signoff:
 	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views
 	$(MAKE) --no-print-directory srq_top-synth srq_top-floorplan srq_top-place srq_top-cts srq_top-grt srq_top-route \
-	  srq_top-final srq_top-views
+	  srq_top-final srq_top-eco srq_top-views
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)

@@ -15,8 +15,8 @@ tile_fast = "srq_tile_BC.lib"
 # 6_final.v and 6_final.spef beside the database go to the chip with the views.
 [files]
 synth = "build/srq_top/results/asap7/srq_top/base/1_2_yosys.v"
-odb = "build/srq_top/results/asap7/srq_top/base/6_final.odb"
-gds = "build/srq_top/results/asap7/srq_top/base/6_final.gds"
+odb = "build/srq_top/results/asap7/srq_top/eco/6_final.odb"
+gds = "build/srq_top/results/asap7/srq_top/eco/6_final.gds"
 
 # The scan ports carry data only in shift. In func the chain inputs get a
 # tenth of their chain's period outside, the chain outputs a fiftieth, since
@@ -54,9 +54,10 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# Feed points at the bumps: one bump every other M9 strap of each rail (the
-# straps stand every 21.6 um from x = 2.0 for VDD and 5.2 for VSS on the
-# 253.8 x 818.6 um die) and every 50 um up the die. Each bump is taken as a
+# Feed points at the bumps: one bump every 43.2 um across the die on each
+# rail, on every fourth M9 strap of it (the straps stand every 10.8 um from
+# x = 2.0 for VDD and 5.2 for VSS on the 253.8 x 818.6 um die), and every
+# 50 um up the die. Each bump is taken as a
 # 16 um pad over its strap, given as four points 4 um apart along the strap.
 # The chip's bump map replaces them when it is known.
 [power]

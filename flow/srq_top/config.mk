@@ -56,7 +56,11 @@ ifndef VERILOG_FILES
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(filter-out $(SRQ_TILE_FILES),$(call SRQ_JSON_FILES,$(PROJECT_ROOT)/designs/srq_top.json)))
 endif
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
+# -nordff keeps the registers ahead of the M-step's logarithm tables apart
+# from the tables' read ports: merged there, memory_map made them again under
+# generated names (update_seq.mstep.total_fraction2 and the like), which the
+# comparison with the RTL could not pair.
+export SYNTH_ARGS = -noabc -nordff
 export ADDER_MAP_FILE =
 export SYNTH_SCRIPT = $(SRQ_TOP_FLOW)/synth.tcl
 
@@ -100,6 +104,12 @@ export PRE_CTS_TCL = $(SRQ_TOP_FLOW)/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRQ_TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired 20 ps past zero after the tree and at global route: on
+# top_route_1 the routed setup came out 38.5 ps worse than global route's
+# estimate (-45.4 against -6.9 ps). Slews are repaired 20% inside the
+# limit: the clock gate g_gate[4] ended at 401 ps against 320 once routed.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # global route
 export SRQ_CLOCK_LAYERS = M5-M6

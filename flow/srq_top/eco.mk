@@ -8,7 +8,7 @@ SRQ_TOP_ECO_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
 srq_top-eco: $(SRQ_TOP_STAMP)/eco
 
 $(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.tcl flow/srq_top/scan_enable.tcl flow/srq_top/hold_margins.tcl flow/srq_top/set_rc.tcl \
 	  flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
 
 $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SRQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SRQ_TOP_FLOW)/scan_enable.tcl
+source $::env(SRQ_TOP_FLOW)/hold_margins.tcl
 source $::env(SRQ_TOP_FLOW)/set_rc.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -19,24 +20,71 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# Each instance's master and place before the repair, so that only new,
+# resized or moved cells are placed again and only their nets rerouted.
+proc eco_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
 # repair
 # Setup and hold are repaired against the routed parasitics, and slew and
-# capacitance first. Changed nets are estimated from their global routes,
-# which read a few ps apart from the extraction, so setup is repaired with
-# a margin.
+# capacitance first. Nets that the repair makes have no extraction and are
+# estimated, so setup and hold are repaired with a margin.
 remove_fillers
+set before [eco_state $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
+
+# Cells that the repair left alone are locked while the rest are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# The wires of every net on a new, resized or moved cell are destroyed, so
+# that global and detailed route make them again.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 964 "$changed cells new, resized or moved; wires of $destroyed nets destroyed"
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
 report_check_types -max_slew -max_capacitance -violators
 
 # routing of the changed nets

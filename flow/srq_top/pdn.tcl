@@ -31,8 +31,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
   -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 -starts_with POWER
+# M8 and M9 carry no signals (routing ends on M7), so their pairs stand every
+# 10.8 um: at 21.6 um the drop was 3.0% at the tiles' supply pins and 3.6% at
+# a statistics SRAM, against 2.5% (top_route_1).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
 
 # Vias from M6 to M7 at the default pitch stand 34 nm apart, under the 45 nm
 # that the DRC deck wants, and pdngen's M8 to M9 arrays fail the GDS check.
@@ -47,12 +50,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells srq_tile
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: their M4 supply pins meet M5 straps across them
+# SRAMs: their M4 supply pins meet M5 straps across them, and those meet M6
+# straps that the M7 straps above join. With M5 alone, an SRAM's current ran
+# along its M5 straps to the core grid at its edges, and the worst drop of
+# the top was at a statistics SRAM (top_route_1).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_128x64} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -22,3 +22,18 @@ utl::info FLW 940 "$moved port buffers moved into the strips"
 
 # supplies of the buffers that placement added
 global_connect
+
+# repair with ideal clocks
+# Slews, capacitances and setup are repaired on the global placement, before
+# the tree, as the stock flow leaves to the stage after it. The placed worst
+# slack was -103.5 ps without this (top_place_2), with the worst paths in
+# the register file's decay field, the AHB read data and the M-step, all
+# inside the spine's logic column. Hold waits for the tree. Legalization
+# follows in the next stage.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+global_connect

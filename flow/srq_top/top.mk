@@ -59,7 +59,7 @@ $(SRQ_TOP_KEY)/place: $(SRQ_TOP_STAMP)/floorplan FORCE
 
 $(SRQ_TOP_KEY)/cts: $(SRQ_TOP_STAMP)/place FORCE
 	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/macro_clocks.tcl flow/srq_top/clock.tcl flow/srq_top/tree.tcl \
-	  flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
+	  flow/srq_top/scan_enable.tcl flow/srq_top/hold_margins.tcl flow/srq_top/set_rc.tcl \
 	  --config $(SRQ_TOP_CONFIG) --sections "clock tree" --after $(SRQ_TOP_KEY)/place
 
 $(SRQ_TOP_KEY)/grt: $(SRQ_TOP_STAMP)/cts FORCE
@@ -110,16 +110,19 @@ $(SRQ_TOP_STAMP)/final: $(SRQ_TOP_KEY)/final
 	  do-6_report do-gds
 	@mkdir -p $(@D) && touch $@
 
-# Hand-off views beside the final database: srq_top.lef, with M7 obstructed
-# but for the bands, and srq_top_WC.lib, srq_top_TC.lib and srq_top_BC.lib,
-# one session a corner. The netlist and SPEF are 6_final.v and 6_final.spef.
-srq_top-views: $(SRQ_TOP_STAMP)/final
+# Hand-off views beside the final database of the ECO stage (eco.mk):
+# srq_top.lef, with M7 obstructed but for the bands, and srq_top_WC.lib,
+# srq_top_TC.lib and srq_top_BC.lib, one session a corner. The netlist and
+# SPEF are 6_final.v and 6_final.spef.
+SRQ_TOP_HANDOFF = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
+srq_top-views: $(SRQ_TOP_STAMP)/eco
 	for corner in WC TC BC; do \
 	  $(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/srq_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SRQ_TOP_FINAL) VIEW_SPEF=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(CURDIR)/constraints/srq_top.func.sdc VIEW_DIR=$(CURDIR)/$(SRQ_TOP_RESULTS) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SRQ_TOP_HANDOFF)/6_final.odb \
+	    VIEW_SPEF=$(CURDIR)/$(SRQ_TOP_HANDOFF)/6_final.spef \
+	    VIEW_SDC=$(CURDIR)/constraints/srq_top.func.sdc VIEW_DIR=$(CURDIR)/$(SRQ_TOP_HANDOFF) || exit 1; \
 	done
-	test -s $(SRQ_TOP_RESULTS)/6_final.v && test -s $(SRQ_TOP_RESULTS)/6_final.spef
+	test -s $(SRQ_TOP_HANDOFF)/6_final.v && test -s $(SRQ_TOP_HANDOFF)/6_final.spef
 
 # checks
 # check_flow.tcl holds each mode's SDC to the placed top, and the floorplan
@@ -162,14 +165,17 @@ srq_top-report-grt: $(SRQ_TOP_STAMP)/grt
 	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_grt REPORT_ODB=$(CURDIR)/$(SRQ_TOP_RESULTS)/5_1_grt.odb \
 	  REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc REPORT_PARASITICS=global_routing
 
-srq_top-report-final: $(SRQ_TOP_STAMP)/final
-	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_final REPORT_ODB=$(CURDIR)/$(SRQ_TOP_FINAL) \
-	  REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc REPORT_PARASITICS=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef
-	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_final_shift REPORT_ODB=$(CURDIR)/$(SRQ_TOP_FINAL) \
-	  REPORT_SDC=$(CURDIR)/constraints/srq_top.shift.sdc REPORT_PARASITICS=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef \
+# the routed top before the ECO (SRQ_REPORT_VARIANT=base) or after it
+SRQ_REPORT_VARIANT ?= eco
+SRQ_REPORT_DIR = $(SRQ_TOP_WORK)/results/asap7/srq_top/$(SRQ_REPORT_VARIANT)
+srq_top-report-final: $(SRQ_TOP_STAMP)/$(if $(filter base,$(SRQ_REPORT_VARIANT)),final,eco)
+	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_final_$(SRQ_REPORT_VARIANT) REPORT_ODB=$(CURDIR)/$(SRQ_REPORT_DIR)/6_final.odb \
+	  REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc REPORT_PARASITICS=$(CURDIR)/$(SRQ_REPORT_DIR)/6_final.spef
+	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_final_shift_$(SRQ_REPORT_VARIANT) REPORT_ODB=$(CURDIR)/$(SRQ_REPORT_DIR)/6_final.odb \
+	  REPORT_SDC=$(CURDIR)/constraints/srq_top.shift.sdc REPORT_PARASITICS=$(CURDIR)/$(SRQ_REPORT_DIR)/6_final.spef \
 	  REPORT_SHIFT=1
-	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_final_slew REPORT_ODB=$(CURDIR)/$(SRQ_TOP_FINAL) \
-	  REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc REPORT_PARASITICS=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef CORNERS=TC
+	$(SRQ_TOP_REPORT) RUN_LOG_NAME_STEM=report_final_slew_$(SRQ_REPORT_VARIANT) REPORT_ODB=$(CURDIR)/$(SRQ_REPORT_DIR)/6_final.odb \
+	  REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc REPORT_PARASITICS=$(CURDIR)/$(SRQ_REPORT_DIR)/6_final.spef CORNERS=TC
 
 # The GUI writes no image unless it also writes a log.
 SRQ_TOP_IMAGE = QT_QPA_PLATFORM=offscreen $(SRQ_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/srq_top/image.tcl \
@@ -182,8 +188,8 @@ srq_top-image-grt: $(SRQ_TOP_STAMP)/grt
 	$(SRQ_TOP_IMAGE) RUN_LOG_NAME_STEM=image_grt IMAGE_ODB=$(CURDIR)/$(SRQ_TOP_RESULTS)/5_1_grt.odb IMAGE_RESOLUTION=0.8 \
 	  IMAGE_HEAT_MAP=congestion IMAGE_FILE=$(CURDIR)/$(SRQ_TOP_WORK)/srq_top_grt.png
 
-srq_top-image-route: $(SRQ_TOP_STAMP)/final
-	$(SRQ_TOP_IMAGE) RUN_LOG_NAME_STEM=image_route IMAGE_ODB=$(CURDIR)/$(SRQ_TOP_FINAL) IMAGE_RESOLUTION=0.8 \
+srq_top-image-route: $(SRQ_TOP_STAMP)/eco
+	$(SRQ_TOP_IMAGE) RUN_LOG_NAME_STEM=image_route IMAGE_ODB=$(CURDIR)/$(SRQ_TOP_HANDOFF)/6_final.odb IMAGE_RESOLUTION=0.8 \
 	  IMAGE_HEAT_MAP=none IMAGE_FILE=$(CURDIR)/$(SRQ_TOP_WORK)/srq_top_route.png
 
 srq_top-clean:
