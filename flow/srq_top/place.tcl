@@ -23,6 +23,11 @@ utl::info FLW 940 "$moved port buffers moved into the strips"
 # supplies of the buffers that placement added
 global_connect
 
+# scan enable tree (enable_tree.tcl): leaves of at most 32 pins, then
+# groups of at most 8 buffers
+source $::env(SRQ_TOP_FLOW)/enable_tree.tcl
+build_enable_tree scan_en BUFx12f_ASAP7_75t_R 32 8
+
 # repair with ideal clocks
 # Slews, capacitances and setup are repaired on the global placement, before
 # the tree, as the stock flow leaves to the stage after it. The placed worst

@@ -54,7 +54,8 @@ $(SRQ_TOP_KEY)/floorplan: $(SRQ_TOP_STAMP)/synth FORCE
 	  --config $(SRQ_TOP_CONFIG) --sections floorplan --after $(SRQ_TOP_KEY)/synth
 
 $(SRQ_TOP_KEY)/place: $(SRQ_TOP_STAMP)/floorplan FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/chains.tcl flow/srq_top/place.tcl flow/srq_top/scan.tcl flow/lib/scan.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/chains.tcl flow/srq_top/place.tcl flow/srq_top/enable_tree.tcl \
+	  flow/srq_top/scan.tcl flow/lib/scan.tcl \
 	  --config $(SRQ_TOP_CONFIG) --sections placement --after $(SRQ_TOP_KEY)/floorplan
 
 $(SRQ_TOP_KEY)/cts: $(SRQ_TOP_STAMP)/place FORCE
