@@ -74,59 +74,7 @@ estimate_parasitics -placement
 # where the tree ends late. The search reaches the whole die height, because
 # the tree climbs from the south edge. A first guess takes 35 ps a buffer and
 # 0.15 ps an um. Each pass then corrects the pick from the arrival that the
-# macro got.
-proc chain_length {distance} {
-  return [expr {max(2, int(ceil($distance / 50.0)) + 1)}]
-}
-
-proc pins_centre {iterms} {
-  set points [lmap iterm $iterms { box_centre [$iterm getBBox] }]
-  return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
-}
-
-proc pick_tree_net {candidates pin_x pin_y target dbu} {
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {$distance > 900} continue
-    set guess [expr {$arrival + 35 * [chain_length $distance] + 0.15 * $distance}]
-    if {$best eq "" || abs($guess - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $net $guess $x $y $distance]
-    }
-  }
-  return $best
-}
-
-# Builds macro index's chain from net, whose driver stands at x y, to the
-# macro's clock pins, and returns the chain's instances and nets.
-proc hang_macro {index iterms net x y chain} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach iterm $iterms { $iterm disconnect }
-  foreach object $chain {
-    if {[string match *dbInst* $object]} { odb::dbInst_destroy $object } else { odb::dbNet_destroy $object }
-  }
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  lassign [pins_centre $iterms] pin_x pin_y
-  set count [chain_length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
-  set chain {}
-  for {set step 0} {$step < $count} {incr step} {
-    set buffer [odb::dbInst_create $block $master macro_clock_${index}_$step]
-    set fraction [expr {double($step) / ($count - 1)}]
-    $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction) - [$master getWidth] / 2}] \
-      [expr {round($y + ($pin_y - $y) * $fraction) - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block macro_clock_${index}_$step]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    lappend chain $buffer $net
-  }
-  foreach iterm $iterms { $iterm connect $net }
-  return $chain
-}
+# macro got. The chain procedures are in tree.tcl.
 
 # The clock pins of the top's registers that drive a macro's inputs or take
 # its outputs.
@@ -254,6 +202,10 @@ foreach entry $entries target $wanted {
   utl::info FLW 958 [format "%s at %.1f ps, %+.1f ps from the %d registers that it talks to" [$inst getName] \
     $arrival [expr {$arrival - $target}] [llength $talking]]
 }
+
+# core_clk's port registers near their mean arrival (port_clocks.tcl)
+source $::env(SRQ_TOP_FLOW)/port_clocks.tcl
+balance_port_registers core_clk WC
 global_connect
 
 # Port budgets count from the mean clock arrival, so the constraints are read
