@@ -66,12 +66,13 @@ signoff-top:
 	  cat $(CHECK_OUT)/signoff_srq_top.txt; tail -n 1 $(CHECK_OUT)/signoff_srq_top.txt | grep -q "^SIGNOFF PASS"
 
 # Both levels are built to GDS and views first, the tile before the top,
-# which reads its views. The checks then all run, and the target fails if
-# any of them does.
-SIGNOFF_CHECKS = signoff-tile signoff-top fourstate scan-shift-tile scan-shift-top flat-timing clock-tree-tile clock-tree-top
+# which reads its views. The checks then all run, three at a time (about
+# 10 GB each at most), and the target fails if any of them does.
+SIGNOFF_CHECKS = signoff-top signoff-tile flat-timing fourstate scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top
+SIGNOFF_JOBS ?= 3
 
 signoff:
 	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views
 	$(MAKE) --no-print-directory srq_top-synth srq_top-floorplan srq_top-place srq_top-cts srq_top-grt srq_top-route \
 	  srq_top-final srq_top-eco srq_top-views
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)
