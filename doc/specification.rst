@@ -557,6 +557,14 @@ flops form three chains and its fabric flops one. Clock gates are the kit's
 ICG cell behind ``srq_clock_gate``, with the test enable on ``scan_en``, so
 every gated register shifts.
 
+``scan_en`` has half of the 5 ns shift period outside the top. Inside, it
+reaches about 7,400 pins of the top (scan flops, clock gates and the sixteen
+tiles' ``scan_en`` pins) through a buffer tree of four levels built at
+placement, leaves of at most 32 pins and groups of at most 8 buffers above,
+rooted beside its port. The tile's timing views carry the setup and hold of
+its ``scan_en`` pin, so that the top's hold repair covers the enable into
+the tiles' clock gates.
+
 Timing budgets
 --------------
 
@@ -615,10 +623,12 @@ pins.
 The top routes signals on M1 to M7. A third of the M7 tracks is reserved for
 the decoder's syndrome bus as bands of 8 tracks in every 24 across the die.
 The bands are M7 routing blockages in the database, and the top's LEF
-obstructs all of M7 except the bands. The power grid is M8 and M9, joined to
-the tiles' M6 straps through M7 straps in the spans between the bands. The
-static IR drop of 3% per rail is shared as 0.5% in the tile and 2.5% at the
-top, with 3 mW per SRAM macro.
+obstructs all of M7 except the bands. The power grid is M8 and M9, a VDD and
+VSS pair every 10.8 um on each (neither carries signals), joined to the
+tiles' M6 straps through M7 straps in the spans between the bands. Each SRAM
+has M5 straps across its M4 supply pins and M6 straps over those, which the
+M7 straps join. The static IR drop of 3% per rail is shared as 0.5% in the
+tile and 2.5% at the top, with 3 mW per SRAM macro.
 
 Vt mix
 ------

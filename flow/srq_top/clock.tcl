@@ -59,10 +59,10 @@ estimate_parasitics -placement
 
 # macro clocks
 # Each tile and SRAM is clocked through a chain of buffers that starts at the
-# driver of a tree net and ends beside its clock pins, with a buffer at least
-# every 50 um. With a buffer every 80 um, the tile pins saw 72 to 100 ps of
-# slew at TT, and an SRAM's two clock pins of 25 fF each saw up to 169 ps
-# from a last buffer 50 um away.
+# driver of a tree net and ends beside its clock pins (tree.tcl). With the
+# last buffer 80 um away, the tile pins saw 72 to 100 ps of slew at TT, and an
+# SRAM's two clock pins of 25 fF each saw up to 169 ps from a last buffer
+# 50 um away, so the last buffer stands beside the pins.
 # The net is picked so that the macro comes out at the mean arrival at SS of
 # the top's registers that it exchanges data with, a tile counting its own
 # insertion delay from its Liberty view. The tree net then carries one buffer
@@ -72,9 +72,8 @@ estimate_parasitics -placement
 # flops that feed them, and hold at their write pins missed by 64 ps at FF.
 # Tiles held to the mean of all registers missed it by 70 ps in the north row,
 # where the tree ends late. The search reaches the whole die height, because
-# the tree climbs from the south edge. A first guess takes 35 ps a buffer and
-# 0.15 ps an um. Each pass then corrects the pick from the arrival that the
-# macro got. The chain procedures are in tree.tcl.
+# the tree climbs from the south edge. Each pass corrects the pick from the
+# arrival that the macro got. The chain procedures are in tree.tcl.
 
 # The clock pins of the top's registers that drive a macro's inputs or take
 # its outputs.

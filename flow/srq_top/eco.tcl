@@ -1,12 +1,22 @@
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_ROOT)/flow/lib/report.tcl
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-# constraints and routed parasitics
-# The flow's constraints leave scan_en free, so that shift paths are
-# repaired too. The SPEF is read once for each corner.
+# ECO on the routed top: threshold voltage only
+#
+# The kit's RVT, LVT and SLVT cells share one footprint and pin layout, so a
+# swap to a faster flavour leaves every wire as it is and needs only a new
+# extraction and GDS. Repairs that add or resize cells need the changed nets
+# routed again, and detailed_route on the routed top stopped in its third
+# iteration with DRT-1231 (a pin without an access point, on a net that the
+# repair had not touched) after 50 minutes; they are left to the stages
+# before the route.
+#
+# Timing is read as sign-off reads it: the functional constraints, each
+# corner with the routed extraction, plus the flow's hold margins.
 set ::clock_tree_built 1
 read_sdc $::env(SRQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -16,83 +26,78 @@ source $::env(SRQ_TOP_FLOW)/set_rc.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set setup_margin $::env(SRQ_ECO_SETUP_MARGIN)
+set hold_margin $::env(SRQ_ECO_HOLD_MARGIN)
+puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_vt_mix
 
-# Each instance's master and place before the repair, so that only new,
-# resized or moved cells are placed again and only their nets rerouted.
-proc eco_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $state
+proc faster_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}[expr {$vt eq "R" ? "L" : "SL"}]]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
-# repair
-# Setup and hold are repaired against the routed parasitics, and slew and
-# capacitance first. Nets that the repair makes have no extraction and are
-# estimated, so setup and hold are repaired with a margin.
-remove_fillers
-set before [eco_state $block]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
-
-# Cells that the repair left alone are locked while the rest are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The wires of every net on a new, resized or moved cell are destroyed, so
-# that global and detailed route make them again.
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr changed
+# Worst hold slack at an instance's pins, in ps.
+proc instance_hold_slack {inst} {
+  set worst 1e9
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins [$iterm getName]] slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Each round takes the paths to every endpoint under the setup margin and
+# makes each standard cell on them one flavour faster, RVT to LVT or LVT to
+# SLVT. A cell swapped so far that then sits on a hold path under the hold
+# margin goes back and is not tried again. Timing is updated in full after
+# each batch.
+set swapped [dict create]
+set kept [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {$inst ne "NULL"} { dict set cells [$inst getName] $inst }
     }
   }
-}
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set count 0
+  dict for {name inst} $cells {
+    if {[dict exists $kept $name] || [[$inst getMaster] getType] ne "CORE"} continue
+    set twin [faster_twin [$inst getMaster]]
+    if {$twin eq ""} continue
+    if {![dict exists $swapped $name]} { dict set swapped $name [list $inst [$inst getMaster]] }
+    $inst swapMaster $twin
+    incr count
   }
+  sta::find_timing_cmd 1
+  set back 0
+  dict for {name entry} $swapped {
+    lassign $entry inst master
+    if {[dict exists $kept $name] || [instance_hold_slack $inst] >= $hold_margin} continue
+    $inst swapMaster $master
+    dict set kept $name 1
+    incr back
+  }
+  if {$back} { sta::find_timing_cmd 1 }
+  utl::info FLW 973 [format "ECO round %d: %d cells on %d paths made faster, %d put back for hold, worst setup %.1f ps" \
+    $round $count [dict size $cells] $back [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$count == 0} break
 }
-utl::info FLW 964 "$changed cells new, resized or moved; wires of $destroyed nets destroyed"
-global_route -end_incremental
-report_check_types -max_slew -max_capacitance -violators
 
-# routing of the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+puts "after the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_vt_mix
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

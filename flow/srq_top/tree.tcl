@@ -84,10 +84,15 @@ proc core_register_pins {} {
 }
 
 # Buffer chains from a tree net to a macro's or a register's clock pins
-# (clock.tcl, port_clocks.tcl). A first guess takes 35 ps a buffer and
-# 0.15 ps an um.
+# (clock.tcl, port_clocks.tcl): BUFx16f every 100 um at most, the last one
+# beside the pins, which thus see a short wire. With BUFx12 every 50 um the
+# chains took about 0.85 ps an um at SS, and the north tiles, 800 um from the
+# clock port, came out 137 to 174 ps after the registers that they talk to
+# (top_cts_3 and the first tree of this change); the chain's inner nets
+# drive no clock pin and are held to the library's slew limit alone. A first
+# guess takes 40 ps a buffer and 0.25 ps an um.
 proc chain_length {distance} {
-  return [expr {max(2, int(ceil($distance / 50.0)) + 1)}]
+  return [expr {max(2, int(ceil($distance / 100.0)) + 1)}]
 }
 
 proc pins_centre {iterms} {
@@ -102,7 +107,7 @@ proc pick_tree_net {candidates pin_x pin_y target dbu} {
     lassign $candidate net arrival x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
     if {$distance > 900} continue
-    set guess [expr {$arrival + 35 * [chain_length $distance] + 0.15 * $distance}]
+    set guess [expr {$arrival + 40 * [chain_length $distance] + 0.25 * $distance}]
     if {$best eq "" || abs($guess - $target) < abs([lindex $best 1] - $target)} {
       set best [list $net $guess $x $y $distance]
     }
@@ -119,7 +124,7 @@ proc hang_macro {index iterms net x y chain} {
   foreach object $chain {
     if {[string match *dbInst* $object]} { odb::dbInst_destroy $object } else { odb::dbNet_destroy $object }
   }
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
   lassign [pins_centre $iterms] pin_x pin_y
   set count [chain_length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
   set chain {}
