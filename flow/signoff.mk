@@ -55,14 +55,16 @@ clock-tree-top:
 
 # signoff runs
 # Only a PASS verdict counts here: OPEN exits 0 but leaves items failing.
+# Each run writes its figures to runs/signoff.csv, which is committed with
+# the run's records.
 signoff-tile:
 	@mkdir -p $(CHECK_OUT)
-	@$(CHECK_RUN) signoff run signoff/srq_tile.toml --out build/signoff/srq_tile > $(CHECK_OUT)/signoff_srq_tile.txt 2>&1; \
+	@$(CHECK_RUN) signoff run signoff/srq_tile.toml --record --out build/signoff/srq_tile > $(CHECK_OUT)/signoff_srq_tile.txt 2>&1; \
 	  cat $(CHECK_OUT)/signoff_srq_tile.txt; tail -n 1 $(CHECK_OUT)/signoff_srq_tile.txt | grep -q "^SIGNOFF PASS"
 
 signoff-top:
 	@mkdir -p $(CHECK_OUT)
-	@$(CHECK_RUN) signoff run signoff/srq_top.toml --out build/signoff/srq_top > $(CHECK_OUT)/signoff_srq_top.txt 2>&1; \
+	@$(CHECK_RUN) signoff run signoff/srq_top.toml --record --out build/signoff/srq_top > $(CHECK_OUT)/signoff_srq_top.txt 2>&1; \
 	  cat $(CHECK_OUT)/signoff_srq_top.txt; tail -n 1 $(CHECK_OUT)/signoff_srq_top.txt | grep -q "^SIGNOFF PASS"
 
 # Both levels are built to GDS and views first, the tile before the top,
