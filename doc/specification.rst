@@ -626,8 +626,8 @@ The bands are M7 routing blockages in the database, and the top's LEF
 obstructs all of M7 except the bands. The power grid is M8 and M9, a VDD and
 VSS pair every 10.8 um on each (neither carries signals), joined to the
 tiles' M6 straps through M7 straps in the spans between the bands. Each SRAM
-has M5 straps across its M4 supply pins and M6 straps over those, which the
-M7 straps join. The static IR drop of 3% per rail is shared as 0.5% in the
+has M5 straps across its M4 supply pins, which the core's M6 straps cross.
+The static IR drop of 3% per rail is shared as 0.5% in the
 tile and 2.5% at the top, with 3 mW per SRAM macro.
 
 Vt mix

@@ -50,17 +50,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells srq_tile
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: their M4 supply pins meet M5 straps across them, and those meet M6
-# straps that the M7 straps above join. With M5 alone, an SRAM's current ran
-# along its M5 straps to the core grid at its edges, and the worst drop of
-# the top was at a statistics SRAM (top_route_1).
+# SRAMs: their M4 supply pins meet M5 straps across them, which the core
+# grid's M6 straps cross. With M6 straps of the SRAM grid's own, the core's
+# M6 straps stopped at the SRAMs' halos, and no M7 VDD strap crosses a
+# register file (8.36 um wide, against M7 pairs every 12.3 um), so their VDD
+# pins were left unconnected (make signoff of commit 58f98bc, PSM-0069 in the
+# final report).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_128x64} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

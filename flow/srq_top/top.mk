@@ -5,6 +5,7 @@ SRQ_TOP_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/base
 SRQ_TOP_REPORTS = $(SRQ_TOP_WORK)/reports/asap7/srq_top/base
 SRQ_TOP_CONFIG = flow/srq_top/config.mk
 SRQ_TOP_CPUS ?= 4-11
+SRQ_TOP_THREADS ?= 8
 SRQ_TILE_VIEWS ?= build/srq_tile/results/asap7/srq_tile/base
 
 # DFFHQx4 has no scan twin, so synthesis maps to DFFHQN, which the floorplan
@@ -13,7 +14,7 @@ SRQ_TILE_VIEWS ?= build/srq_tile/results/asap7/srq_tile/base
 SRQ_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 SRQ_TOP_ORFS = taskset -c $(SRQ_TOP_CPUS) $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(SRQ_TOP_CONFIG) PROJECT_ROOT=$(CURDIR) WORK_HOME=$(SRQ_TOP_WORK) \
-  SRQ_TILE_VIEWS=$(CURDIR)/$(SRQ_TILE_VIEWS) NUM_CORES=8 DONT_USE_CELLS='$(SRQ_TOP_DONT_USE)'
+  SRQ_TILE_VIEWS=$(CURDIR)/$(SRQ_TILE_VIEWS) NUM_CORES=$(SRQ_TOP_THREADS) DONT_USE_CELLS='$(SRQ_TOP_DONT_USE)'
 SRQ_TOP_KEYGEN = python3 flow/lib/stage_key.py
 
 # The top is synthesized without the tile's own units (see config.mk), so
