@@ -3,8 +3,10 @@ srq_top placement 3
 
 The top RTL of commit 9f26079 (the frozen RTL) was synthesized and placed by
 ``make signoff`` on eight threads pinned to CPUs 0 to 3 and 12 to 14, with
-the flow of commit 848546e. Its placement stage is unchanged since commit
-6eb8e23. The tile views are those of ``tile_route_3``, written again with
+the flow of commit 848546e (run ``top_route_2``), and placed again by
+``make signoff`` of commit db73be7 on twelve threads pinned to CPUs 0 to 11
+(run ``top_route_3``, whose floorplan differs only in the SRAMs' grid). The
+placement stage is unchanged since commit 6eb8e23. The tile views are those of ``tile_route_3``, written again with
 ``scan_en`` free (commit 6eb8e23). Timing is the functional mode at SS with
 ideal clocks and placement parasitics, read from
 ``constraints/srq_top.func.sdc`` as sign-off reads it, by ``make
@@ -27,18 +29,23 @@ Changes against ``top_place_2``
 Results
 -------
 
-==========================================  ================
-Figure                                      Placed
-==========================================  ================
-cells after placement, macros aside         57,520
-area with macros, utilization               154,387 um2, 74%
-RVT / LVT / SLVT                            80.0 / 12.9 / 7.1%
-buffers added by timing-driven placement    3,217
-setup WNS / TNS at SS, before repair        -76.4 ps / -714.9 ps (36 endpoints)
-setup WNS / TNS at SS, after repair         +0.21 ps / 0
-hold WNS (ideal clocks)                     -1.6 ps
-global placement time                       16 min 25 s
-==========================================  ================
+==========================================  ==========================  ==========================
+Figure                                      8 threads (top_route_2)     12 threads (top_route_3)
+==========================================  ==========================  ==========================
+cells after placement, macros aside         57,520                      57,546
+area with macros, utilization               154,387 um2, 74%            154,389 um2, 74%
+RVT / LVT / SLVT                            80.0 / 12.9 / 7.1%          79.9 / 12.9 / 7.1%
+buffers added by timing-driven placement    3,217                       n/r
+setup WNS / TNS at SS, before repair        -76.4 / -714.9 ps           -78.3 / -804.3 ps
+endpoints failing before repair             36                          43
+setup WNS / TNS at SS, after repair         +0.21 ps / 0                +0.52 ps / 0
+hold WNS (ideal clocks)                     -1.6 ps                     -3.1 ps
+placement stage time                        16 min 25 s                 13 min 53 s
+==========================================  ==========================  ==========================
+
+n/r: not read. ``srq_top_place.png`` is the 12-thread placement.
+
+The figures below are those of the 8-thread run.
 
 The repair took the worst path, an E-step first-order term fed by a Booth
 digit, from -76.4 to -18.8 ps in its first six moves and to +0.21 ps in its
@@ -51,6 +58,6 @@ file's read data::
   update_seq.stats_update.decayed4[394]                           +3.15 ps
   core_regs.resp_rdata[13]                                        +3.87 ps
 
-Without the repair the placed top reads -76.4 ps, over the -47 ps bound;
-with it, +0.21 ps. The repair is the stock tree stage's repair moved ahead
+Without the repair the placed top reads -76.4 and -78.3 ps, over the -47 ps
+bound; with it, +0.21 and +0.52 ps. The repair is the stock tree stage's repair moved ahead
 of the tree, with the same commands; the figure is the placed database's.
