@@ -63,9 +63,10 @@ for {set round 0} {$round < 8} {incr round} {
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                   -slack_max $setup_margin] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {$inst ne "NULL"} { dict set cells [$inst getName] $inst }
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] $inst
     }
   }
   set count 0
