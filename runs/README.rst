@@ -138,10 +138,40 @@ cell area without fill.
      - 0
      - 0 (sign-off, sampled)
      - 155,170 with macros
+   * - top_place_3 (12 threads)
+     - 9f26079
+     - placement, with repair
+     - +0.52 (-78.3 before repair)
+     - 0 (-804 before)
+     - -3.1
+     - n/a
+     - n/a
+     - 154,389 with macros
+   * - top_route_2
+     - 9f26079
+     - detailed route; stopped in the final report
+     - +5.9 (global route)
+     - n/r
+     - +10.0 (global route)
+     - 0
+     - 0 (router)
+     - n/r
+   * - top_route_3
+     - 9f26079
+     - GDS, ECO, views, sign-off
+     - +10.6 (sign-off)
+     - 0
+     - -17.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off, sampled)
+     - 154,511 with macros
+
+n/r: not read.
 
 Sign-off of the third routed tile (``signoff_srq_tile.txt``, run 3) clears
 the port-register skew and the VSS drop that the second missed. Its outline
 and pins are again those of the first route, which the top is floorplanned
 against. The top was first routed in ``top_route_1``, after the floorplan
-change of ``top_place_2`` let its global route converge
-(``signoff_srq_top.txt`` holds its sign-off run).
+change of ``top_place_2`` let its global route converge. ``top_route_3`` is
+the top built by ``make signoff`` from synthesis, and ``signoff_srq_top.txt``
+and ``signoff_srq_tile.txt`` hold that command's two sign-off runs.

@@ -16,13 +16,14 @@ nine SRAM macros, the refit engine and an AHB-Lite slave.
 ## Targets and results
 
 Tile figures come from run tile_route_3 on the tile RTL of commit 6f81f5b.
-Top figures come from the top RTL of commit 9f26079, the frozen RTL, laid
-out with the flow of commit 78e93a0 in the runs that the last column names.
+Top figures come from the top RTL of commit 9f26079, the frozen RTL, built
+from synthesis by `make signoff` (run top_route_3: the flow of commit
+db73be7 up to the final stage, the ECO and every check from commit 36286a4).
 The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | tile_route_3 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (`make signoff`) | tile_route_3 |
 | core clock, tile | 941 ps at SS, hold at SS and FF | setup +8.7 ps, hold +11.1 ps at FF (sign-off) | tile_route_3 |
 | tile placed WNS | no worse than -47 ps | -12.5 ps | tile_place_2 |
 | throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench, workload |
@@ -30,101 +31,97 @@ The runs are described in `runs/`.
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
 | refresh after round end | 1,000 cycles | 955 cycles | top bench, workload and rounds |
 | tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_3 |
-| top cells (own logic) | 54,000 (1.5 x 36,000) | 51,114 (55,740 with ABC's fanout buffers) | synthesis of 9f26079 |
+| top cells (own logic) | 54,000 (1.5 x 36,000) | 50,544 (sign-off's size check) | top_route_3 |
 | tile static IR drop | 0.5% | 0.40% VDD, 0.41% VSS | tile_route_3 |
 | tile port-register skew | 47.05 ps | 34.4 ps | tile_route_3 |
 | tile clock-tree slew at TT | 60 ps | 48.7 ps (`make clock-tree-tile`) | tile_route_3 |
 | tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.2%, 77.5% before recovery; 12.4%, 83.3% after | tile_route_3 |
 | tile TT leakage | reported | 79.3 uW before recovery, 67.5 uW after | tile_route_3 |
 | tile DRC, LVS | clean | clean | tile_route_3 |
-| tile scan shift | every chain | 4 chains of 1,162 and 1,163 flops pass | `make scan-shift-tile` on tile_route_3 |
-| top placed WNS | no worse than -47 ps | -103.5 ps with ideal clocks and no setup repair, **over**; -50.7 ps after the tree's repair, -6.9 ps after global route | top_place_2, top_cts_3 |
-| top hold after the tree | met at SS and FF | met in func and shift | top_cts_3 |
-| top clock-pin slew at TT | 60 ps | 45.2 ps after the tree (placement parasitics) | top_cts_3 |
-| top global route | no overflow | 0 overflowed gcells | top_cts_3 |
-| top sign-off | SIGNOFF PASS | not passed: setup, hold, port-register skew, slew, IR drop and the RTL comparison miss (below) | top_route_1 |
-| core clock, top | 941 ps at SS, hold at SS and FF | setup -45.4 ps (63 endpoints), hold -8.8 ps at FF (43 endpoints), **over** (sign-off) | top_route_1 |
-| top flat timing | met at SS and FF, func and shift | **fails** (`make flat-timing`): func setup -45.4 ps at SS as in sign-off, hold -21.9 ps at FF into the spine stages; in shift `scan_en` reaches the tiles' clock gates about 5.5 ns after its port | top_route_1 |
-| top port-register skew | 47.05 ps | 81.2 ps at SS, **over** | top_route_1 |
-| top clock-tree slew at TT | 60 ps | 52.2 ps (`make clock-tree-top`) | top_route_1 |
-| top static IR drop | 2.5% | 3.64% VDD, 3.06% VSS, **over** | top_route_1 |
-| top LVS, routing | clean | clean (routing after the stale pending row was removed) | top_route_1 |
-| top DRC | clean | pass (sign-off's deck on 427 of the die's 2,132 windows, the SRAMs as LEF pins) | top_route_1 |
-| top scan shift | every chain | 20 chains, 81,611 scan flops, pass (`make scan-shift-top`) | top_route_1 |
-| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 10.3%, 78.0% before recovery | top_route_1 |
-| top TT leakage | reported | 1.25 mW for the whole block with the tiles and SRAMs by their Liberty views, before recovery | top_route_1 |
+| top placed WNS | no worse than -47 ps | +0.52 ps after the placement stage's repair with ideal clocks; -78.3 ps before it | top_place_3 (top_route_3) |
+| top sign-off | SIGNOFF PASS | not passed: hold, one slew and the RTL comparison open (below); 25 checks pass | top_route_3 |
+| core clock, top | 941 ps at SS, hold at SS and FF | setup +10.6 ps at SS; hold -15.9 ps at SS, -8.6 at TT, -17.2 at FF, **over** (sign-off) | top_route_3 |
+| top flat timing | met at SS and FF, func and shift | **fails** (`make flat-timing`): func setup -28.2 ps at SS, hold -15.9 ps at SS and -22.6 ps at FF; in shift setup met, hold -223.5 ps at the top's clock-gate test enables | top_route_3 |
+| top port-register skew | 47.05 ps | 40.8 ps at SS | top_route_3 |
+| top clock-pin slew at TT | 60 ps | 41.0 ps (sign-off) | top_route_3 |
+| top slew | 320 ps | 323.9 ps on one pin, **over** | top_route_3 |
+| top static IR drop | 2.5% | 2.31% VDD, 1.90% VSS | top_route_3 |
+| top global route | no overflow | 0 overflowed gcells | top_route_3 |
+| top LVS, routing, grid | clean | clean | top_route_3 |
+| top DRC | clean | pass (sign-off's deck on 427 of the die's 2,132 windows, the SRAMs as LEF pins) | top_route_3 |
+| top scan shift | every chain | 20 chains pass (`make scan-shift-top`) | top_route_3 |
+| top power | reported | 406.4 mW at TT on the workload (sign-off) | top_route_3 |
+| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 9.2%, 79.2% after the ECO, no recovery | top_route_3 |
 
 ## Status
 
-The tile is signed off: `signoff run signoff/srq_tile.toml` gives SIGNOFF
-PASS on the routed, Vt-recovered tile of tile_route_3, and the project's
-clock-tree and scan-shift scripts pass on it.
+The tile is signed off: `make signoff` gives SIGNOFF PASS on the routed,
+Vt-recovered tile of tile_route_3, and the project's clock-tree and
+scan-shift scripts pass on it.
 
-The top is routed to GDS with its hand-off views, but not signed off. Its
-RTL is frozen at commit 9f26079 (see the specification). On the final
-database of top_route_1 the flow's own report reads setup -45.4 ps at SS and
-hold -8.8 ps at FF. `signoff run signoff/srq_top.toml` passes the
-bench, gate-level simulation, mutants, coverage, size, equivalence of the
-final to the synthesized netlist, crossings, placement, routing and LVS, and
-fails on slack, port-register skew, slew, IR drop and the comparison of the
-final netlist with the RTL (`runs/signoff_srq_top.txt`). DRC, levels and
-goals pass. Its record check fails because no run has been made with
-`--record` yet.
+`make signoff` has run at both levels (top_route_3). It built the top from
+synthesis to GDS, an ECO on the routed database and the hand-off views, and
+ran both sign-off runs, the four-state simulations, both scan-shift runs,
+both clock-tree checks and flat timing. It exits with an error, since the
+top's sign-off and flat timing fail. Every miss is a row in
+`signoff/pending`. The top's run (`runs/signoff_srq_top.txt`) passed 25
+checks, among them bench, gate-level simulation, mutants, coverage, size,
+equivalence, crossings, placement, grid, routing, LVS, DRC (sampled),
+power, levels, goals and faults. Its ir, clocks and record checks failed
+only because their pending rows had nothing left under them; the rows are
+removed.
 
-Closed: the specification and its reviews, the reference model, the RTL of
-both levels and its freeze, both testbenches (passing, with coverage and
-mutants in CI), both levels' flows to GDS and hand-off views, the top's
-size, and the scripts for scan shift, flat timing and clock-tree slew, each
-run on the final netlists of both levels (`make scan-shift-top` passes on all
-20 chains, 81,611 scan flops; `make clock-tree-top` reads 52.2 ps at TT).
+Closed:
+
+- The specification and its reviews, the reference model, the RTL of both
+  levels and its freeze, both testbenches (passing, with coverage and
+  mutants in CI), both levels' flows to GDS and hand-off views, and the
+  scripts for scan shift, flat timing, clock-tree slew and four-state
+  simulation, each run on the final netlists of both levels.
+- Top setup at every corner: +10.6 ps at SS after the ECO stage
+  (`flow/srq_top/eco.tcl`), which swaps cells on paths under 10 ps to a
+  faster threshold voltage and needs no new routing.
+- Top placed timing: +0.52 ps with ideal clocks, after the placement stage's
+  repair (`flow/srq_top/place.tcl`); -78.3 ps before it.
+- Port-register skew (40.8 ps at SS), IR drop (2.31% VDD, 1.90% VSS) and the
+  north tiles' clock: every tile is now clocked within 30 ps of the top
+  registers that it talks to (137 to 174 ps late before).
+- `scan_en` has its own buffer tree and meets shift setup in flat timing
+  (+257.9 ps; -3,274 ps on top_route_1).
 
 Open, with their rows in `signoff/pending`:
 
-- Top timing (`srq_top:slack`): setup -45.4 ps at SS, in the core register
-  file's decay field and AHB read data, the E-step's decay registers and the
-  M-step's determinant, and -39.9 ps at a north tile's LLR outputs; hold
-  -8.8 ps at FF at the write pins of one statistics SRAM. The scripted ECO
-  stage on the routed database (`make srq_top-eco`, `flow/srq_top/eco.tcl`)
-  is written. In its first run, repair against the routed parasitics
-  reached +4.9 ps of setup and +8.3 ps of hold by its own estimate, short
-  of its 10 ps margins. The run was stopped in detailed route at this
-  landing, so it has no routed or signed-off result yet.
-- Port-register skew (`srq_top:clocks`): 81.2 ps at SS against 47.05, at
-  the east spine stage of row 1.
-- Slew (`srq_top:electrical`): 401 ps against 320 at SS on the enable of one
-  E-step clock gate.
-- IR drop (`srq_top:ir`): 3.64% VDD and 3.06% VSS against 2.5%, worst at a
-  statistics SRAM, with one bump every other M9 strap of each rail and
-  every 50 um, each taken as a 16 um pad. The SRAMs' supply path through
-  their macro grid has not been looked at yet.
-- Flat timing (`flat-timing`): beyond the sign-off misses, hold at FF from
-  the tiles' shot outputs into the spine stages misses by 21.9 ps, which the
-  tile's Liberty view hides, and in shift `scan_en` takes about 5.5 ns to
-  the tiles' clock-gate enables (setup -3,274 ps against half the 5 ns
-  period). The flow leaves the enable tree out of setup repair, and the
-  tile's view carries no `scan_en` timing, so only the flat run sees it.
-- The north tiles are clocked 137 to 144 ps after the top registers that
-  they talk to (run top_cts_3), since a buffer chain from the south root
-  cannot reach them earlier. Timing repair takes this up, but it costs hold
-  buffers and setup margin at their ports.
-- RTL comparison (`srq_top:rtl`): sign-off matches the final netlist's
-  registers to the RTL's by name, and synthesis renamed or merged 827 of
-  them. 254 matched registers are reported as differing and 25 as
-  undecided. The cause is not shown yet. The final netlist is proved equal
-  to the synthesized one, and the bench passes on both netlists. Keeping the
-  flops' names through synthesis needs the top synthesized and laid out
-  again.
-- Placed timing: with ideal clocks and before any setup repair the placed
-  top reads -103.5 ps, over the -47 ps bound. The tree's repair brings it
-  to -50.7 ps and global route to -6.9 ps.
+- Top hold (`srq_top:slack`): -15.9 ps at SS and -8.6 ps at TT on scan
+  paths into the sequencer's record register, -17.2 ps at FF from the IQ
+  ports into the north tiles.
+- Slew (`srq_top:electrical`): 323.9 ps against 320 on one pin.
+- RTL comparison (`srq_top:rtl`): sign-off pairs the final netlist's
+  registers with the RTL's by name, and 828 of the RTL's have no partner.
+  The synthesized netlist names a two-element register array as one vector
+  (`update_seq.mstep.cross_pair[0][3]` to `[91]`, no `cross_pair[1]`), and
+  other registers were renamed or merged. Equivalence of the final to the
+  synthesized netlist and the bench on both netlists pass. `-nordff` in
+  synthesis kept the M-step's table registers apart (they had been merged
+  into the tables' read ports), but did not clear the check.
+- Flat timing (`flat-timing`): func setup -28.2 ps at SS and hold -22.6 ps
+  at FF read worse than sign-off's through the tile's views; in shift the
+  fast enable tree leaves the top's clock-gate test enables 223.5 ps short
+  of hold at SS, which the flow's hold repair, run in func with the enable
+  free, did not report.
 
 Known gaps:
 
-- `make signoff` has not yet run as one command. Its parts ran one by one
-  on the files of tile_route_3 and top_route_1: both sign-off runs,
-  `scan-shift-tile`, `scan-shift-top`, `flat-timing`, `clock-tree-tile` and
-  `clock-tree-top`.
-
+- `make signoff` ran in two invocations: the first built the top from
+  synthesis and stopped in the ECO stage on a fault of its script; the
+  second, after the fix, found the earlier stages current by their content
+  keys and ran the ECO, views and checks. The tile's stages were current by
+  their keys and were not rebuilt; their keys had been rewritten during
+  this work with no change to the tile's committed inputs, and its stamps
+  were renewed by hand.
+- The ECO stage swaps threshold voltages only. A first ECO with buffering
+  and resizing stopped in detailed route with DRT-1231 (a pin without an
+  access point on a net it had not touched) after 50 minutes, so hold
+  repair on the routed database is not scripted yet.
 - One mutant survives at the top (`srq_shot_buffer.sv`, the seen bit that
   gates `shot_valid` stuck at 1). It changes only unseen shot records, which
   the E-step multiplies by zero, so no top output shows it. The tile
@@ -134,13 +131,7 @@ Known gaps:
   both sides, but cannot show that the boundary is the last beat's own
   cycle.
 - The top's synthesized netlist is written without ABC's fanout buffers,
-  which placement removed before anyway. With them it would be 55,740
-  cells, over the limit.
-- The stages of top_place_2 to top_route_1 were run from synthesis done
-  before two constraint changes that bind only once the tree exists (the
-  reset bounds and the func budget of the scan outputs), with make's `-o`
-  for the earlier stamps. A clean build runs them all from the committed
-  files.
+  which placement removed before anyway.
 
 The SRAM macros have typical-only Liberty and no layout, so every figure that
 rests on them is an estimate.
@@ -164,14 +155,14 @@ committed.
 |---|---|
 | `make ci` | the checks above |
 | `make tile-final tile-views` | `srq_tile` to GDS and its hand-off views |
-| `make srq_top-eco` | the routed top repaired and routed again as the eco variant (not yet run to the end) |
+| `make srq_top-eco` | threshold-voltage ECO on the routed top, then its final report and GDS as the eco variant, the hand-off |
 | `make srq_top-final srq_top-views` | `srq_top` to GDS and its hand-off views, by the stages `srq_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` and `-final` |
 | `make fourstate` | four-state reset simulations of both levels (Icarus) |
 | `make model-test` | the reference model's self-test |
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
-| `make signoff` | rebuilds both levels to GDS and views, runs `signoff` on both and every check above, and fails unless all pass; it takes hours and runs outside CI |
+| `make signoff` | rebuilds both levels to GDS, ECO and views, runs `signoff --record` on both and every check above (three at a time), and fails unless all pass; it takes about three hours and runs outside CI. `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` set the top flow's threads and CPUs (top_route_3: 12 on 0-11), `CHECK_CPUS` the checks' |
 
 ## Repository
 
