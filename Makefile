@@ -7,9 +7,14 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 FLOW_CPUS ?= 4-11
 
-ci: model-test fourstate function-tile function-top tile-ci early-top
+CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top
 
-.PHONY: ci tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side clean-tile \
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+.PHONY: ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side clean-tile \
   tile-cts tile-grt tile-route tile-final tile-views tile-report-cts tile-report-final tile-image-route
 FORCE:
 

@@ -246,8 +246,9 @@ Faults and fixes
        reduced to carry-save form. Its arithmetic is unchanged. Round ends
        during a push or clear become overruns, so that no refresh waits and
        the refresh still lands within 1,000 cycles. Reviewed as DR-33 to
-       DR-39. With fewer registers around the SRAMs the top synthesizes to
-       55,740 cells, so the row stays open at 3% over the limit.
+       DR-39. With fewer registers around the SRAMs, and ``-nordff`` in the
+       top's synthesis, sign-off's size check reads 50,544 cells against
+       54,000 (run top_route_3), so the row is closed.
      - ``signoff`` size, top:workload
    * - DR-33
      - Loading a calibration cleared the statistics, pushed and cleared
@@ -318,4 +319,7 @@ The first synthesis of the tile at Q = 8, with scan flops swapped in, gave
 33,579 cells (4,404 flops), above the 26,700 below which Q would be raised.
 Q therefore stays 8, with 16 tiles and 17.0 G points/s (run
 ``tile_place_1``). The top's own logic gave 87,139 cells (DR-32), and 55,740
-after the M-step change.
+after the M-step change. The plan is corrected to these counts at Q = 8, the
+lowest accepted value: about 34,400 cells for each tile and 50,500 for the
+top (50,544 in sign-off's size check of run top_route_3), about 600,000 in
+all, against the earlier estimates of 27,000 and 18,000.

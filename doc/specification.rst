@@ -33,6 +33,12 @@ decided at the first synthesis with a new review. The count at the first
 synthesis and the choice of Q are recorded in
 *Design review*.
 
+Q = 8 is the lowest value that the review accepts, and the design is planned
+at it. The planned size is about 34,400 cells for each tile and 50,500 for
+the top's own logic, about 600,000 cells in all. The earlier estimates of
+27,000 for a tile and 18,000 for the top were low, because scan, the
+M-step's arithmetic and the registers around the SRAMs were not counted.
+
 =========================  ==========  =====================================
 Quantity                   Q = 8       Derivation
 =========================  ==========  =====================================
@@ -597,7 +603,8 @@ Floorplan
 ---------
 
 The tile is square at 58% starting utilization of the synthesized scan
-netlist's cell area. IQ pins are on the lower half of its west edge and LLR
+netlist's cell area, a 94.5 um square. Its die area is held as a goal of
+at most 8,931 um2. IQ pins are on the lower half of its west edge and LLR
 pins on the upper half. Every other pin is on the east edge. The point flows
 east from R1 through the parameter read and the three evaluator lanes and
 returns west through the log-sum-exp and quantizer to R13. The parameter file
@@ -613,7 +620,8 @@ of 12. A strip about 5 um wide between each tile column and the die edge
 holds the IQ and LLR port buffers. The spine runs the full height and is
 54.7 um wide: a 6 um channel in front of the west tiles' pins, the SRAM
 column and a 30 um logic column, wide enough for the logic south of the
-SRAM stack to reach north past it. The die is 253.8 x 818.6 um. The nine
+SRAM stack to reach north past it. The die is 253.8 x 818.6 um, held as a
+goal of at most 207,800 um2 of die area. The nine
 SRAMs stand along its west side over the middle rows, about one every 50 um,
 with their pins (all on one edge, M4) facing the spine's logic column. The
 sequencer, E-step and M-step sit in the logic column beside them, a spine
