@@ -16,9 +16,18 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 if {![info exists ::env(SRQ_SCAN_EN_FREE)]} {
-  # scan_en is 0 in func and 1 in shift. The flow sets SRQ_SCAN_EN_FREE and
-  # leaves it free, so that placement and hold repair see the shift paths too.
+  # scan_en is 0 in func and 1 in shift. The flow and flat timing set
+  # SRQ_SCAN_EN_FREE and leave it free, so that hold repair and the shift
+  # timing see its transition.
   set_case_analysis $scan_en_value [get_ports scan_en]
+} else {
+  # One scan_en transition lies within both clocks' budgets, no earlier than
+  # the core clock's mean arrival, which is the later of the two at every
+  # corner. A transition launched at the fabric clock's mean and taken at core
+  # flops, 550 ps apart at SS, is therefore not one that the budgets allow.
+  # The same-clock checks cover every transition that they do.
+  set_false_path -hold -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 }
 
 # drivers and loads

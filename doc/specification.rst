@@ -563,7 +563,22 @@ flops form three chains and its fabric flops one. Clock gates are the kit's
 ICG cell behind ``srq_clock_gate``, with the test enable on ``scan_en``, so
 every gated register shifts.
 
-``scan_en`` has half of the 5 ns shift period outside the top. Inside, it
+``scan_en`` is timed as one transition of the shift clock. The tester changes
+it once per transition, within the budget of each clock at its port: no
+earlier than that clock's mean arrival at the registers and no later than half
+of the 5 ns shift period after it. The core clock's mean arrival is the later
+of the two at every corner, so a transition is never earlier than the core
+clock's mean, and never later than 2.5 ns after the fabric clock's. It is
+timed from the port into every scan flop's SE pin, every clock gate's test
+enable and the tiles' ``scan_en`` pins, for setup against the next shift edge
+and for hold against the same edge of the clock that takes it. A hold check
+from one clock's budget into the other clock's flops would time a transition
+that the budgets do not allow, and is not made. The flow and the flat timing
+read these constraints with ``scan_en`` free, and the flow's hold repair
+covers the enable in every session after the clock tree. Sign-off holds
+``scan_en`` at its value in each mode.
+
+Inside the top, ``scan_en``
 reaches about 7,400 pins of the top (scan flops, clock gates and the sixteen
 tiles' ``scan_en`` pins) through a buffer tree of four levels built at
 placement, leaves of at most 32 pins and groups of at most 8 buffers above,
