@@ -14,7 +14,7 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-.PHONY: ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side clean-tile \
+.PHONY: ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
   tile-cts tile-grt tile-route tile-final tile-views tile-report-cts tile-report-final tile-image-route
 FORCE:
 
@@ -172,6 +172,14 @@ tile-image: $(TILE_BUILD)/place.done
 tile-fault-pin-side:
 	awk '/^DIEAREA/ {x = $$7 - 42} /^ *- iq_i\[0\] / {p = 1} p && /(PLACED|FIXED)/ {sub(/(PLACED|FIXED) \( -?[0-9]+/, "FIXED ( " x); p = 0} {print}' \
 	  $(TILE_RESULTS)/3_3_place_gp.def > $(TILE_BUILD)/fault.def
+	mv $(TILE_BUILD)/fault.def $(TILE_RESULTS)/3_3_place_gp.def
+
+# The same with iq_i[0] and iq_i[1] swapped, which the check must refuse for
+# the bit order.
+tile-fault-pin-order:
+	awk 'FNR == 1 {pass++} /^ *- iq_i\[[01]\] \+ NET/ {bit = $$2} \
+	  bit != "" && /(PLACED|FIXED) \(/ {if (pass == 1) place[bit] = $$0; else $$0 = place[bit == "iq_i[0]" ? "iq_i[1]" : "iq_i[0]"]; bit = ""} \
+	  pass == 2' $(TILE_RESULTS)/3_3_place_gp.def $(TILE_RESULTS)/3_3_place_gp.def > $(TILE_BUILD)/fault.def
 	mv $(TILE_BUILD)/fault.def $(TILE_RESULTS)/3_3_place_gp.def
 
 clean-tile:

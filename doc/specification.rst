@@ -620,7 +620,12 @@ Floorplan
 The tile is square at 58% starting utilization of the synthesized scan
 netlist's cell area, a 94.5 um square. Its die area is held as a goal of
 at most 8,931 um2. IQ pins are on the lower half of its west edge and LLR
-pins on the upper half. Every other pin is on the east edge. The point flows
+pins on the upper half. Every other pin is on the east edge. Each bus runs
+north from bit 0 on M4, one pin every second track on the west edge and
+every tenth on the east, so that the top's die-edge IQ and LLR pins, which
+stand level with the tile pins that they feed, come out in bit order too.
+The spine buses run north from the clock pin, ``scan_in`` and ``scan_en``
+stand at the south end of the east edge and ``scan_out`` at its north end. The point flows
 east from R1 through the parameter read and the three evaluator lanes and
 returns west through the log-sum-exp and quantizer to R13. The parameter file
 stands in the middle with its staging register toward the east edge, and the

@@ -2,7 +2,9 @@
 
     openroad -exit -no_init -python scripts/check_tile_floorplan.py [--placed FILE] [--floorplan FILE]
 
-The placed tile may be an .odb or a DEF written by the flow.
+The placed tile may be an .odb or a DEF written by the flow, and defaults to
+CHECK_ODB when the flow's run target sets it. The floorplan defaults to the
+2_floorplan.odb beside the placed tile.
 """
 import argparse
 import os
@@ -21,6 +23,8 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 CHAIN_SPREAD = 0.02
 TOP_LAYER = "M6"
 SUPPLY_LAYER = "M6"
+# buses run north from bit 0, this many tracks apart
+PITCH_TRACKS = {"west": 2, "east": 10}
 KIT_LEF = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 
 
@@ -129,6 +133,44 @@ def check_pins(block, faults):
             faults.append(f"supply pin {name} is missing")
 
 
+def track_step(block, layer, edge):
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        return layer.getPitch()
+    pattern = grid.getGridPatternY(0) if edge in ("west", "east") else grid.getGridPatternX(0)
+    return pattern[2]
+
+
+def check_order(block, faults):
+    buses = {}
+    for term in block.getBTerms():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", term.getName())
+        if match and term.getBPins():
+            buses.setdefault(match.group(1), {})[int(match.group(2))] = term
+    for bus, bits in sorted(buses.items()):
+        if sorted(bits) != list(range(len(bits))):
+            faults.append(f"{bus} has bits {sorted(bits)}, not 0 to {len(bits) - 1}")
+            continue
+        boxes = [bits[bit].getBPins()[0].getBBox() for bit in range(len(bits))]
+        edges = {edge_of(block, box)[0] for box in boxes}
+        if len(edges) != 1 or None in edges:
+            faults.append(f"{bus} is on {', '.join(sorted(str(edge) for edge in edges))} edges, not one")
+            continue
+        edge = edges.pop()
+        if edge not in PITCH_TRACKS or len(bits) < 2:
+            continue
+        layer = bits[0].getBPins()[0].getBoxes()[0].getTechLayer()
+        step = track_step(block, layer, edge)
+        pitch = PITCH_TRACKS[edge] * step
+        along = [(box.yMin() + box.yMax()) / 2 if edge in ("west", "east") else (box.xMin() + box.xMax()) / 2
+                 for box in boxes]
+        for bit in range(1, len(bits)):
+            gap = along[bit] - along[bit - 1]
+            if abs(gap - pitch) >= step:
+                faults.append(f"{bus}[{bit}] is {microns(block, abs(gap)):.3f} um {'north' if gap > 0 else 'south'} "
+                              f"of {bus}[{bit - 1}], not {microns(block, pitch):.3f} um north")
+
+
 def successors(net, depth=8):
     # scan pins and ports reached through buffers and inverters, which the
     # port buffering and hold repair put on the chain
@@ -218,9 +260,11 @@ def check_settings(block, faults):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--placed", default=f"{RESULTS}/3_3_place_gp.odb")
-    parser.add_argument("--floorplan", default=f"{RESULTS}/2_floorplan.odb")
+    parser.add_argument("--placed", default=os.environ.get("CHECK_ODB", f"{RESULTS}/3_3_place_gp.odb"))
+    parser.add_argument("--floorplan")
     args = parser.parse_args()
+    if args.floorplan is None:
+        args.floorplan = os.path.join(os.path.dirname(args.placed), "2_floorplan.odb")
 
     faults = []
     floorplan = load(args.floorplan)
@@ -230,6 +274,7 @@ def main():
     placed = load(args.placed)
     check_outline(placed, faults)
     check_pins(placed, faults)
+    check_order(placed, faults)
     check_chains(placed, faults)
 
     for fault in faults:

@@ -92,7 +92,8 @@ foreach pin $port_clock_pins {
   incr moved
 }
 
-# Leaf buffers left with no register, and their dummy loads, are removed.
+# Leaf buffers left with no register, and their dummy loads, are removed at
+# the end of the stage. Destroyed before repair_design, they crashed it.
 set idle {}
 foreach buffer [$block getInsts] {
   if {![string match clkbuf_* [$buffer getName]]} continue
@@ -110,14 +111,6 @@ foreach buffer [$block getInsts] {
   if {$dummies ne "" || [llength [$net getITerms]] == 1} {
     lappend idle [list $buffer $net $dummies]
   }
-}
-foreach entry $idle {
-  lassign $entry buffer net dummies
-  foreach inst $dummies {
-    odb::dbInst_destroy $inst
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
 }
 utl::info FLW 941 "$moved port registers moved up one tree level"
 estimate_parasitics -placement
@@ -148,3 +141,13 @@ report_wns -max
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# idle leaf buffers
+foreach entry $idle {
+  lassign $entry buffer net dummies
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}

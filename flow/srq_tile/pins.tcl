@@ -1,178 +1,99 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_1_place_gp_skip_io.odb 2_floorplan.sdc
 
-# Pin positions of the 94.5 um tile that the top is floorplanned against. They
-# replace the flow's pin placement, which stops when every pin is fixed.
-place_pin -pin_name {core_clk} -layer M4 -location {94.458 26.316} -force_to_die_boundary
-place_pin -pin_name {core_rst_n} -layer M4 -location {94.458 61.260} -force_to_die_boundary
-place_pin -pin_name {iq_i[0]} -layer M4 -location {0.042 44.652} -force_to_die_boundary
-place_pin -pin_name {iq_i[10]} -layer M4 -location {0.042 46.476} -force_to_die_boundary
-place_pin -pin_name {iq_i[11]} -layer M4 -location {0.042 45.900} -force_to_die_boundary
-place_pin -pin_name {iq_i[1]} -layer M4 -location {0.042 45.132} -force_to_die_boundary
-place_pin -pin_name {iq_i[2]} -layer M4 -location {0.042 44.748} -force_to_die_boundary
-place_pin -pin_name {iq_i[3]} -layer M4 -location {0.042 45.804} -force_to_die_boundary
-place_pin -pin_name {iq_i[4]} -layer M4 -location {0.042 46.668} -force_to_die_boundary
-place_pin -pin_name {iq_i[5]} -layer M4 -location {0.042 45.036} -force_to_die_boundary
-place_pin -pin_name {iq_i[6]} -layer M4 -location {0.042 45.708} -force_to_die_boundary
-place_pin -pin_name {iq_i[7]} -layer M4 -location {0.042 46.188} -force_to_die_boundary
-place_pin -pin_name {iq_i[8]} -layer M4 -location {0.042 44.844} -force_to_die_boundary
-place_pin -pin_name {iq_i[9]} -layer M4 -location {0.042 45.612} -force_to_die_boundary
-place_pin -pin_name {iq_q[0]} -layer M4 -location {0.042 46.860} -force_to_die_boundary
-place_pin -pin_name {iq_q[10]} -layer M4 -location {0.042 46.092} -force_to_die_boundary
-place_pin -pin_name {iq_q[11]} -layer M4 -location {0.042 45.516} -force_to_die_boundary
-place_pin -pin_name {iq_q[1]} -layer M4 -location {0.042 46.572} -force_to_die_boundary
-place_pin -pin_name {iq_q[2]} -layer M4 -location {0.042 47.052} -force_to_die_boundary
-place_pin -pin_name {iq_q[3]} -layer M4 -location {0.042 45.420} -force_to_die_boundary
-place_pin -pin_name {iq_q[4]} -layer M4 -location {0.042 46.284} -force_to_die_boundary
-place_pin -pin_name {iq_q[5]} -layer M4 -location {0.042 46.380} -force_to_die_boundary
-place_pin -pin_name {iq_q[6]} -layer M4 -location {0.042 46.764} -force_to_die_boundary
-place_pin -pin_name {iq_q[7]} -layer M4 -location {0.042 45.324} -force_to_die_boundary
-place_pin -pin_name {iq_q[8]} -layer M4 -location {0.042 47.244} -force_to_die_boundary
-place_pin -pin_name {iq_q[9]} -layer M4 -location {0.042 44.940} -force_to_die_boundary
-place_pin -pin_name {iq_qubit[0]} -layer M4 -location {0.042 47.148} -force_to_die_boundary
-place_pin -pin_name {iq_qubit[1]} -layer M4 -location {0.042 45.228} -force_to_die_boundary
-place_pin -pin_name {iq_qubit[2]} -layer M4 -location {0.042 46.956} -force_to_die_boundary
-place_pin -pin_name {iq_valid} -layer M4 -location {0.042 45.996} -force_to_die_boundary
-place_pin -pin_name {llr_excited[0]} -layer M4 -location {0.042 53.292} -force_to_die_boundary
-place_pin -pin_name {llr_excited[1]} -layer M4 -location {0.042 51.756} -force_to_die_boundary
-place_pin -pin_name {llr_excited[2]} -layer M4 -location {0.042 52.908} -force_to_die_boundary
-place_pin -pin_name {llr_excited[3]} -layer M4 -location {0.042 52.812} -force_to_die_boundary
-place_pin -pin_name {llr_leakage[0]} -layer M4 -location {0.042 47.532} -force_to_die_boundary
-place_pin -pin_name {llr_leakage[1]} -layer M4 -location {0.042 47.340} -force_to_die_boundary
-place_pin -pin_name {llr_leakage[2]} -layer M4 -location {0.042 47.436} -force_to_die_boundary
-place_pin -pin_name {llr_qubit[0]} -layer M4 -location {0.042 55.020} -force_to_die_boundary
-place_pin -pin_name {llr_qubit[1]} -layer M4 -location {0.042 55.212} -force_to_die_boundary
-place_pin -pin_name {llr_qubit[2]} -layer M4 -location {0.042 55.308} -force_to_die_boundary
-place_pin -pin_name {llr_valid} -layer M4 -location {0.042 55.116} -force_to_die_boundary
-place_pin -pin_name {round_end} -layer M4 -location {94.458 61.548} -force_to_die_boundary
-place_pin -pin_name {round_end_discard} -layer M4 -location {94.458 61.452} -force_to_die_boundary
-place_pin -pin_name {scan_en} -layer M4 -location {94.458 1.548} -force_to_die_boundary
-place_pin -pin_name {scan_in[0]} -layer M4 -location {94.458 5.868} -force_to_die_boundary
-place_pin -pin_name {scan_in[1]} -layer M4 -location {94.458 34.092} -force_to_die_boundary
-place_pin -pin_name {scan_in[2]} -layer M4 -location {94.458 52.908} -force_to_die_boundary
-place_pin -pin_name {scan_in[3]} -layer M4 -location {94.458 66.348} -force_to_die_boundary
-place_pin -pin_name {scan_out[0]} -layer M4 -location {94.458 33.036} -force_to_die_boundary
-place_pin -pin_name {scan_out[1]} -layer M4 -location {94.458 51.756} -force_to_die_boundary
-place_pin -pin_name {scan_out[2]} -layer M4 -location {94.458 65.484} -force_to_die_boundary
-place_pin -pin_name {scan_out[3]} -layer M4 -location {94.458 85.932} -force_to_die_boundary
-place_pin -pin_name {shot_data[0]} -layer M4 -location {94.458 65.292} -force_to_die_boundary
-place_pin -pin_name {shot_data[10]} -layer M4 -location {94.458 80.844} -force_to_die_boundary
-place_pin -pin_name {shot_data[11]} -layer M4 -location {94.458 81.516} -force_to_die_boundary
-place_pin -pin_name {shot_data[12]} -layer M4 -location {94.458 80.652} -force_to_die_boundary
-place_pin -pin_name {shot_data[13]} -layer M4 -location {94.458 81.420} -force_to_die_boundary
-place_pin -pin_name {shot_data[14]} -layer M4 -location {94.458 81.612} -force_to_die_boundary
-place_pin -pin_name {shot_data[15]} -layer M4 -location {94.458 80.940} -force_to_die_boundary
-place_pin -pin_name {shot_data[16]} -layer M4 -location {94.458 81.228} -force_to_die_boundary
-place_pin -pin_name {shot_data[17]} -layer M4 -location {94.458 81.132} -force_to_die_boundary
-place_pin -pin_name {shot_data[18]} -layer M4 -location {94.458 81.036} -force_to_die_boundary
-place_pin -pin_name {shot_data[19]} -layer M4 -location {94.458 79.980} -force_to_die_boundary
-place_pin -pin_name {shot_data[1]} -layer M4 -location {94.458 66.252} -force_to_die_boundary
-place_pin -pin_name {shot_data[20]} -layer M4 -location {94.458 78.732} -force_to_die_boundary
-place_pin -pin_name {shot_data[21]} -layer M4 -location {94.458 77.676} -force_to_die_boundary
-place_pin -pin_name {shot_data[22]} -layer M4 -location {94.458 76.524} -force_to_die_boundary
-place_pin -pin_name {shot_data[23]} -layer M4 -location {94.458 74.988} -force_to_die_boundary
-place_pin -pin_name {shot_data[24]} -layer M4 -location {94.458 72.876} -force_to_die_boundary
-place_pin -pin_name {shot_data[25]} -layer M4 -location {94.458 68.844} -force_to_die_boundary
-place_pin -pin_name {shot_data[26]} -layer M4 -location {94.458 65.388} -force_to_die_boundary
-place_pin -pin_name {shot_data[27]} -layer M4 -location {94.458 65.004} -force_to_die_boundary
-place_pin -pin_name {shot_data[28]} -layer M4 -location {94.458 63.948} -force_to_die_boundary
-place_pin -pin_name {shot_data[29]} -layer M4 -location {94.458 62.796} -force_to_die_boundary
-place_pin -pin_name {shot_data[2]} -layer M4 -location {94.458 68.172} -force_to_die_boundary
-place_pin -pin_name {shot_data[30]} -layer M4 -location {94.458 62.508} -force_to_die_boundary
-place_pin -pin_name {shot_data[31]} -layer M4 -location {94.458 62.604} -force_to_die_boundary
-place_pin -pin_name {shot_data[32]} -layer M4 -location {94.458 62.316} -force_to_die_boundary
-place_pin -pin_name {shot_data[33]} -layer M4 -location {94.458 62.412} -force_to_die_boundary
-place_pin -pin_name {shot_data[34]} -layer M4 -location {94.458 62.700} -force_to_die_boundary
-place_pin -pin_name {shot_data[35]} -layer M4 -location {94.458 68.076} -force_to_die_boundary
-place_pin -pin_name {shot_data[36]} -layer M4 -location {94.458 63.564} -force_to_die_boundary
-place_pin -pin_name {shot_data[37]} -layer M4 -location {94.458 60.780} -force_to_die_boundary
-place_pin -pin_name {shot_data[38]} -layer M4 -location {94.458 60.204} -force_to_die_boundary
-place_pin -pin_name {shot_data[39]} -layer M4 -location {94.458 64.236} -force_to_die_boundary
-place_pin -pin_name {shot_data[3]} -layer M4 -location {94.458 70.188} -force_to_die_boundary
-place_pin -pin_name {shot_data[4]} -layer M4 -location {94.458 71.244} -force_to_die_boundary
-place_pin -pin_name {shot_data[5]} -layer M4 -location {94.458 72.684} -force_to_die_boundary
-place_pin -pin_name {shot_data[6]} -layer M4 -location {94.458 77.580} -force_to_die_boundary
-place_pin -pin_name {shot_data[7]} -layer M4 -location {94.458 78.156} -force_to_die_boundary
-place_pin -pin_name {shot_data[8]} -layer M4 -location {94.458 80.076} -force_to_die_boundary
-place_pin -pin_name {shot_data[9]} -layer M4 -location {94.458 81.324} -force_to_die_boundary
-place_pin -pin_name {shot_req} -layer M4 -location {94.458 60.108} -force_to_die_boundary
-place_pin -pin_name {shot_valid} -layer M4 -location {94.458 60.300} -force_to_die_boundary
-place_pin -pin_name {upd_class[0]} -layer M4 -location {94.458 63.852} -force_to_die_boundary
-place_pin -pin_name {upd_class[1]} -layer M4 -location {94.458 64.140} -force_to_die_boundary
-place_pin -pin_name {upd_data[0]} -layer M4 -location {94.458 63.084} -force_to_die_boundary
-place_pin -pin_name {upd_data[10]} -layer M4 -location {94.458 41.772} -force_to_die_boundary
-place_pin -pin_name {upd_data[11]} -layer M4 -location {94.458 39.180} -force_to_die_boundary
-place_pin -pin_name {upd_data[12]} -layer M4 -location {94.458 63.468} -force_to_die_boundary
-place_pin -pin_name {upd_data[13]} -layer M4 -location {94.458 60.492} -force_to_die_boundary
-place_pin -pin_name {upd_data[14]} -layer M4 -location {94.458 58.380} -force_to_die_boundary
-place_pin -pin_name {upd_data[15]} -layer M4 -location {94.458 55.212} -force_to_die_boundary
-place_pin -pin_name {upd_data[16]} -layer M4 -location {94.458 53.292} -force_to_die_boundary
-place_pin -pin_name {upd_data[17]} -layer M4 -location {94.458 50.604} -force_to_die_boundary
-place_pin -pin_name {upd_data[18]} -layer M4 -location {94.458 48.780} -force_to_die_boundary
-place_pin -pin_name {upd_data[19]} -layer M4 -location {94.458 45.996} -force_to_die_boundary
-place_pin -pin_name {upd_data[1]} -layer M4 -location {94.458 61.644} -force_to_die_boundary
-place_pin -pin_name {upd_data[20]} -layer M4 -location {94.458 43.500} -force_to_die_boundary
-place_pin -pin_name {upd_data[21]} -layer M4 -location {94.458 41.484} -force_to_die_boundary
-place_pin -pin_name {upd_data[22]} -layer M4 -location {94.458 39.852} -force_to_die_boundary
-place_pin -pin_name {upd_data[23]} -layer M4 -location {94.458 39.276} -force_to_die_boundary
-place_pin -pin_name {upd_data[24]} -layer M4 -location {94.458 27.756} -force_to_die_boundary
-place_pin -pin_name {upd_data[25]} -layer M4 -location {94.458 29.004} -force_to_die_boundary
-place_pin -pin_name {upd_data[26]} -layer M4 -location {94.458 27.564} -force_to_die_boundary
-place_pin -pin_name {upd_data[27]} -layer M4 -location {94.458 27.660} -force_to_die_boundary
-place_pin -pin_name {upd_data[28]} -layer M4 -location {94.458 27.372} -force_to_die_boundary
-place_pin -pin_name {upd_data[29]} -layer M4 -location {94.458 27.852} -force_to_die_boundary
-place_pin -pin_name {upd_data[2]} -layer M4 -location {94.458 58.572} -force_to_die_boundary
-place_pin -pin_name {upd_data[30]} -layer M4 -location {94.458 29.100} -force_to_die_boundary
-place_pin -pin_name {upd_data[31]} -layer M4 -location {94.458 27.468} -force_to_die_boundary
-place_pin -pin_name {upd_data[32]} -layer M4 -location {94.458 28.332} -force_to_die_boundary
-place_pin -pin_name {upd_data[33]} -layer M4 -location {94.458 28.044} -force_to_die_boundary
-place_pin -pin_name {upd_data[34]} -layer M4 -location {94.458 28.236} -force_to_die_boundary
-place_pin -pin_name {upd_data[35]} -layer M4 -location {94.458 30.156} -force_to_die_boundary
-place_pin -pin_name {upd_data[36]} -layer M4 -location {94.458 28.140} -force_to_die_boundary
-place_pin -pin_name {upd_data[37]} -layer M4 -location {94.458 33.132} -force_to_die_boundary
-place_pin -pin_name {upd_data[38]} -layer M4 -location {94.458 31.884} -force_to_die_boundary
-place_pin -pin_name {upd_data[39]} -layer M4 -location {94.458 32.844} -force_to_die_boundary
-place_pin -pin_name {upd_data[3]} -layer M4 -location {94.458 56.844} -force_to_die_boundary
-place_pin -pin_name {upd_data[40]} -layer M4 -location {94.458 39.372} -force_to_die_boundary
-place_pin -pin_name {upd_data[41]} -layer M4 -location {94.458 31.404} -force_to_die_boundary
-place_pin -pin_name {upd_data[42]} -layer M4 -location {94.458 39.468} -force_to_die_boundary
-place_pin -pin_name {upd_data[43]} -layer M4 -location {94.458 34.572} -force_to_die_boundary
-place_pin -pin_name {upd_data[44]} -layer M4 -location {94.458 30.828} -force_to_die_boundary
-place_pin -pin_name {upd_data[45]} -layer M4 -location {94.458 33.324} -force_to_die_boundary
-place_pin -pin_name {upd_data[46]} -layer M4 -location {94.458 30.444} -force_to_die_boundary
-place_pin -pin_name {upd_data[47]} -layer M4 -location {94.458 33.900} -force_to_die_boundary
-place_pin -pin_name {upd_data[48]} -layer M4 -location {94.458 33.516} -force_to_die_boundary
-place_pin -pin_name {upd_data[49]} -layer M4 -location {94.458 34.668} -force_to_die_boundary
-place_pin -pin_name {upd_data[4]} -layer M4 -location {94.458 53.388} -force_to_die_boundary
-place_pin -pin_name {upd_data[50]} -layer M4 -location {94.458 31.020} -force_to_die_boundary
-place_pin -pin_name {upd_data[51]} -layer M4 -location {94.458 30.252} -force_to_die_boundary
-place_pin -pin_name {upd_data[52]} -layer M4 -location {94.458 34.956} -force_to_die_boundary
-place_pin -pin_name {upd_data[53]} -layer M4 -location {94.458 39.564} -force_to_die_boundary
-place_pin -pin_name {upd_data[54]} -layer M4 -location {94.458 39.660} -force_to_die_boundary
-place_pin -pin_name {upd_data[55]} -layer M4 -location {94.458 39.756} -force_to_die_boundary
-place_pin -pin_name {upd_data[56]} -layer M4 -location {94.458 39.948} -force_to_die_boundary
-place_pin -pin_name {upd_data[57]} -layer M4 -location {94.458 40.044} -force_to_die_boundary
-place_pin -pin_name {upd_data[58]} -layer M4 -location {94.458 31.980} -force_to_die_boundary
-place_pin -pin_name {upd_data[59]} -layer M4 -location {94.458 40.140} -force_to_die_boundary
-place_pin -pin_name {upd_data[5]} -layer M4 -location {94.458 51.948} -force_to_die_boundary
-place_pin -pin_name {upd_data[60]} -layer M4 -location {94.458 32.940} -force_to_die_boundary
-place_pin -pin_name {upd_data[61]} -layer M4 -location {94.458 32.748} -force_to_die_boundary
-place_pin -pin_name {upd_data[62]} -layer M4 -location {94.458 31.500} -force_to_die_boundary
-place_pin -pin_name {upd_data[63]} -layer M4 -location {94.458 30.348} -force_to_die_boundary
-place_pin -pin_name {upd_data[6]} -layer M4 -location {94.458 47.724} -force_to_die_boundary
-place_pin -pin_name {upd_data[7]} -layer M4 -location {94.458 44.460} -force_to_die_boundary
-place_pin -pin_name {upd_data[8]} -layer M4 -location {94.458 42.156} -force_to_die_boundary
-place_pin -pin_name {upd_data[9]} -layer M4 -location {94.458 41.196} -force_to_die_boundary
-place_pin -pin_name {upd_last} -layer M4 -location {94.458 64.044} -force_to_die_boundary
-place_pin -pin_name {upd_qubit[0]} -layer M4 -location {94.458 64.716} -force_to_die_boundary
-place_pin -pin_name {upd_qubit[1]} -layer M4 -location {94.458 64.812} -force_to_die_boundary
-place_pin -pin_name {upd_qubit[2]} -layer M4 -location {94.458 63.660} -force_to_die_boundary
-place_pin -pin_name {upd_scale[0]} -layer M4 -location {94.458 61.740} -force_to_die_boundary
-place_pin -pin_name {upd_scale[1]} -layer M4 -location {94.458 65.580} -force_to_die_boundary
-place_pin -pin_name {upd_scale[2]} -layer M4 -location {94.458 64.428} -force_to_die_boundary
-place_pin -pin_name {upd_scale[3]} -layer M4 -location {94.458 62.892} -force_to_die_boundary
-place_pin -pin_name {upd_scale[4]} -layer M4 -location {94.458 61.356} -force_to_die_boundary
-place_pin -pin_name {upd_scale[5]} -layer M4 -location {94.458 64.332} -force_to_die_boundary
-place_pin -pin_name {upd_valid} -layer M4 -location {94.458 63.756} -force_to_die_boundary
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Every bus runs north from bit 0, a pin on every second M4 track of the west
+# edge and every tenth of the east.
+set pitch {west 2 east 10}
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] origin track_count track_step
+
+# track of a y, rounded by ceil, floor or round
+proc track {y rounding} {
+  global origin track_step
+  return [expr {int([tcl::mathfunc::$rounding [expr {double($y - $origin) / $track_step}]])}]
+}
+
+# the bits of a bus in order, or the port itself
+proc bus_pins {bus} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $bus] ne "NULL"} { return [list $bus] }
+  set bits {}
+  foreach term [$block getBTerms] {
+    if {[regexp {^(\w+)\[(\d+)\]$} [$term getName] -> base bit] && $base eq $bus} { lappend bits $bit }
+  }
+  set bits [lsort -integer $bits]
+  if {$bits eq ""} { utl::error FLW 930 "no port $bus" }
+  if {[lindex $bits end] != [llength $bits] - 1} { utl::error FLW 931 "$bus has bits missing" }
+  return [lmap bit $bits { string cat $bus "\[$bit\]" }]
+}
+
+proc span {edge buses} {
+  global pitch
+  set count 0
+  foreach bus $buses { incr count [llength [bus_pins $bus]] }
+  return [expr {($count - 1) * [dict get $pitch $edge]}]
+}
+
+# Buses one after another from the first track north, at the edge's pitch.
+# Each pin is given on the die edge, and place_pin notes that it moves the pin
+# in to its centre; the note is silenced.
+suppress_message PPL 70
+set taken {}
+proc place_buses {edge first buses} {
+  global die dbu origin track_step track_count pitch taken
+  set step [dict get $pitch $edge]
+  set x [expr {double($edge eq "west" ? [$die xMin] : [$die xMax]) / $dbu}]
+  set track $first
+  foreach bus $buses {
+    foreach pin [bus_pins $bus] {
+      for {set near [expr {$track - $step + 1}]} {$near < $track + $step} {incr near} {
+        if {[dict exists $taken $edge $near]} {
+          utl::error FLW 932 "$pin on $edge track $track is too near [dict get $taken $edge $near]"
+        }
+      }
+      if {$track < 0 || $track >= $track_count} { utl::error FLW 933 "$pin falls off the $edge edge" }
+      dict set taken $edge $track $pin
+      set y [expr {double($origin + $track * $track_step) / $dbu}]
+      place_pin -pin_name $pin -layer M4 -location [list $x $y] -force_to_die_boundary
+      incr track $step
+    }
+  }
+  return $track
+}
+
+# west edge: IQ below the middle, LLR above
+set middle [track [expr {([$die yMin] + [$die yMax]) / 2 - 1}] floor]
+set iq {iq_i iq_q iq_qubit iq_valid}
+place_buses west [expr {$middle - [span west $iq]}] $iq
+place_buses west [expr {$middle + [dict get $pitch west]}] {llr_leakage llr_excited llr_qubit llr_valid}
+
+# east edge
+# core_clk keeps the place it had, so that the tile's tree and insertion delay
+# stay those the top is balanced to. The spine buses run north from it.
+set clock [track [expr {26.316 * $dbu}] round]
+set next [place_buses east $clock core_clk]
+place_buses east $next {
+  upd_data upd_scale upd_last upd_class upd_qubit upd_valid
+  core_rst_n round_end round_end_discard
+  shot_req shot_valid shot_data
+}
+
+# scan_in at the south end and scan_out at the north, so that each tile's
+# scan_out meets the scan_in of the row above across the channel between them
+place_buses east [track [$core yMin] ceil] {scan_en scan_in}
+place_buses east [expr {[track [$core yMax] floor] - [span east scan_out]}] scan_out
+
+# every pin placed and fixed
+foreach term [$block getBTerms] {
+  if {[llength [$term getBPins]] == 0} { utl::error FLW 934 "[$term getName] has no pin" }
+  foreach pin [$term getBPins] {
+    if {[$pin getPlacementStatus] ni {FIRM LOCKED}} { utl::error FLW 935 "[$term getName] is not fixed" }
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/3_2_place_iop.odb
