@@ -40,6 +40,62 @@ proc rvt_twin {master} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# setup before recovery
+# Cells on paths under the margin are made one flavour faster, RVT to LVT or
+# LVT to SLVT, a round at a time, and any that then sits on a hold path
+# under 5 ps goes back. A tile routed with the ordered pins came out 3.4 ps
+# short of setup on one path inside it, 55 ps of it clock skew.
+proc faster_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}[expr {$vt eq "R" ? "L" : "SL"}]]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+proc instance_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || (![$iterm isInputSignal] && ![$iterm isOutputSignal])} continue
+    set slack [get_property [get_pins [$iterm getName]] slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set faster {}
+set held {}
+for {set round 0} {$round < 6} {incr round} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  set count 0
+  dict for {name inst} $cells {
+    if {[dict exists $held $name] || [[$inst getMaster] getType] ne "CORE"} continue
+    set twin [faster_twin [$inst getMaster]]
+    if {$twin eq ""} continue
+    lappend faster [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+    incr count
+  }
+  sta::find_timing_cmd 1
+  set back 0
+  foreach pair $faster {
+    lassign $pair inst master
+    if {[dict exists $held [$inst getName]] || [instance_hold_slack $inst] >= 5} continue
+    $inst swapMaster $master
+    dict set held [$inst getName] 1
+    incr back
+  }
+  if {$back} { sta::find_timing_cmd 1 }
+  utl::info FLW 932 [format "setup round %d: %d cells made faster, %d put back for hold, worst slack %.1f ps" \
+    $round $count $back [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$count == 0} break
+}
+
 puts "before recovery"
 report_worst_slack -max
 report_worst_slack -min
