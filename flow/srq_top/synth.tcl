@@ -1,5 +1,48 @@
-# Synthesis of srq_top: the stock script, then ABC's fanout buffers out.
-#
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+procs
+flatten
+
+# unpacked arrays
+# The arrays are mapped to one register a word before the memory pass, which
+# would join the two words of a carry-save pair into one register named after
+# word 0.
+memory_collect
+memory_map {t:$mem_v2} r:WR_PORTS>0 %i
+
+# A net is named after the alias with the most attributes, so the flops' own
+# wires are marked: otherwise the square pairs in stats_update take the name
+# of the rows array that reads them, one bit off.
+setattr -set register_name 1 {t:$*dff*} {t:$_*DFF*} %u {%x:+[Q]} w:* %i
+
+synth -flatten -run coarse:fine {*}$synth_args
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete {t:$print}
+
+# register names
+splitnets
+renames -wire
+setattr -unset register_name
+opt -purge
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+# ABC's fanout buffers
 # The stock ABC script ends with 'buffer -c', which puts about 4,600 BUFx2 to
 # BUFx12f cells on the fanout of the mapped logic. They carry no logic, and
 # placement's repair_design buffers every net again from the placed wires, so
@@ -8,12 +51,11 @@
 # written, so that the synthesized netlist, its cell count and the equivalence
 # to the final netlist all see the same logic. Ports joined straight to a
 # port or a constant get a buffer again from insbuf.
-source $::env(SCRIPTS_DIR)/synth.tcl
-
 techmap -map $::env(SRQ_TOP_FLOW)/unbuffer.v
 opt_clean -purge
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
-log "srq_top: removed ABC's fanout buffers"
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
