@@ -25,11 +25,13 @@ scan-shift-top:
 	@$(call check_logged,scan_shift_top,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TOP_SIGNED)/6_final.v \
 	  --block $(TILE_RESULTS)/6_final.v --simulator verilator --work $(CHECK_OUT)/scan_shift_top)
 
-# flat timing of the top with every tile's netlist and parasitics
+# flat timing of the top with every tile's netlist and parasitics, and the
+# tile's views held to it at every tile pin
 flat-timing:
 	@$(call check_logged,flat_timing,$(CHECK_RUN) $(PYTHON) scripts/flat_timing.py --top srq_top \
 	  --netlist $(SRQ_TOP_SIGNED)/6_final.v --spef $(SRQ_TOP_SIGNED)/6_final.spef \
 	  --block srq_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+	  --view srq_tile SS $(SRQ_TILE_VIEWS)/srq_tile_WC.lib --view srq_tile FF $(SRQ_TILE_VIEWS)/srq_tile_BC.lib \
 	  --sdc func constraints/srq_top.func.sdc --sdc shift constraints/srq_top.shift.sdc --shift-mode shift \
 	  --corner SS WC_NLDM_LIB_FILES --corner FF BC_NLDM_LIB_FILES --config flow/srq_top/config.mk \
 	  $(addprefix --lib ,$(SRAM_LIBS)) --jobs $(FLAT_TIMING_JOBS) --out $(CHECK_OUT)/flat_timing)

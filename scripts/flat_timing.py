@@ -27,18 +27,19 @@ def flow_libraries(config, variable, work):
     return match.group(1).split()
 
 
-def session(args, corner, libraries, mode, sdc):
-    name = f"{corner}_{mode}"
+def session(args, corner, libraries, mode, sdc, views=None):
+    name = f"{corner}_{mode}" + ("_views" if views else "")
     log_path = os.path.join(args.out, f"{name}.log")
     environment = dict(os.environ)
     environment.update({
         "FLAT_CORNER": corner,
         "FLAT_MODE": mode,
-        "FLAT_LIBS": " ".join(libraries),
-        "FLAT_NETLISTS": " ".join([block[1] for block in args.block] + [args.netlist]),
+        "FLAT_LIBS": " ".join(libraries + (views or [])),
+        "FLAT_NETLISTS": " ".join(([] if views else [block[1] for block in args.block]) + [args.netlist]),
         "FLAT_TOP": args.top,
         "FLAT_TOP_SPEF": args.spef,
-        "FLAT_BLOCK_SPEFS": " ".join(f"{block[0]} {block[2]}" for block in args.block),
+        "FLAT_BLOCKS": " ".join(block[0] for block in args.block),
+        "FLAT_BLOCK_SPEFS": "" if views else " ".join(f"{block[0]} {block[2]}" for block in args.block),
         "FLAT_SDC": sdc,
         "FLAT_PATHS": str(args.paths),
         "FLAT_SCAN_ENABLE": args.scan_enable if mode in args.shift_modes else "none",
@@ -96,6 +97,9 @@ def judge(status, log_path):
         problems.append(f"sta ended with status {status}")
     if "flat_timing done" not in text:
         problems.append("the session did not finish")
+    missing = [line for line in text.splitlines() if line.startswith("Warning") and "not found" in line]
+    if missing:
+        problems.append(f"{len(missing)} objects not found, first: {missing[0]}")
     for key in ("setup_ws", "setup_tns", "hold_ws", "hold_tns"):
         if figures.get(key) is not None and figures[key] < 0:
             problems.append(f"{key.replace('_ws', ' slack').replace('_tns', ' TNS')} {figures[key]:.2f} ps")
@@ -103,12 +107,54 @@ def judge(status, log_path):
     return figures, problems, warnings, text
 
 
-def section(text, start, end, lines):
+def section(text, start, end):
     match = re.search(rf"^flat_timing {start}\n(.*?)^flat_timing {end}", text, re.M | re.S)
     if not match:
-        return ["(missing)"]
-    body = [line for line in match.group(1).splitlines() if not line.startswith("Warning")]
-    return body[:lines]
+        return None
+    return [line for line in match.group(1).splitlines() if not line.startswith("Warning")]
+
+
+def boundary(text):
+    """Slack at each block pin, {pin: (setup, hold)}, and the clock pins; None without the section."""
+    if "flat_timing boundary_done" not in text:
+        return None, set()
+    slacks = {}
+    for match in re.finditer(r"^flat_timing boundary_pin (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        slacks[match.group(1)] = (number(match.group(3)) if match.group(3) != "none" else None,
+                                  number(match.group(4)) if match.group(4) != "none" else None)
+    clocks = set(re.findall(r"^flat_timing boundary_clock (\S+)$", text, re.M))
+    return slacks, clocks
+
+
+def compare(flat_text, views_text, tolerance):
+    """Each block pin's slack through the views against flat, the worst first; problems if the views read better."""
+    flat, _ = boundary(flat_text)
+    views, clocks = boundary(views_text)
+    if flat is None or views is None:
+        return [], ["no slack at the block pins in the " + ("flat" if flat is None else "views") + " log"]
+    problems = []
+    if not flat:
+        problems.append("no block pins in the logs")
+    # power pins are in the netlist and not in the view, and time nothing
+    unmatched = sorted(pin for pin in set(flat) ^ set(views) if (flat.get(pin) or views.get(pin)) != (None, None))
+    if unmatched:
+        problems.append(f"{len(unmatched)} timed block pins are in one session only, first {unmatched[0]}")
+    rows = []
+    for pin in sorted(set(flat) & set(views) - clocks):
+        for index, check in enumerate(("setup", "hold")):
+            flat_slack, views_slack = flat[pin][index], views[pin][index]
+            if flat_slack is None:
+                continue
+            optimism = float("inf") if views_slack is None else views_slack - flat_slack
+            rows.append((optimism, pin, check, views_slack, flat_slack))
+    rows.sort(key=lambda row: -row[0])
+    if not rows:
+        problems.append("no block pin has a timed path in flat timing")
+    for optimism, pin, check, views_slack, flat_slack in rows:
+        if optimism <= tolerance:
+            break
+        problems.append(f"{pin} {check}: the views read {shown(views_slack)} ps, flat {flat_slack:.2f} ps")
+    return rows, problems
 
 
 def shown(value, digits=2):
@@ -127,6 +173,10 @@ def main():
                         help="a corner and the flow variable that lists its Liberty files, for example SS WC_NLDM_LIB_FILES")
     parser.add_argument("--config", required=True, help="flow configuration that gives the Liberty lists")
     parser.add_argument("--lib", action="append", default=[], help="Liberty file read at every corner")
+    parser.add_argument("--view", nargs=3, action="append", default=[], metavar=("CELL", "CORNER", "LIB"),
+                        help="a block's Liberty view at a corner, timed in a session of its own against flat timing")
+    parser.add_argument("--tolerance", type=float, default=2.0,
+                        help="ps by which a view may read a block pin's slack better than flat timing")
     parser.add_argument("--scan-enable", default="scan_en", help="port that the shift modes hold at 1")
     parser.add_argument("--shift-mode", dest="shift_modes", action="append", default=[],
                         help="mode in which the scan enable is held at the flops rather than at the port")
@@ -137,11 +187,21 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    missing = [path for path in [args.netlist, args.spef, *args.lib, *[sdc for _, sdc in args.sdc]]
-               + [path for block in args.block for path in block[1:]] if not os.path.isfile(path)]
-    if missing:
-        for path in missing:
-            print(f"error: {path} is missing")
+    errors = [f"{path} is missing" for path in [args.netlist, args.spef, *args.lib, *[sdc for _, sdc in args.sdc]]
+              + [path for block in args.block for path in block[1:]]
+              + [view[2] for view in args.view] if not os.path.isfile(path)]
+    cells = [block[0] for block in args.block]
+    corner_names = [corner for corner, _ in args.corner]
+    views = {}
+    for cell, corner, lib in args.view:
+        if cell not in cells or corner not in corner_names:
+            errors.append(f"--view {cell} {corner}: no such block or corner")
+        views.setdefault(corner, []).append(lib)
+    if args.view and (set(views) != set(corner_names) or any(len(libs) != len(cells) for libs in views.values())):
+        errors.append("--view needs one view of every block at every corner")
+    if errors:
+        for error in errors:
+            print(f"error: {error}")
         print("FLAT TIMING FAIL")
         return 1
     try:
@@ -152,11 +212,17 @@ def main():
         return 1
 
     runs = []
+    views_runs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(session, args, corner, libraries, mode, sdc)
                    for corner, libraries in corners for mode, sdc in args.sdc]
+        views_futures = [pool.submit(session, args, corner, libraries, mode, sdc, views[corner])
+                         for corner, libraries in corners if corner in views for mode, sdc in args.sdc]
         for future in futures:
             runs.append(future.result())
+        for future in views_futures:
+            result = future.result()
+            views_runs[(result[1], result[2])] = result
 
     ok = True
     table = [f"{'corner':6s} {'mode':6s} {'setup WS':>10s} {'setup TNS':>12s} {'hold WS':>10s} {'hold TNS':>12s}"
@@ -176,15 +242,57 @@ def main():
             details.append(f"  {figures['without_load']} drivers without loads have no parasitics (not counted)")
         if warnings:
             details.append(f"  {len(warnings)} warnings, first: {warnings[0]}")
-        details.append("  worst setup endpoints")
-        details += ["    " + line for line in section(text, "setup_endpoints", "hold_endpoints", args.paths + 8)]
-        details.append("  worst hold endpoints")
-        details += ["    " + line for line in section(text, "hold_endpoints", "setup_path", args.paths + 8)]
+        for title, start, end in (("worst setup endpoints", "setup_endpoints", "hold_endpoints"),
+                                  ("worst hold endpoints", "hold_endpoints", "setup_path"),
+                                  ("worst setup path of each group", "setup_path", "hold_path"),
+                                  ("worst hold path of each group", "hold_path", "boundary")):
+            lines = section(text, start, end)
+            if lines is None:
+                ok = False
+                failures.append(f"{corner} {mode}: no {title} in the log")
+                lines = ["(missing)"]
+            details.append(f"  {title}")
+            details += ["    " + line for line in lines]
+
+    comparison = []
+    if args.view:
+        comparison = [f"\nviews against flat timing: slack at the block pins without the reconvergence credit,"
+                      f" views less flat, worst first (failing above {args.tolerance:.1f} ps)",
+                      f"{'corner':6s} {'mode':6s} {'pins':>5s} {'worst pin':44s} {'check':5s} {'views':>9s}"
+                      f" {'flat':>9s} {'views-flat':>10s}  result"]
+        worst_lists = []
+        for name, corner, mode, status, seconds, log_path in runs:
+            views_run = views_runs[(corner, mode)]
+            views_figures, views_problems, _, views_text = judge(views_run[3], views_run[5])
+            problems = [f"views session: {problem}" for problem in views_problems
+                        if not re.match(r"(setup|hold) (slack|TNS) -", problem)]
+            rows, compare_problems = compare(open(log_path, errors="replace").read(), views_text, args.tolerance)
+            problems += compare_problems
+            ok = ok and not problems
+            failures += [f"{corner} {mode} views: {problem}" for problem in problems[:10]]
+            if len(problems) > 10:
+                failures.append(f"{corner} {mode} views: and {len(problems) - 10} more")
+            pins = len({row[1] for row in rows})
+            if rows:
+                optimism, pin, check, views_slack, flat_slack = rows[0]
+                comparison.append(f"{corner:6s} {mode:6s} {pins:5d} {pin:44s} {check:5s} {shown(views_slack):>9s}"
+                                  f" {flat_slack:9.2f} {shown(optimism):>10s}  {'FAIL' if problems else 'PASS'}")
+            else:
+                comparison.append(f"{corner:6s} {mode:6s} {pins:5d} {'-':44s} {'-':5s} {'-':>9s} {'-':>9s}"
+                                  f" {'-':>10s}  FAIL")
+            worst_lists.append(f"\n{corner} {mode} views ({views_run[5]}), views setup WS"
+                               f" {shown(views_figures['setup_ws'])} hold WS {shown(views_figures['hold_ws'])}")
+            worst_lists += [f"  problem: {problem}" for problem in problems[:20]]
+            worst_lists += [f"  {pin:52s} {check:5s} views {shown(views_slack):>9s} flat {flat_slack:9.2f}"
+                            f" views-flat {shown(optimism):>8s}" for optimism, pin, check, views_slack, flat_slack
+                            in rows[:args.paths]]
+        comparison += worst_lists
+
     verdict = f"FLAT TIMING {'PASS' if ok else 'FAIL'} {args.top}"
-    report = "\n".join(table + details + ["", verdict, ""])
+    report = "\n".join(table + comparison + details + ["", verdict, ""])
     with open(os.path.join(args.out, "report.txt"), "w") as handle:
         handle.write(report)
-    print("\n".join(table + failures))
+    print("\n".join(table + comparison[:len(runs) + 2] + failures))
     print(f"report: {os.path.join(args.out, 'report.txt')}")
     print(verdict)
     return 0 if ok else 1
