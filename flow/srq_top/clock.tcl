@@ -213,7 +213,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SRQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SRQ_TOP_FLOW)/scan_enable.tcl
-source $::env(SRQ_TOP_FLOW)/hold_margins.tcl
 estimate_parasitics -placement
 
 # tree before repair
