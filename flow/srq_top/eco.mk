@@ -1,22 +1,25 @@
 # ECO on the routed top
-# The final database is repaired against its own extraction by swaps of
-# threshold voltage alone, which keep every wire (eco.tcl). The final stage
-# then runs on the result as the eco variant, whose files are the hand-off.
-# Setup is repaired to 10 ps past zero; a swap that leaves a hold path under
-# 5 ps goes back.
+# The final database is repaired against its own extraction (eco.tcl):
+# setup by threshold-voltage swaps to 10 ps past zero, then slew and hold to
+# 5 ps with buffers and delay cells, placed among the routed cells. Every
+# signal net is then routed again along its global route (eco_route.tcl),
+# and setup swapped again on that route's extraction. The final stage runs on
+# the result as the eco variant, whose files are the hand-off.
 SRQ_TOP_ECO_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
 
 .PHONY: srq_top-eco
 srq_top-eco: $(SRQ_TOP_STAMP)/eco
 
 $(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/hold_margins.tcl flow/srq_top/set_rc.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_route.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
 	  flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
 
 $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
 	mkdir -p $(SRQ_TOP_ECO_RESULTS)
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_ODB=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef \
+	  SRQ_ECO_SETUP_MARGIN=10 SRQ_ECO_HOLD_MARGIN=5
+	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  SRQ_ECO_SETUP_MARGIN=10 SRQ_ECO_HOLD_MARGIN=5
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@mkdir -p $(@D) && touch $@

@@ -34,9 +34,11 @@ build_enable_tree scan_en BUFx12f_ASAP7_75t_R 32 8
 # slack was -103.5 ps without this (top_place_2), with the worst paths in
 # the register file's decay field, the AHB read data and the M-step, all
 # inside the spine's logic column. Hold waits for the tree. Legalization
-# follows in the next stage.
+# follows in the next stage. Slews get the later stages' margin here too:
+# a buffer that this repair put 125 um from its AND2 driver (place13820)
+# was the one slew over the limit once routed (323.9 ps, top_route_3).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 estimate_parasitics -placement
 report_worst_slack -max
