@@ -165,6 +165,15 @@ cell area without fill.
      - 0
      - 0 (sign-off, sampled)
      - 154,511 with macros
+   * - tile_route_4 (4 threads)
+     - 6f81f5b
+     - GDS, pins in bit order
+     - -3.38 (flow); +15.0 after the final stage's swaps
+     - -5.97
+     - +12.6 (flow, BC)
+     - 0
+     - 0 (router)
+     - 5,490
 
 n/r: not read.
 
