@@ -174,6 +174,15 @@ cell area without fill.
      - 0
      - 0 (router)
      - 5,490
+   * - top_eco_2 (probe)
+     - 9f26079
+     - ECO on top_route_3's database, route
+     - -45.8 (sign-off)
+     - -73.5 (sign-off)
+     - met at SS, TT and FF (sign-off)
+     - n/a
+     - 0 (router)
+     - n/r
 
 n/r: not read.
 

@@ -1,4 +1,6 @@
 source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set block [ord::get_db_block]
 
@@ -24,9 +26,12 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 # setup after the route
 # Setup is repaired again by threshold-voltage swaps on this route's own
 # extraction, since the new route moves every path a little.
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
 set_propagated_clock [all_clocks]

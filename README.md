@@ -19,7 +19,9 @@ Tile figures come from run tile_route_3 on the tile RTL of commit 6f81f5b.
 Top figures come from the top RTL of commit 9f26079, the frozen RTL, built
 from synthesis by `make signoff` (run top_route_3: the flow of commit
 db73be7 up to the final stage, the ECO and every check from commit 36286a4).
-The runs are described in `runs/`.
+The runs are described in `runs/`. The flow changes after commit 36286a4
+have not run through `make signoff`; the Status section gives their probe
+figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,6 +40,7 @@ The runs are described in `runs/`.
 | tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.2%, 77.5% before recovery; 12.4%, 83.3% after | tile_route_3 |
 | tile TT leakage | reported | 79.3 uW before recovery, 67.5 uW after | tile_route_3 |
 | tile DRC, LVS | clean | clean | tile_route_3 |
+| tile die area (goal) | at most 8,931 um2 | 8,930 um2 (94.5 um square, from the outline; not yet read by sign-off) | tile_route_3 |
 | top placed WNS | no worse than -47 ps | +0.52 ps after the placement stage's repair with ideal clocks; -78.3 ps before it | top_place_3 (top_route_3) |
 | top sign-off | SIGNOFF PASS | not passed: hold, one slew and the RTL comparison open (below); 25 checks pass | top_route_3 |
 | core clock, top | 941 ps at SS, hold at SS and FF | setup +10.6 ps at SS; hold -15.9 ps at SS, -8.6 at TT, -17.2 at FF, **over** (sign-off) | top_route_3 |
@@ -51,63 +54,75 @@ The runs are described in `runs/`.
 | top DRC | clean | pass (sign-off's deck on 427 of the die's 2,132 windows, the SRAMs as LEF pins) | top_route_3 |
 | top scan shift | every chain | 20 chains pass (`make scan-shift-top`) | top_route_3 |
 | top power | reported | 406.4 mW at TT on the workload (sign-off) | top_route_3 |
+| top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline; not yet read by sign-off) | top_route_3 |
 | top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 9.2%, 79.2% after the ECO, no recovery | top_route_3 |
 
 ## Status
 
-The tile is signed off: `make signoff` gives SIGNOFF PASS on the routed,
+The tile is signed off: `make signoff` gave SIGNOFF PASS on the routed,
 Vt-recovered tile of tile_route_3, and the project's clock-tree and
-scan-shift scripts pass on it.
+scan-shift scripts pass on it. That tile predates the pin plan in bit order
+(commit 0396869), so the floorplan check now finds its buses out of order;
+the next `make signoff` builds it again.
 
-`make signoff` has run at both levels (top_route_3). It built the top from
-synthesis to GDS, an ECO on the routed database and the hand-off views, and
-ran both sign-off runs, the four-state simulations, both scan-shift runs,
-both clock-tree checks and flat timing. It exits with an error, since the
-top's sign-off and flat timing fail. Every miss is a row in
-`signoff/pending`. The top's run (`runs/signoff_srq_top.txt`) passed 25
-checks, among them bench, gate-level simulation, mutants, coverage, size,
-equivalence, crossings, placement, grid, routing, LVS, DRC (sampled),
-power, levels, goals and faults. Its ir, clocks and record checks failed
-only because their pending rows had nothing left under them; the rows are
-removed.
+The top's last `make signoff` run is top_route_3: 25 of its sign-off checks
+pass, hold, one slew and the RTL comparison do not, and flat timing fails
+(`runs/top_route_3.rst`). The flow has since been changed at the cause of
+each miss, as below. None of these changes has run through `make signoff`
+yet. Their figures come from probes on top_route_3's database and from a
+tile built on its own, and each names its run record.
 
-Closed:
+- Flow against sign-off: on one database the flow's ECO session read IQ
+  hold at FF 48.6 ps better than sign-off, because its SDC chose the port
+  budgets' reference register before any parasitics were read. The ECO now
+  reads the SPEF first and agrees with sign-off within 0.6 ps (setup +10.62
+  ps at SS, hold -15.90 ps at SS and -16.58 ps at FF, against +10.6, -15.9
+  and -17.2). The estimate before the route stays up to 39 ps optimistic for
+  the north tiles' IQ hold at FF, which the ECO repairs
+  (`runs/top_correlation_1.rst`).
+- ECO with buffers: the ECO stage (`flow/srq_top/eco.tcl`,
+  `eco_route.tcl`) repairs slew and hold with buffers and delay cells on the
+  routed top and routes every signal net again along its global routes,
+  since an incremental route stopped three times on DRT-1231. On a copy
+  of top_route_3, sign-off read hold met at every corner and mode after it.
+  That first run missed setup by 45.8 ps at SS and slew on 15 pins, both
+  through delay cells that its slew repair took as wire repeaters, since the
+  session had not set the flow's list of barred cells; the stage now sets
+  it and swaps threshold voltages again after its route, which took the
+  first run's setup from -45.8 to +10.7 ps by the flow's reading. The run
+  with those fixes routed clean and then stopped on a script fault before
+  writing its database, and was not run again (`runs/top_eco_2.rst`).
+- Scan enable in shift: the hold exceptions for a transition that the two
+  clocks' budgets do not allow are now in the constraints that the flow and
+  flat timing both read. With sign-off's extraction and the tile's views,
+  `scan_en` reaches the top's clock-gate test enables with +275.8 ps of
+  hold at SS and +171.4 ps at FF in shift (-223.5 ps before).
+- Tile views: `write_views.tcl` writes its own arcs (derated checks over
+  clock and data slew, earliest and latest output arcs, a 320 ps slew
+  limit). `make flat-timing` now holds every tile pin's slack through the
+  views to flat timing within 2 ps: on top_route_3 the old views read up to
+  244.1 ps better than flat, and views written from the same tile by the
+  new writer at most 1.37 ps better. Flat timing itself still fails there
+  (func setup -28.2 ps at SS on a 680 ps slew into `round_end_discard`,
+  hold -27.45 ps at FF).
+- RTL comparison: synthesis keeps the RTL's register names. On a probe
+  build, sign-off's rtl check found 31 RTL registers without a partner (828
+  on top_route_3) and 169 differing next states (1,052), all downstream of
+  registers whose next state is a constant that synthesis ties off.
+- Tile pins in bit order by query, held by the floorplan check. A tile
+  built on its own with them (tile_route_4, four threads) read -3.38 ps of
+  setup inside the tile; the final stage's new threshold-voltage swaps took
+  it to +15.0 ps (`runs/tile_route_4.rst`).
+- Slew: placement's own repair gets the later stages' 20% slew margin.
+- The flow's own hold margins are removed, since their cause, optimistic
+  tile views, is fixed in the views.
+- `.ci/run` counts the steps that ran and passed.
 
-- The specification and its reviews, the reference model, the RTL of both
-  levels and its freeze, both testbenches (passing, with coverage and
-  mutants in CI), both levels' flows to GDS and hand-off views, and the
-  scripts for scan shift, flat timing, clock-tree slew and four-state
-  simulation, each run on the final netlists of both levels.
-- Top setup at every corner: +10.6 ps at SS after the ECO stage
-  (`flow/srq_top/eco.tcl`), which swaps cells on paths under 10 ps to a
-  faster threshold voltage and needs no new routing.
-- Top placed timing: +0.52 ps with ideal clocks, after the placement stage's
-  repair (`flow/srq_top/place.tcl`); -78.3 ps before it.
-- Port-register skew (40.8 ps at SS), IR drop (2.31% VDD, 1.90% VSS) and the
-  north tiles' clock: every tile is now clocked within 30 ps of the top
-  registers that it talks to (137 to 174 ps late before).
-- `scan_en` has its own buffer tree and meets shift setup in flat timing
-  (+257.9 ps; -3,274 ps on top_route_1).
-
-Open, with their rows in `signoff/pending`:
-
-- Top hold (`srq_top:slack`): -15.9 ps at SS and -8.6 ps at TT on scan
-  paths into the sequencer's record register, -17.2 ps at FF from the IQ
-  ports into the north tiles.
-- Slew (`srq_top:electrical`): 323.9 ps against 320 on one pin.
-- RTL comparison (`srq_top:rtl`): sign-off pairs the final netlist's
-  registers with the RTL's by name, and 828 of the RTL's have no partner.
-  The synthesized netlist names a two-element register array as one vector
-  (`update_seq.mstep.cross_pair[0][3]` to `[91]`, no `cross_pair[1]`), and
-  other registers were renamed or merged. Equivalence of the final to the
-  synthesized netlist and the bench on both netlists pass. `-nordff` in
-  synthesis kept the M-step's table registers apart (they had been merged
-  into the tables' read ports), but did not clear the check.
-- Flat timing (`flat-timing`): func setup -28.2 ps at SS and hold -22.6 ps
-  at FF read worse than sign-off's through the tile's views; in shift the
-  fast enable tree leaves the top's clock-gate test enables 223.5 ps short
-  of hold at SS, which the flow's hold repair, run in func with the enable
-  free, did not report.
+Open, with their rows in `signoff/pending`: top hold (`srq_top:slack`),
+slew (`srq_top:electrical`), the RTL comparison (`srq_top:rtl`) and flat
+timing (`flat-timing`), each until a `make signoff` run shows it closed.
+The RTL comparison's 169 points come from the RTL's power-up X on registers
+that synthesis ties to 1, and will stay open unless the RTL changes.
 
 Known gaps:
 
@@ -118,10 +133,13 @@ Known gaps:
   their keys and were not rebuilt; their keys had been rewritten during
   this work with no change to the tile's committed inputs, and its stamps
   were renewed by hand.
-- The ECO stage swaps threshold voltages only. A first ECO with buffering
-  and resizing stopped in detailed route with DRT-1231 (a pin without an
-  access point on a net it had not touched) after 50 minutes, so hold
-  repair on the routed database is not scripted yet.
+- The ECO stage routes every signal net again (about 40 minutes and 34 GB
+  on twelve threads), so it is as heavy as the route stage.
+- The tile's own constraints drive its inputs with a BUFx4, while its views
+  let the top bring up to 320 ps of slew to a pin. Flat timing and the
+  views then read the tile's input paths at the slew that the top delivers.
+- Flat timing in shift with the new `scan_en` exceptions has not yet run in
+  full; the figures above come from the top timed with the tile's views.
 - One mutant survives at the top (`srq_shot_buffer.sv`, the seen bit that
   gates `shot_valid` stuck at 1). It changes only unseen shot records, which
   the E-step multiplies by zero, so no top output shows it. The tile
@@ -155,7 +173,7 @@ committed.
 |---|---|
 | `make ci` | the checks above |
 | `make tile-final tile-views` | `srq_tile` to GDS and its hand-off views |
-| `make srq_top-eco` | threshold-voltage ECO on the routed top, then its final report and GDS as the eco variant, the hand-off |
+| `make srq_top-eco` | ECO on the routed top (threshold-voltage swaps, slew and hold repair with buffers and delay cells, a new route along the global routes, swaps again), then its final report and GDS as the eco variant, the hand-off |
 | `make srq_top-final srq_top-views` | `srq_top` to GDS and its hand-off views, by the stages `srq_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` and `-final` |
 | `make fourstate` | four-state reset simulations of both levels (Icarus) |
 | `make model-test` | the reference model's self-test |
