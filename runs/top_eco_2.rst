@@ -56,6 +56,7 @@ hold at SS / TT / FF, func and shift            -15.9 / -8.6 / -17.2 ps  met at 
 setup at SS, func                               +10.6 ps        -45.8 ps (3 endpoints)
 output setup at SS, func                        +39.8 ps        -0.5 ps (``scan_out[14]``)
 slew over 320 ps                                1 pin           15 pins (worst 460.5 ps)
+clocks (port skew, clock-pin slew)              pass            pass, 16 of 16
 =============================================  ==============  ==============
 
 Both new misses came from the ECO session itself. It had not set the

@@ -180,7 +180,7 @@ committed.
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
-| `make signoff` | rebuilds both levels to GDS, ECO and views, runs `signoff --record` on both and every check above (three at a time), and fails unless all pass; it takes about three hours and runs outside CI. `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` set the top flow's threads and CPUs (top_route_3: 12 on 0-11), `CHECK_CPUS` the checks' |
+| `make signoff` | rebuilds both levels to GDS, ECO and views, runs `signoff --record` on both and every check above (three at a time), and fails unless all pass; it takes about four hours, the ECO's route included, and runs outside CI. `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` set the top flow's threads and CPUs (top_route_3: 12 on 0-11), `CHECK_CPUS` the checks' |
 
 ## Repository
 
