@@ -7,7 +7,7 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 FLOW_CPUS ?= 4-11
 
-CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top
+CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top vt-fault-slvt
 
 ci: $(CI_STEPS)
 
@@ -186,5 +186,7 @@ clean-tile:
 	rm -rf $(TILE_BUILD)
 
 include flow/checks.mk
+include flow/vt.mk
 -include flow/srq_top/top.mk
 -include flow/signoff.mk
+-include flow/handoff.mk

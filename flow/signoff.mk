@@ -26,13 +26,14 @@ scan-shift-top:
 	  --block $(TILE_RESULTS)/6_final.v --simulator verilator --work $(CHECK_OUT)/scan_shift_top)
 
 # flat timing of the top with every tile's netlist and parasitics, and the
-# tile's views held to it at every tile pin
+# tile's views held to it at every tile pin, all as delivered (make handoff)
+# A name in the delivered SDC that the netlist lacks fails the session.
 flat-timing:
 	@$(call check_logged,flat_timing,$(CHECK_RUN) $(PYTHON) scripts/flat_timing.py --top srq_top \
-	  --netlist $(SRQ_TOP_SIGNED)/6_final.v --spef $(SRQ_TOP_SIGNED)/6_final.spef \
-	  --block srq_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
-	  --view srq_tile SS $(SRQ_TILE_VIEWS)/srq_tile_WC.lib --view srq_tile FF $(SRQ_TILE_VIEWS)/srq_tile_BC.lib \
-	  --sdc func constraints/srq_top.func.sdc --sdc shift constraints/srq_top.shift.sdc --shift-mode shift \
+	  --netlist $(HANDOFF_DIR)/srq_top/srq_top.v --spef $(HANDOFF_DIR)/srq_top/srq_top.spef \
+	  --block srq_tile $(HANDOFF_DIR)/srq_tile/srq_tile.v $(HANDOFF_DIR)/srq_tile/srq_tile.spef \
+	  --view srq_tile SS $(HANDOFF_DIR)/srq_tile/srq_tile_WC.lib --view srq_tile FF $(HANDOFF_DIR)/srq_tile/srq_tile_BC.lib \
+	  --sdc func $(HANDOFF_DIR)/srq_top/srq_top.func.sdc --sdc shift $(HANDOFF_DIR)/srq_top/srq_top.shift.sdc --shift-mode shift \
 	  --corner SS WC_NLDM_LIB_FILES --corner FF BC_NLDM_LIB_FILES --config flow/srq_top/config.mk \
 	  $(addprefix --lib ,$(SRAM_LIBS)) --jobs $(FLAT_TIMING_JOBS) --out $(CHECK_OUT)/flat_timing)
 
@@ -70,13 +71,16 @@ signoff-top:
 	  cat $(CHECK_OUT)/signoff_srq_top.txt; tail -n 1 $(CHECK_OUT)/signoff_srq_top.txt | grep -q "^SIGNOFF PASS"
 
 # Both levels are built to GDS and views first, the tile before the top,
-# which reads its views. The checks then all run, three at a time (about
-# 10 GB each at most), and the target fails if any of them does.
-SIGNOFF_CHECKS = signoff-top signoff-tile flat-timing fourstate scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top
+# which reads its views, and then gathered into their hand-off folders. The
+# checks then all run, three at a time (about 10 GB each at most), and the
+# target fails if any of them does.
+SIGNOFF_CHECKS = signoff-top signoff-tile flat-timing fourstate scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top \
+  tile-vt-mix
 SIGNOFF_JOBS ?= 3
 
 signoff:
 	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views
 	$(MAKE) --no-print-directory srq_top-synth srq_top-floorplan srq_top-place srq_top-cts srq_top-grt srq_top-route \
 	  srq_top-final srq_top-eco srq_top-views
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)

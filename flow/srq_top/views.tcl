@@ -8,12 +8,16 @@ read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 set design [$block getName]
 
+# parasitics before the constraints
+# The port budgets take their reference register from the clock arrivals
+# when the SDC is read, so the SPEF must be in by then.
+read_spef $::env(VIEW_SPEF)
+
 # constraints without the port drivers, after the tree
 set ::env(SRQ_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib

@@ -186,7 +186,7 @@ committed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and its self-test |
 | `tb/` | testbenches and the SRAM models |
