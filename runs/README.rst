@@ -183,6 +183,15 @@ cell area without fill.
      - n/a
      - 0 (router)
      - n/r
+   * - top_eco_4 (probe)
+     - 9f26079
+     - ECO stage of a51e74f end to end on top_route_3's database; Vt recovery on a copy
+     - +10.2 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - n/a
+     - 0 (router)
+     - n/r
 
 n/r: not read.
 
