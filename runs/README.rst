@@ -183,6 +183,15 @@ cell area without fill.
      - n/a
      - 0 (router)
      - n/r
+   * - top_rtl_1 (probe)
+     - 9f26079
+     - synthesis with don't-care bits kept; sign-off's rtl check alone
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
    * - top_eco_4 (probe)
      - 9f26079
      - ECO stage of a51e74f end to end on top_route_3's database; Vt recovery on a copy

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 procs
 flatten
@@ -19,11 +18,38 @@ memory_map {t:$mem_v2} r:WR_PORTS>0 %i
 # of the rows array that reads them, one bit off.
 setattr -set register_name 1 {t:$*dff*} {t:$_*DFF*} %u {%x:+[Q]} w:* %i
 
-synth -flatten -run coarse:fine {*}$synth_args
+# synth's coarse and fine passes, keeping don't-care bits
+# The stock passes tie off every register that loads a constant, such as the
+# M-step's carry-save low bits. The RTL holds an X there until the first
+# load, so 171 next states downstream could not be paired with the RTL.
+procs
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+stat
+check
 chformal -remove
 delete {t:$print}
 
@@ -31,11 +57,11 @@ delete {t:$print}
 splitnets
 renames -wire
 setattr -unset register_name
-opt -purge
+opt -purge -keepdc
 
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 abc {*}$abc_args
 splitnets
