@@ -1,5 +1,5 @@
 PROJECT_ROOT := $(CURDIR)
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 # Eight threads on eight fixed CPUs, so that placement and routing repeat
