@@ -3,10 +3,11 @@
 # setup by threshold-voltage swaps to 10 ps past zero, then slew and hold to
 # 5 ps with buffers and delay cells, placed among the routed cells. Every
 # signal net is then routed again along its global route (eco_route.tcl),
-# and setup swapped again on that route's extraction. Vt recovery then swaps
-# cells with room to spare back to slower flavours (recover.tcl), keeping the
-# route's database before it as 6_1_fill_unrecovered. The final stage runs on
-# the result as the eco variant, whose files are the hand-off.
+# and setup and hold swapped again on that route's extraction
+# (eco_swap.tcl). Vt recovery then swaps cells with room to spare back to
+# slower flavours (recover.tcl), keeping the database before it as
+# 6_1_fill_unrecovered. The final stage runs on the result as the eco
+# variant, whose files are the hand-off.
 SRQ_TOP_ECO_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
 SRQ_TOP_ECO_REPORTS = $(SRQ_TOP_WORK)/reports/asap7/srq_top/eco
 SRQ_TOP_ECO_MARGINS = SRQ_ECO_SETUP_MARGIN=10 SRQ_ECO_HOLD_MARGIN=5
@@ -20,7 +21,7 @@ SRQ_TOP_VT_MIX = $(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/
 srq_top-eco: $(SRQ_TOP_STAMP)/eco
 
 $(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_route.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_route.tcl flow/srq_top/eco_swap.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
 	  flow/srq_top/recover.tcl flow/lib/vt_mix.tcl scripts/vt_mix.py flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
 
 $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
@@ -29,6 +30,8 @@ $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
 	  ECO_ODB=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(SRQ_TOP_RESULTS)/6_final.spef \
 	  $(SRQ_TOP_ECO_MARGINS)
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  $(SRQ_TOP_ECO_MARGINS)
+	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
 	  $(SRQ_TOP_ECO_MARGINS)
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/recover.tcl RUN_LOG_NAME_STEM=6_recover \
 	  $(SRQ_TOP_ECO_MARGINS)

@@ -121,6 +121,17 @@ foreach endpoint $endpoints {
 }
 utl::info FLW 974 "$delays endpoints left by the hold repair tried with a delay cell"
 
+# slews of the hold repair
+# repair_timing -hold put an HB4 on a 68 um net into two gates, which
+# sign-off read at 426 ps of slew. The delay cells are kept as they are and
+# barred again, and their nets buffered where the slew needs it, which only
+# adds to the hold paths.
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
+if {[llength $hold_cells]} { set_dont_touch $hold_cells }
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+if {[llength $hold_cells]} { unset_dont_touch $hold_cells }
+
 set locked {}
 set added {}
 foreach inst [$block getInsts] {

@@ -23,27 +23,12 @@ utl::info FLW 978 "ECO route: wires of $destroyed nets taken out"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# setup after the route
-# Setup is repaired again by threshold-voltage swaps on this route's own
-# extraction, since the new route moves every path a little.
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+
+# parasitics for the swaps
+# The extraction rewrites the session's wires (26,392 M2 min-area misses at
+# sign-off on top_route_4, whose database was written after it), so the
+# routed database is written first and this session ends here.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_route.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
-set_propagated_clock [all_clocks]
-source $::env(SRQ_TOP_FLOW)/vt_swap.tcl
-swap_for_setup $::env(SRQ_ECO_SETUP_MARGIN) $::env(SRQ_ECO_HOLD_MARGIN)
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_eco_placed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -47,6 +47,7 @@ proc balance_port_registers {clock_name corner} {
   }
   set root [[$block findBTerm $clock_name] getNet]
   set chains [dict create]
+  set gated [dict create]
   for {set pass 0} {$pass < 3} {incr pass} {
     set arrivals [lmap pin $pins { clock_arrival $pin $corner }]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -62,10 +63,21 @@ proc balance_port_registers {clock_name corner} {
       lappend nets [list $net $arrival {*}[box_centre [[$driver getInst] getBBox]]]
       if {$flops > 0} { lappend leaves [lindex $nets end] }
     }
+    set tree [dict create]
+    foreach entry $nets { dict set tree [[lindex $entry 0] getName] 1 }
     set moved 0
     foreach pin $pins arrival $arrivals {
       if {abs($arrival - $mean) <= 20} continue
       set iterm [sta::sta_to_db_pin $pin]
+
+      # A register behind a clock gate stays on its gated net: the leaves
+      # here are all ahead of the gates, and a move would drop its enable.
+      # Scan chain ends in the M-step lost theirs so, which the equivalence
+      # check found.
+      if {![dict exists $tree [[$iterm getNet] getName]]} {
+        dict set gated [$iterm getName] 1
+        continue
+      }
       set inst [$iterm getInst]
       lassign [box_centre [$inst getBBox]] x y
       set best ""
@@ -97,6 +109,9 @@ proc balance_port_registers {clock_name corner} {
     utl::info FLW 971 [format "port registers of %s, pass %d: mean %.1f ps, %d of %d moved" $clock_name $pass \
       $mean $moved [llength $pins]]
     if {$moved == 0} break
+  }
+  if {[dict size $gated] > 0} {
+    utl::info FLW 976 "[dict size $gated] port registers behind clock gates left in place: [dict keys $gated]"
   }
   set arrivals [lmap pin $pins { clock_arrival $pin $corner }]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

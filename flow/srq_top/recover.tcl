@@ -41,29 +41,6 @@ report_corners
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
-# Worst setup slack at an instance's outputs and at the drivers of its
-# inputs, in ps. A swap changes the cell's input capacitance and, in a flop,
-# its setup time, so the paths into the cell count as well as those through
-# it.
-proc instance_setup_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$iterm isOutputSignal]} {
-      set pin $iterm
-    } elseif {[$iterm isInputSignal]} {
-      set pin [$net getFirstOutput]
-      if {$pin eq "NULL"} { set pin $iterm }
-    } else {
-      continue
-    }
-    set slack [get_property [get_pins [$pin getName]] slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
 # Cells that drive a clock net are left alone, since a slower gate or
 # buffer in the tree moves the skew both ways.
 proc drives_clock {inst} {
