@@ -10,9 +10,10 @@ west for tiles 0 to 7 and east for tiles 8 to 15, and all other ports are on
 the south edge. The tile's views are handed off with the top's, because the
 top's views and timing rest on them.
 
-The tile is signed off in run tile_route_3. The top is not signed off. Its
-last ``make signoff`` run, top_route_3, passed 25 sign-off checks and missed
-hold, one slew and the RTL comparison, and flat timing failed (see Open
+The tile is signed off in run tile_route_5. The top is not signed off. Its
+last ``make signoff`` run, top_route_4 (commit a51e74f), passed 22 sign-off
+checks and failed routing, DRC, LVS, the equivalence check, the RTL
+comparison, hold at FF and slew, and flat timing failed at FF (see Open
 items). Each figure below names the run that it comes from. Outlines and pin
 positions come from the flow scripts, which find their objects by query. A
 figure that no run has recorded yet is given by the final run record. Figures
@@ -124,14 +125,9 @@ next to its pins.
 Pins
 ----
 
-The pin plan below is that of the current scripts (``flow/srq_tile/pins.tcl``
-of commit 0396869 and ``flow/srq_top/floorplan.tcl``). The tile of
-tile_route_3, which top_route_3 was built against, predates it. Its pins are
-on the same edges and layer, with ``core_clk`` in the same place, but its
-buses are not in bit order, and neither are the top's IQ and LLR ports, which
-follow the tile pins. Only tile_route_4 has been built with this plan, and it
-is not signed off. The next ``make signoff`` builds both levels with it, and
-the final LEFs give the placed positions.
+The pin plan below is that of ``flow/srq_tile/pins.tcl`` and
+``flow/srq_top/floorplan.tcl``, with which tile_route_5 and top_route_4 were
+built. The final LEFs give the placed positions.
 
 ``srq_tile``
 ~~~~~~~~~~~~
@@ -265,14 +261,14 @@ the tile, because the drops of the two levels add. The analysis counts
 3 mW for each SRAM macro.
 
 =============  =========================  ==================  ============
-Level          Limit per rail             Drop, VDD / VSS     Run
+Level          Limit per rail             Worst drop          Run
 =============  =========================  ==================  ============
-``srq_tile``   0.5%                       0.40% / 0.41%       tile_route_3
-``srq_top``    2.5%                       2.31% / 1.90%       top_route_3
+``srq_tile``   0.5%                       0.40%               tile_route_5
+``srq_top``    2.5%                       2.31%               top_route_4
 =============  =========================  ==================  ============
 
-The top's power is 406.4 mW at TT on the workload, with each tile counted at
-the 20.2 mW of its own run (top_route_3).
+The top's power is 404.97 mW at TT on the workload, with each tile counted
+at the 20.12 mW of its own run (top_route_4).
 
 Feed points
 ~~~~~~~~~~~
@@ -580,35 +576,20 @@ are the flow's. No run record covers ``make handoff`` yet.
 Open items
 ----------
 
-The top is not signed off. These rows stand in ``signoff/pending`` until a
-``make signoff`` run shows them closed.
-
-- ``srq_top:slack``: hold -15.9 ps at SS and -8.6 ps at TT on scan paths into
-  the sequencer's record register, and -17.2 ps at FF from the IQ ports into
-  the north tiles (top_route_3). The ECO stage, which now repairs hold with
-  buffers and delay cells, has run only on a copy of that database
-  (top_eco_2). Sign-off read hold met at all corners and modes there, and
-  setup -45.8 ps at SS through delay cells that the session's slew repair
-  had used. The stage has been fixed since and has not run again.
-- ``srq_top:electrical``: slew of 323.9 ps against 320 ps at SS on one pin
-  (top_route_3). The placement stage's slew margin and the ECO's slew repair
-  have not yet run in ``make signoff``.
-- ``srq_top:rtl``: the RTL comparison finds 31 registers without a partner
-  and 169 differing next states on a probe build of the current synthesis,
-  all downstream of registers that synthesis ties to a constant where the
-  RTL has an X at power-up (828 and 1,052 on top_route_3's netlist). It will
-  stay open unless the RTL changes.
-- ``flat-timing``: ``make flat-timing`` fails on top_route_3, with func setup
-  -28.2 ps at SS (``round_end_discard`` into the north tiles on a 680 ps
-  slew) and hold -15.9 ps at SS and -27.45 ps at FF with the budget reference
-  as sign-off's. Shift with the ``scan_en`` exceptions has not yet run in
-  full.
+The top is not signed off. Each miss of top_route_4 stands in
+``signoff/pending`` with its figure and cause until a ``make signoff`` run
+shows it closed: hold of -4.1 ps at FF at the IQ pins of the north-east tile
+and on scan paths into ``core_regs.g_scale`` (``srq_top:slack``), slew of
+426.5 ps on three pins (``srq_top:electrical``), two registers moved off
+their clock gate (``srq_top:equiv``), the RTL comparison
+(``srq_top:rtl``), the router's patches lost in the ECO route
+(``srq_top:routing``, ``srq_top:drc``, ``srq_top:lvs``) and flat timing at
+FF (``flat-timing``). Each has a fix in the flow that has not yet run
+through ``make signoff``, except for the tile's cell in the top's GDS and
+78 bent M6 wires, whose causes are not found.
 
 These also bear on integration and are not closed by a run yet:
 
-- The pin plan in bit order is built only in tile_route_4, which is not
-  signed off. The top's IQ and LLR port positions follow it in the next
-  ``make signoff``.
 - The top's feed points stand for bumps until the chip's bump map is known.
 - The SRAM figures are estimates from typical-only views.
 - The lengths of scan chains 16 to 19, the clocks' minimum pulse widths and

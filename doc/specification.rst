@@ -666,6 +666,20 @@ RVT. The mix is recovered after closure by a scripted swap to RVT by slack,
 and measured before and after with the TT leakage. Each tile and the top must
 have SLVT at most 28% and RVT at least 30% of their cells, with timing met.
 
+The figures are read by ``flow/lib/vt_mix.tcl`` on the databases before and
+after recovery, without taps, fill, decap, ties and macros. The top's come
+from a probe of its recovery stage on an earlier routed top, since the
+stage has not yet run in a full build.
+
+==========  ================  ==========================  ==========================  =================
+Level       Run               Before: SLVT, LVT, RVT      After: SLVT, LVT, RVT       TT leakage (uW)
+==========  ================  ==========================  ==========================  =================
+srq_tile    tile_route_5      15.3%, 7.2%, 77.5%          12.7%, 4.2%, 83.1%          78.0 to 67.1
+srq_top     top_eco_4         9.2%, 11.7%, 79.2%          5.2%, 4.7%, 90.0%           85.7 to 57.8
+==========  ================  ==========================  ==========================  =================
+
+The top's leakage counts its own cells, without the tiles and SRAMs.
+
 RTL freeze
 ----------
 

@@ -201,13 +201,33 @@ cell area without fill.
      - n/a
      - 0 (router)
      - n/r
+   * - tile_route_5
+     - 9f26079
+     - ``make signoff`` of a51e74f; GDS, views, sign-off
+     - +14.9 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,455
+   * - top_route_4
+     - 9f26079
+     - ``make signoff`` of a51e74f; ECO with a new route, views, sign-off
+     - +11.7 (sign-off)
+     - 0
+     - -4.1 (sign-off, FF)
+     - 0
+     - fails (patches lost in the ECO route)
+     - 8,788 (sign-off's cell area)
 
 n/r: not read.
 
-Sign-off of the third routed tile (``signoff_srq_tile.txt``, run 3) clears
-the port-register skew and the VSS drop that the second missed. Its outline
-and pins are again those of the first route, which the top is floorplanned
-against. The top was first routed in ``top_route_1``, after the floorplan
-change of ``top_place_2`` let its global route converge. ``top_route_3`` is
-the top built by ``make signoff`` from synthesis, and ``signoff_srq_top.txt``
-and ``signoff_srq_tile.txt`` hold that command's two sign-off runs.
+Sign-off of the third routed tile cleared the port-register skew and the
+VSS drop that the second missed. The top was first routed in
+``top_route_1``, after the floorplan change of ``top_place_2`` let its global
+route converge. ``top_route_3`` was the top built by an earlier
+``make signoff``. ``tile_route_5`` and ``top_route_4`` are the latest
+``make signoff`` run, from a clean clone of commit a51e74f, the first with
+the tile's pins in bit order and the ECO's new route; ``signoff_srq_tile.txt``
+and ``signoff_srq_top.txt`` hold its two sign-off runs, and the pictures
+``srq_tile_route_5.png`` and ``srq_top_route_4.png`` its routed layouts.

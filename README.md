@@ -11,135 +11,92 @@ on ASAP7 at 1.0625 GHz (941 ps) at the SS corner: sixteen copies of the tile
 `srq_tile` (eight qubits each) under the control top `srq_top`, which holds
 nine SRAM macros, the refit engine and an AHB-Lite slave.
 
-![srq_tile after routing](runs/srq_tile_route.png)
+<img src="runs/srq_top_route_4.png" alt="srq_top after routing" width="160">
+
+The top after routing (top_route_4): sixteen tiles in two columns, the
+spine between them with the SRAMs and the refit engine, and the IQ and LLR
+ports on the die edges beside each tile.
 
 ## Targets and results
 
-Tile figures come from run tile_route_3 on the tile RTL of commit 6f81f5b.
-Top figures come from the top RTL of commit 9f26079, the frozen RTL, built
-from synthesis by `make signoff` (run top_route_3: the flow of commit
-db73be7 up to the final stage, the ECO and every check from commit 36286a4).
-The runs are described in `runs/`. The flow changes after commit 36286a4
-have not run through `make signoff`; the Status section gives their probe
-figures.
+The figures come from one `make signoff` run of commit a51e74f, from a
+clean clone with an empty build folder (run top_route_4, whose tile is
+tile_route_5; `runs/top_route_4.rst`), unless the Run column names another.
+The tile signs off. The top does not, and its misses are listed under
+Status. The fixes made for them since (commits 3a483cd, c078f18) have not
+run through `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (`make signoff`) | tile_route_3 |
-| core clock, tile | 941 ps at SS, hold at SS and FF | setup +8.7 ps, hold +11.1 ps at FF (sign-off) | tile_route_3 |
-| tile placed WNS | no worse than -47 ps | -12.5 ps | tile_place_2 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | tile_route_5 |
+| core clock, tile | 941 ps at SS, hold at SS and FF | setup +14.9 ps, hold +12.9 ps (sign-off) | tile_route_5 |
 | throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench, workload |
 | throughput, block | 17.0 points/ns | 16 points a cycle, 17.003 points/ns | top bench, workload |
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
 | refresh after round end | 1,000 cycles | 955 cycles | top bench, workload and rounds |
-| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_3 |
-| top cells (own logic) | 54,000 (1.5 x 36,000) | 50,544 (sign-off's size check) | top_route_3 |
-| tile static IR drop | 0.5% | 0.40% VDD, 0.41% VSS | tile_route_3 |
-| tile port-register skew | 47.05 ps | 34.4 ps | tile_route_3 |
-| tile clock-tree slew at TT | 60 ps | 48.7 ps (`make clock-tree-tile`) | tile_route_3 |
-| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.2%, 77.5% before recovery; 12.4%, 83.3% after | tile_route_3 |
-| tile TT leakage | reported | 79.3 uW before recovery, 67.5 uW after | tile_route_3 |
-| tile DRC, LVS | clean | clean | tile_route_3 |
-| tile die area (goal) | at most 8,931 um2 | 8,930 um2 (94.5 um square, from the outline; not yet read by sign-off) | tile_route_3 |
-| top placed WNS | no worse than -47 ps | +0.52 ps after the placement stage's repair with ideal clocks; -78.3 ps before it | top_place_3 (top_route_3) |
-| top sign-off | SIGNOFF PASS | not passed: hold, one slew and the RTL comparison open (below); 25 checks pass | top_route_3 |
-| core clock, top | 941 ps at SS, hold at SS and FF | setup +10.6 ps at SS; hold -15.9 ps at SS, -8.6 at TT, -17.2 at FF, **over** (sign-off) | top_route_3 |
-| top flat timing | met at SS and FF, func and shift | **fails** (`make flat-timing`): func setup -28.2 ps at SS, hold -15.9 ps at SS and -22.6 ps at FF; in shift setup met, hold -223.5 ps at the top's clock-gate test enables | top_route_3 |
-| top port-register skew | 47.05 ps | 40.8 ps at SS | top_route_3 |
-| top clock-pin slew at TT | 60 ps | 41.0 ps (sign-off) | top_route_3 |
-| top slew | 320 ps | 323.9 ps on one pin, **over** | top_route_3 |
-| top static IR drop | 2.5% | 2.31% VDD, 1.90% VSS | top_route_3 |
-| top global route | no overflow | 0 overflowed gcells | top_route_3 |
-| top LVS, routing, grid | clean | clean | top_route_3 |
-| top DRC | clean | pass (sign-off's deck on 427 of the die's 2,132 windows, the SRAMs as LEF pins) | top_route_3 |
-| top scan shift | every chain | 20 chains pass (`make scan-shift-top`) | top_route_3 |
-| top power | reported | 406.4 mW at TT on the workload (sign-off) | top_route_3 |
-| top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline; not yet read by sign-off) | top_route_3 |
-| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 9.2%, 79.2% after the ECO, no recovery | top_route_3 |
+| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_5 |
+| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_5 |
+| tile static IR drop | 0.5% | 0.40% (sign-off) | tile_route_5 |
+| tile port-register skew | 47.05 ps | 32.7 ps (sign-off) | tile_route_5 |
+| tile clock-tree slew at TT | 60 ps | CLOCK TREE PASS (`make clock-tree-tile`, which holds the tree to 60 ps at TT) | tile_route_5 |
+| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.3%, 77.5% before recovery; 12.7%, 83.1% after | tile_route_5 |
+| tile TT leakage | reported | 78.0 uW before recovery, 67.1 uW after | tile_route_5 |
+| tile DRC, LVS | clean | clean (sign-off) | tile_route_5 |
+| top sign-off | SIGNOFF PASS | **not passed**: routing, DRC, LVS, equivalence, the RTL comparison, hold and slew fail; 22 checks pass | top_route_4 |
+| core clock, top | 941 ps at SS, hold at SS and FF | setup met (+11.7 ps by the flow); hold -4.1 ps at FF, **over** (sign-off) | top_route_4 |
+| top flat timing | met at SS and FF, func and shift | SS met in func and shift (setup +11.74, hold +12.95 ps); FF hold -3.09 ps, **over**; views at most 0.69 ps better than flat | top_route_4 |
+| top cells (own logic) | 54,000 (1.5 x 36,000) | 50,256 (sign-off's size check passes) | top_route_4 |
+| top power | reported | 404.97 mW at TT on the workload (sign-off) | top_route_4 |
+| top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline) | top_route_4 |
+| top slew | 320 ps | 426.5 ps on 3 pins, **over** | top_route_4 |
+| top routing, DRC, LVS | clean | **fail**: the router's patches lost in the ECO route (26,392 M2 min-area misses, 50,561 V1 enclosures), 13 shapes missing from the GDS | top_route_4 |
+| top clocks (port skew, clock-pin slew) | 47.05 ps, 60 ps | 23.5 ps, 45.2 ps (sign-off); CLOCK TREE PASS | top_route_4 |
+| top static IR drop | 2.5% | 2.31% (sign-off) | top_route_4 |
+| top scan shift | every chain | 20 chains, 81,570 scan flops, pass | top_route_4 |
+| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 9.2%, 79.2% before recovery; 5.2%, 90.0% after | top_eco_4 (probe on top_route_3) |
+| top TT leakage, own cells | reported | 85.7 uW before recovery, 57.8 uW after | top_eco_4 (probe on top_route_3) |
 
 ## Status
 
-The tile is signed off: `make signoff` gave SIGNOFF PASS on the routed,
-Vt-recovered tile of tile_route_3, and the project's clock-tree and
-scan-shift scripts pass on it. That tile predates the pin plan in bit order
-(commit 0396869), so the floorplan check now finds its buses out of order;
-the next `make signoff` builds it again.
+Closed in top_route_4, against top_route_3: the port budgets read by the
+flow agree with sign-off's (the SPEF is read before the SDC), the tile's
+views are no more than 0.69 ps optimistic at any tile pin, `scan_en` in
+shift meets hold at SS and FF in flat timing, the tile pins are in bit
+order, setup is met at the top at every corner, and the clocks, IR drop,
+power and scan shift pass.
 
-The top's last `make signoff` run is top_route_3: 25 of its sign-off checks
-pass, hold, one slew and the RTL comparison do not, and flat timing fails
-(`runs/top_route_3.rst`). The flow has since been changed at the cause of
-each miss, as below. None of these changes has run through `make signoff`
-yet. Their figures come from probes on top_route_3's database and from a
-tile built on its own, and each names its run record.
+Open, each with its row in `signoff/pending` and its cause in
+`runs/top_route_4.rst`:
 
-- Flow against sign-off: on one database the flow's ECO session read IQ
-  hold at FF 48.6 ps better than sign-off, because its SDC chose the port
-  budgets' reference register before any parasitics were read. The ECO now
-  reads the SPEF first and agrees with sign-off within 0.6 ps (setup +10.62
-  ps at SS, hold -15.90 ps at SS and -16.58 ps at FF, against +10.6, -15.9
-  and -17.2). The estimate before the route stays up to 39 ps optimistic for
-  the north tiles' IQ hold at FF, which the ECO repairs
-  (`runs/top_correlation_1.rst`).
-- ECO with buffers: the ECO stage (`flow/srq_top/eco.tcl`,
-  `eco_route.tcl`) repairs slew and hold with buffers and delay cells on the
-  routed top and routes every signal net again along its global routes,
-  since an incremental route stopped three times on DRT-1231. On a copy
-  of top_route_3, sign-off read hold met at every corner and mode after it.
-  That first run missed setup by 45.8 ps at SS and slew on 15 pins, both
-  through delay cells that its slew repair took as wire repeaters, since the
-  session had not set the flow's list of barred cells; the stage now sets
-  it and swaps threshold voltages again after its route, which took the
-  first run's setup from -45.8 to +10.7 ps by the flow's reading. The run
-  with those fixes routed clean and then stopped on a script fault before
-  writing its database, and was not run again (`runs/top_eco_2.rst`).
-- Scan enable in shift: the hold exceptions for a transition that the two
-  clocks' budgets do not allow are now in the constraints that the flow and
-  flat timing both read. With sign-off's extraction and the tile's views,
-  `scan_en` reaches the top's clock-gate test enables with +275.8 ps of
-  hold at SS and +171.4 ps at FF in shift (-223.5 ps before).
-- Tile views: `write_views.tcl` writes its own arcs (derated checks over
-  clock and data slew, earliest and latest output arcs, a 320 ps slew
-  limit). `make flat-timing` now holds every tile pin's slack through the
-  views to flat timing within 2 ps: on top_route_3 the old views read up to
-  244.1 ps better than flat, and views written from the same tile by the
-  new writer at most 1.37 ps better. Flat timing itself still fails there
-  (func setup -28.2 ps at SS on a 680 ps slew into `round_end_discard`,
-  hold -27.45 ps at FF).
-- RTL comparison: synthesis keeps the RTL's register names. On a probe
-  build, sign-off's rtl check found 31 RTL registers without a partner (828
-  on top_route_3) and 169 differing next states (1,052), all downstream of
-  registers whose next state is a constant that synthesis ties off.
-- Tile pins in bit order by query, held by the floorplan check. A tile
-  built on its own with them (tile_route_4, four threads) read -3.38 ps of
-  setup inside the tile; the final stage's new threshold-voltage swaps took
-  it to +15.0 ps (`runs/tile_route_4.rst`).
-- Slew: placement's own repair gets the later stages' 20% slew margin.
-- The flow's own hold margins are removed, since their cause, optimistic
-  tile views, is fixed in the views.
-- `.ci/run` counts the steps that ran and passed.
-
-Open, with their rows in `signoff/pending`: top hold (`srq_top:slack`),
-slew (`srq_top:electrical`), the RTL comparison (`srq_top:rtl`) and flat
-timing (`flat-timing`), each until a `make signoff` run shows it closed.
-The RTL comparison's 169 points come from the RTL's power-up X on registers
-that synthesis ties to 1, and will stay open unless the RTL changes.
+- Equivalence and the first two RTL points: the tree stage moved two scan
+  chain ends off their clock gate. Fixed in `port_clocks.tcl` (not run).
+- The other 169 RTL points: registers that load a constant were tied off by
+  synthesis. Synthesis now keeps them; on the synthesized netlist every
+  register is proved (`runs/top_rtl_1.rst`), not yet on a routed one.
+- Routing, DRC and LVS: the ECO route saved its wires after the
+  extraction, which drops the router's patches. The route now writes its
+  database first (not run). The tile's cell in the top's GDS differing from
+  the tile's own GDS, and 78 bent M6 wires, have no cause found yet.
+- Slew: the ECO's hold repair put a delay cell on a long net. The ECO now
+  buffers such nets (not run).
+- Hold at FF (-4.1 ps, 12 endpoints): the route after the ECO moved hold by
+  8 ps. The ECO route now ends with Vt swaps for hold, which took the flow's
+  reading on a copy of this database from -3.09 to +0.50 ps; the flow reads
+  1 ps better than sign-off there, so this alone may not close it.
+- Vt recovery of the top and the top's hand-off folders (`make handoff`)
+  have run only as probes or on the tile.
 
 Known gaps:
 
-- `make signoff` ran in two invocations: the first built the top from
-  synthesis and stopped in the ECO stage on a fault of its script; the
-  second, after the fix, found the earlier stages current by their content
-  keys and ran the ECO, views and checks. The tile's stages were current by
-  their keys and were not rebuilt; their keys had been rewritten during
-  this work with no change to the tile's committed inputs, and its stamps
-  were renewed by hand.
-- The ECO stage routes every signal net again (about 40 minutes and 34 GB
-  on twelve threads), so it is as heavy as the route stage.
+- During the run, a command started in the main checkout rebuilt the tile's
+  stages from synthesis to global route in the run's folder and was stopped;
+  the tile's final files and views were untouched (`runs/top_route_4.rst`).
+- Sign-off's lock check read N/A in that run, because the clone did not
+  stand where the locked limits are found. It passes in the working tree.
+- The ECO stage routes every signal net again (about 45 minutes and 34 GB
+  on twelve threads).
 - The tile's own constraints drive its inputs with a BUFx4, while its views
-  let the top bring up to 320 ps of slew to a pin. Flat timing and the
-  views then read the tile's input paths at the slew that the top delivers.
-- Flat timing in shift with the new `scan_en` exceptions has not yet run in
-  full; the figures above come from the top timed with the tile's views.
+  let the top bring up to 320 ps of slew to a pin.
 - One mutant survives at the top (`srq_shot_buffer.sv`, the seen bit that
   gates `shot_valid` stuck at 1). It changes only unseen shot records, which
   the E-step multiplies by zero, so no top output shows it. The tile
@@ -160,7 +117,8 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks on both levels, the four-state reset simulations,
 the tile's flow through global placement with the flow checks and the
-floorplan check, and `signoff run --early` on both levels.
+floorplan check, `signoff run --early` on both levels, and the Vt-mix check on a
+planted report that it must refuse.
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command, which judges every level), OpenROAD with OpenROAD-flow-scripts in
@@ -173,14 +131,16 @@ committed.
 |---|---|
 | `make ci` | the checks above |
 | `make tile-final tile-views` | `srq_tile` to GDS and its hand-off views |
-| `make srq_top-eco` | ECO on the routed top (threshold-voltage swaps, slew and hold repair with buffers and delay cells, a new route along the global routes, swaps again), then its final report and GDS as the eco variant, the hand-off |
+| `make srq_top-eco` | ECO on the routed top (threshold-voltage swaps, slew and hold repair with buffers and delay cells, a new route along the global routes, swaps for setup and hold again, Vt recovery), then its final report and GDS as the eco variant, the hand-off |
 | `make srq_top-final srq_top-views` | `srq_top` to GDS and its hand-off views, by the stages `srq_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` and `-final` |
 | `make fourstate` | four-state reset simulations of both levels (Icarus) |
 | `make model-test` | the reference model's self-test |
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
-| `make signoff` | rebuilds both levels to GDS, ECO and views, runs `signoff --record` on both and every check above (three at a time), and fails unless all pass; it takes about four hours, the ECO's route included, and runs outside CI. `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` set the top flow's threads and CPUs (top_route_3: 12 on 0-11), `CHECK_CPUS` the checks' |
+| `make signoff` | rebuilds both levels to GDS, ECO and views, gathers the hand-off folders, runs `signoff --record` on both and every check above (three at a time), and fails unless all pass; it took 4 h 16 min for top_route_4 and runs outside CI. `NUM_CORES` and `FLOW_CPUS` set the tile flow's threads and CPUs, `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` the top's (top_route_4: 8 on 0-7 and 12 on 0-11), `CHECK_CPUS` the checks' |
+| `make handoff` | each level's GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and one stand-alone SDC a mode under `build/handoff/`, checked by `scripts/check_handoff.py` |
+| `make tile-vt-mix` | the tile's Vt mix and TT leakage before and after recovery, held to the limits |
 
 ## Repository
 
