@@ -571,7 +571,7 @@ as in sign-off. The port drivers and loads stay in. ``scan_en`` is held at 0
 in func and left free in shift, so that its transition and the hold
 exceptions for it are written out, as flat timing reads that mode. Sign-off
 writes its own netlist and extraction for its checks, and the files above
-are the flow's. No run record covers ``make handoff`` yet.
+are the flow's. Run handoff_1 built the folders from top_route_4's results, and flat timing on the delivered files read the same figures as on the project's constraints.
 
 Open items
 ----------

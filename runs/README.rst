@@ -219,6 +219,15 @@ cell area without fill.
      - 0
      - fails (patches lost in the ECO route)
      - 8,788 (sign-off's cell area)
+   * - handoff_1 (probe)
+     - 9f26079
+     - ``make handoff`` and flat timing on the delivered files of top_route_4
+     - +11.74 (flat, SS)
+     - 0
+     - -3.09 (flat, FF)
+     - n/a
+     - n/a
+     - n/r
 
 n/r: not read.
 

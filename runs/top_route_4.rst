@@ -145,8 +145,11 @@ Causes
   short-edged M2 paths ("Joining path" in the merge log), the 13 shapes that
   LVS missed. The ECO route's DEF held 307,357 wire segments against
   1,384,028 in the route stage's, for the same wire length and vias. The
-  route now writes its database before the extraction, and the swaps run in
-  a session of their own on it. The second LVS item, the tile's cell in the
+  routed stage's own database, written as DEF before and after
+  ``extract_parasitics`` in one session, held 1,384,028 wire segments and
+  101,225 patch rectangles before and 307,364 and 944 after. The route now
+  writes its database before the extraction, and the swaps run in a session
+  of their own on it. The second LVS item, the tile's cell in the
   GDS differing from the tile's own GDS, has no cause found yet: the tile's
   cell in the top's GDS holds twice the tile's shapes on every base layer,
   but so did top_route_3's, which passed.

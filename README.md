@@ -83,8 +83,11 @@ Open, each with its row in `signoff/pending` and its cause in
   8 ps. The ECO route now ends with Vt swaps for hold, which took the flow's
   reading on a copy of this database from -3.09 to +0.50 ps; the flow reads
   1 ps better than sign-off there, so this alone may not close it.
-- Vt recovery of the top and the top's hand-off folders (`make handoff`)
-  have run only as probes or on the tile.
+- Vt recovery of the top has run only as a probe (top_eco_4). `make
+  handoff` has run on this run's results (HANDOFF PASS at both levels), and
+  flat timing on the delivered files read the same figures as on the
+  project's constraints (`runs/handoff_1.rst`); it is not yet part of a
+  `make signoff` run.
 
 Known gaps:
 
