@@ -1,6 +1,8 @@
 PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+# a Python with the klayout module, for the GDS steps
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Eight threads on eight fixed CPUs, so that placement and routing repeat
 # from run to run.
@@ -99,15 +101,18 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.key $(TILE_BUILD)/grt.done
 	touch $@
 
 $(TILE_BUILD)/final.key: FORCE | $(TILE_BUILD)/route.key
-	@$(STAGE_KEY) $@ --files flow/srq_tile/recover.tcl flow/lib/report.tcl \
+	@$(STAGE_KEY) $@ --files flow/srq_tile/recover.tcl flow/lib/report.tcl scripts/gds_unique_vias.py \
 	  --config $(TILE_CONFIG) --sections final --after $(TILE_BUILD)/route.key
 
 # fill cells, the final database and report, Vt recovery in place on
-# 6_final, and the GDS of the recovered tile
+# 6_final, and the GDS of the recovered tile, whose generated via cells get
+# the tile's name so that the top's merge and the chip's cannot meet them
 $(TILE_BUILD)/final.done: $(TILE_BUILD)/final.key $(TILE_BUILD)/route.done
 	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srq_tile/recover.tcl RUN_LOG_NAME_STEM=6_recover
 	$(TILE_ORFS) do-gds
+	$(KLAYOUT_PYTHON) scripts/gds_unique_vias.py --top srq_tile --prefix srq_tile \
+	  $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_1_merged.gds
 	touch $@
 
 # Hand-off views beside the routed database, where the top reads them:

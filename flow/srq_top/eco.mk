@@ -7,10 +7,14 @@
 # (eco_swap.tcl). Vt recovery then swaps cells with room to spare back to
 # slower flavours (recover.tcl), keeping the database before it as
 # 6_1_fill_unrecovered. The final stage runs on the result as the eco
-# variant, whose files are the hand-off.
+# variant, whose files are the hand-off; the GDS's own via cells then get
+# the top's name, as the tile's have the tile's (gds_unique_vias.py).
 SRQ_TOP_ECO_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
 SRQ_TOP_ECO_REPORTS = $(SRQ_TOP_WORK)/reports/asap7/srq_top/eco
-SRQ_TOP_ECO_MARGINS = SRQ_ECO_SETUP_MARGIN=10 SRQ_ECO_HOLD_MARGIN=5
+# The ECO's buffers and delay cells repair hold to 15 ps, since its route
+# took up to 8 ps from the repaired paths (top_route_4); the swaps after the
+# route and Vt recovery keep 5 ps.
+SRQ_TOP_ECO_MARGINS = SRQ_ECO_SETUP_MARGIN=10 SRQ_ECO_HOLD_MARGIN=5 SRQ_ECO_REPAIR_HOLD_MARGIN=15
 
 # The Liberty views of the tile and the SRAMs are left as references for the
 # flow's make to expand, because only config.mk names them.
@@ -22,7 +26,7 @@ srq_top-eco: $(SRQ_TOP_STAMP)/eco
 
 $(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
 	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_route.tcl flow/srq_top/eco_swap.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
-	  flow/srq_top/recover.tcl flow/lib/vt_mix.tcl scripts/vt_mix.py flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
+	  flow/srq_top/recover.tcl flow/lib/vt_mix.tcl scripts/vt_mix.py scripts/gds_unique_vias.py flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
 
 $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
 	mkdir -p $(SRQ_TOP_ECO_RESULTS)
@@ -36,6 +40,8 @@ $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/srq_top/recover.tcl RUN_LOG_NAME_STEM=6_recover \
 	  $(SRQ_TOP_ECO_MARGINS)
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(KLAYOUT_PYTHON) scripts/gds_unique_vias.py --top srq_top --prefix srq_top \
+	  $(SRQ_TOP_ECO_RESULTS)/6_final.gds $(SRQ_TOP_ECO_RESULTS)/6_1_merged.gds
 	$(SRQ_TOP_VT_MIX) RUN_LOG_NAME_STEM=vt_mix_unrecovered VT_MIX_ODB=$(CURDIR)/$(SRQ_TOP_ECO_RESULTS)/6_1_fill_unrecovered.odb \
 	  VT_MIX_REPORT=$(CURDIR)/$(SRQ_TOP_ECO_REPORTS)/vt_mix_unrecovered.txt
 	$(SRQ_TOP_VT_MIX) RUN_LOG_NAME_STEM=vt_mix_final VT_MIX_ODB=$(CURDIR)/$(SRQ_TOP_ECO_RESULTS)/6_final.odb \

@@ -25,6 +25,12 @@ set_propagated_clock [all_clocks]
 source $::env(SRQ_TOP_FLOW)/scan_enable.tcl
 set setup_margin $::env(SRQ_ECO_SETUP_MARGIN)
 set hold_margin $::env(SRQ_ECO_HOLD_MARGIN)
+# The buffers and delay cells below aim higher than the swaps' margin: the
+# ECO route that follows took up to 8 ps of hold from the paths repaired
+# here (top_route_4: +5 ps at placement, -3.09 ps after the route at FF by
+# the flow, -4.1 ps in sign-off), and the swaps after it cannot slow a
+# path whose cells are RVT already (114 paths on that database).
+set repair_hold_margin $::env(SRQ_ECO_REPAIR_HOLD_MARGIN)
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -60,7 +66,7 @@ set before [cell_state $block]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $repair_hold_margin -repair_tns 100 -verbose
 
 # endpoints that the hold repair left
 # repair_timing left the IQ valid pins of the north tiles on top_route_3,
@@ -78,14 +84,14 @@ proc hold_and_setup {pin} {
 }
 
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $repair_hold_margin] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 foreach endpoint $endpoints {
   set pin [get_pins -quiet $endpoint]
   if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
   lassign [hold_and_setup $pin] hold setup
-  if {![string is double -strict $hold] || $hold >= $hold_margin} continue
+  if {![string is double -strict $hold] || $hold >= $repair_hold_margin} continue
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -108,7 +114,7 @@ foreach endpoint $endpoints {
     lassign [hold_and_setup $pin] new_hold new_setup
     if {![string is double -strict $new_setup] || $new_setup < $setup_margin} break
     set kept $cell
-    if {$new_hold >= $hold_margin} break
+    if {$new_hold >= $repair_hold_margin} break
   }
   if {$kept eq ""} {
     remove_buffers [get_full_name $buffer]
