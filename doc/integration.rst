@@ -533,6 +533,9 @@ writes one SDC for each mode and checks each folder with
      - Contents
    * - ``LEVEL.gds``
      - layout. The top's has the tile's layout merged in and the SRAMs empty.
+       The vias that each level's own DEF defines are cells named
+       ``LEVEL_VIA_...``, so that a GDS merged beside them with vias of the
+       same generated names keeps its own shapes (``runs/top_lvs_1.rst``).
    * - ``LEVEL.lef``
      - abstract. The tile's obstructs M1 to M6 whole. The top's obstructs
        M1 to M9 whole except the M7 bands, which the check holds open.
@@ -585,8 +588,9 @@ their clock gate (``srq_top:equiv``), the RTL comparison
 (``srq_top:rtl``), the router's patches lost in the ECO route
 (``srq_top:routing``, ``srq_top:drc``, ``srq_top:lvs``) and flat timing at
 FF (``flat-timing``). Each has a fix in the flow that has not yet run
-through ``make signoff``, except for the tile's cell in the top's GDS and
-78 bent M6 wires, whose causes are not found.
+through ``make signoff``; the tile's cell in the top's GDS and the 78 bent
+M6 wires came from a via cell name that both levels' GDS used
+(``runs/top_lvs_1.rst``).
 
 These also bear on integration and are not closed by a run yet:
 

@@ -229,6 +229,16 @@ cell area without fill.
      - n/a
      - n/r
 
+   * - top_lvs_1 (probe)
+     - 9f26079
+     - top_route_4's GDS merged again with via cells named by level; sign-off lvs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lvs: cells pass, 13 M2 wires of the old DEF fail
+     - n/r
+
 n/r: not read.
 
 Sign-off of the third routed tile cleared the port-register skew and the
