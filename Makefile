@@ -9,14 +9,19 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 NUM_CORES ?= 8
 FLOW_CPUS ?= 4-11
 
-CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top vt-fault-slvt
+CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top vt-fault-slvt gds-vias-test
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-.PHONY: ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
+# the GDS via renaming on two small layouts that the test writes, with the
+# merge fault reproduced first (tests/test_gds_unique_vias.py)
+gds-vias-test:
+	$(KLAYOUT_PYTHON) tests/test_gds_unique_vias.py
+
+.PHONY: gds-vias-test ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
   tile-cts tile-grt tile-route tile-final tile-views tile-report-cts tile-report-final tile-image-route
 FORCE:
 

@@ -120,8 +120,10 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks on both levels, the four-state reset simulations,
 the tile's flow through global placement with the flow checks and the
-floorplan check, `signoff run --early` on both levels, and the Vt-mix check on a
-planted report that it must refuse.
+floorplan check, `signoff run --early` on both levels, the Vt-mix check on a
+planted report that it must refuse, and the test of the GDS via renaming
+(`tests/test_gds_unique_vias.py`), which first reproduces the merge fault
+that the renaming prevents.
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command, which judges every level), OpenROAD with OpenROAD-flow-scripts in
