@@ -88,6 +88,6 @@ database (three threads, CPUs 12 to 14), ran to its end and read setup
 +11.58 ps and hold +0.50 ps at FF (45 cells made slower for hold in the
 first round, none in the second, 114 paths left under 5 ps), which is why
 the margin before the route was raised. ``recover.tcl`` then ran on its
-result; when this record was written it had passed its RVT steps down to
-the 35 ps threshold (6,109 cells swapped, setup +10.2 ps, hold +0.5 ps) and
-had not ended.
+result and had passed its RVT steps down to the 35 ps threshold (7,109
+cells swapped, setup +10.2 ps, hold +0.5 ps) when it was stopped, to free
+its CPUs; it did not end on this probe (it ended on top_eco_4).
