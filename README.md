@@ -76,13 +76,17 @@ Open, each with its row in `signoff/pending` and its cause in
 - Routing, DRC and LVS: the ECO route saved its wires after the
   extraction, which drops the router's patches. The route now writes its
   database first (not run). The tile's cell in the top's GDS differing from
-  the tile's own GDS, and 78 bent M6 wires, have no cause found yet.
+  the tile's own GDS, and the 78 bent M6 wires, came from one via cell name
+  in both levels' GDS, which the merge joined; each level's via cells now
+  carry its name, and sign-off's LVS passed that item on top_route_4's GDS
+  merged again (`runs/top_lvs_1.rst`; not run through `make signoff`).
 - Slew: the ECO's hold repair put a delay cell on a long net. The ECO now
   buffers such nets (not run).
 - Hold at FF (-4.1 ps, 12 endpoints): the route after the ECO moved hold by
   8 ps. The ECO route now ends with Vt swaps for hold, which took the flow's
   reading on a copy of this database from -3.09 to +0.50 ps; the flow reads
-  1 ps better than sign-off there, so this alone may not close it.
+  1 ps better than sign-off there, so the ECO's buffer and delay-cell repair
+  before its route now aims at 15 ps in place of 5 (not run).
 - Vt recovery of the top has run only as a probe (top_eco_4). `make
   handoff` has run on this run's results (HANDOFF PASS at both levels), and
   flat timing on the delivered files read the same figures as on the
