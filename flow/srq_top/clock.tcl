@@ -215,6 +215,11 @@ set_propagated_clock [all_clocks]
 source $::env(SRQ_TOP_FLOW)/scan_enable.tcl
 estimate_parasitics -placement
 
+# registers moved to another leaf of their own tree where the skew fails
+# setup (skew.tcl)
+source $::env(SRQ_TOP_FLOW)/skew.tcl
+balance_setup_skew WC 25 20 1000
+
 # tree before repair
 report_clock_skew
 report_worst_slack -max
