@@ -239,6 +239,16 @@ cell area without fill.
      - lvs: cells pass, 13 M2 wires of the old DEF fail
      - n/r
 
+   * - top_cts_4 (probe)
+     - 9f26079
+     - tree stage on make signoff 5's placement, registers moved where skew fails setup
+     - -22.8 (flow, against -58.5 without)
+     - -219.4
+     - -80.9 (flow, one scan input)
+     - n/a
+     - n/a
+     - n/r
+
 n/r: not read.
 
 Sign-off of the third routed tile cleared the port-register skew and the
