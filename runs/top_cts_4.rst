@@ -73,9 +73,19 @@ setup repair after it reached -30.2 ps by iteration 1,460, where the run's
 stood at -61.6 ps, and ended at -22.77 ps. Hold repair then inserted almost
 nothing: it left one scan input, ``update_seq.mstep.variance_product18[38]/SI``
 (a register that did not move), at -80.9 ps, which the run's repair had
-mended with buffers that the run's worse setup let it place. Global route's
-repair, the route and the ECO were not run on this probe, and neither the
-clock-tree slew of the moved registers' leaves nor sign-off was read.
+mended with buffers that the run's worse setup let it place.
+
+The global-route stage then ran on this probe's tree (same folder, three
+threads): setup -33.36 ps, TNS -142.4 ps, 12 endpoints, and hold +9.17 ps
+after 390 hold buffers, against the run's -41.24 ps, TNS -2,152.4 ps, 106
+endpoints and +6.93 ps (each stage's own metrics). The worst path left runs
+from ``update_seq.mstep.variance_product18[4]`` (clock at 929.8 ps) to
+``det19[48]`` (861.2 ps), 68.6 ps of skew between two M-step gates' trees;
+``det19[48]`` had moved only 13.9 ps, the most that a leaf within 25 um
+gave. So the late M-step gates, +90 to +120 ps from the mean, remain the
+cause, and the register moves only ease it. The route and the ECO were not
+run on this probe, and neither the clock-tree slew of the moved registers'
+leaves nor sign-off was read.
 
 A register moves only between leaves below the same clock gate, so its
 enable and its next state are unchanged; the equivalence check of a run
