@@ -154,7 +154,7 @@ proc balance_setup_skew_pass {corner reach min_skew path_count moved_name} {
     $iterm connect $net
   }
   estimate_parasitics -placement
-  utl::info FLW 981 "$seen failing setup paths read, $skewed with the launch clock $min_skew ps or more after the capture clock, $moves registers moved"
+  utl::info FLW 987 "$seen failing setup paths read, $skewed with the launch clock $min_skew ps or more after the capture clock, $moves registers moved"
   return $moves
 }
 
