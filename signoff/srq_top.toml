@@ -278,12 +278,14 @@ from = ["core_reset_sync.rst_out_n"]
 to = ["ahb_slave.core_reset_view.meta"]
 reason = "the core reset as the fabric sees it, two flops in the fabric domain"
 
-# Synthesis merges the upper request address bits with transfer_key, which
-# is loaded from the same word in the same cycle, and names the response
-# registers after core_regs' output ports.
+# Synthesis names the response registers after core_regs' output ports.
+# Until commit 3a483cd it also merged the upper request address bits with
+# transfer_key, which is loaded from the same word in the same cycle, so that
+# the crossing left from transfer_key's names; since synthesis keeps its
+# registers apart, transfer_key stays in the fabric domain and is not listed.
 [[crossing]]
 scheme = "qualified"
-from = ["ahb_slave.req_address", "ahb_slave.transfer_key", "ahb_slave.req_write", "ahb_slave.req_wdata"]
+from = ["ahb_slave.req_address", "ahb_slave.req_write", "ahb_slave.req_wdata"]
 reason = "the request, held stable while req is high and loaded by the core only after req_sync"
 
 [[crossing]]

@@ -5,11 +5,15 @@
 # within 5% of the period (47.05 ps) of that mean. On top_route_1 three of
 # the seven core_clk port registers stood up to 81 ps after it, on leaves of
 # the register tree that end late. Here each port register more than 20 ps
-# from the mean moves to the leaf net, within 40 um (120 um where none within
-# 40 comes within 25 ps), whose driver comes out nearest the mean, and the
-# mean is taken again, for up to three passes. A register that no such leaf
-# brings within 25 ps gets a buffer chain of its own, as the macros do
-# (clock.tcl). Needs tree.tcl, propagated clocks and parasitics.
+# from the mean moves to the leaf net, within 40 um, whose driver comes out
+# nearest the mean, and the mean is taken again, for up to three passes. A
+# register that no such leaf brings within 25 ps gets a buffer chain of its
+# own, as the macros do (clock.tcl), whose last buffer stands beside it.
+# Leaves up to 120 um away were taken too until make signoff 5, where one
+# such move (g_column[1].g_row[0].stage.tile_round_end_discard, 112 um from
+# its leaf buffer, after the tree's long wires had been buffered) read 89.9
+# ps of clock slew at TT against 60. Needs tree.tcl, propagated clocks and
+# parasitics.
 
 proc port_register_clock_pins {clock_name} {
   set found [dict create]
@@ -81,7 +85,7 @@ proc balance_port_registers {clock_name corner} {
       set inst [$iterm getInst]
       lassign [box_centre [$inst getBBox]] x y
       set best ""
-      foreach reach {40 120} {
+      foreach reach {40} {
         foreach leaf $leaves {
           lassign $leaf net leaf_arrival leaf_x leaf_y
           set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
