@@ -10,11 +10,11 @@ west for tiles 0 to 7 and east for tiles 8 to 15, and all other ports are on
 the south edge. The tile's views are handed off with the top's, because the
 top's views and timing rest on them.
 
-The tile is signed off in run tile_route_5. The top is not signed off. Its
-last ``make signoff`` run, top_route_4 (commit a51e74f), passed 22 sign-off
-checks and failed routing, DRC, LVS, the equivalence check, the RTL
-comparison, hold at FF and slew, and flat timing failed at FF (see Open
-items). Each figure below names the run that it comes from. Outlines and pin
+The tile is signed off in run tile_route_6. The top is not signed off. Its
+last ``make signoff`` run, top_route_5 (commit 41a96d7), passed 21 sign-off
+checks and missed setup at SS by 20.7 ps, clock slew at TT on one pin and
+the crossing check on a stale entry of its configuration; flat timing
+failed at SS in func on the same setup paths (see Open items). Each figure below names the run that it comes from. Outlines and pin
 positions come from the flow scripts, which find their objects by query. A
 figure that no run has recorded yet is given by the final run record. Figures
 that rest on the SRAM macros are estimates (see SRAM views).
@@ -263,12 +263,12 @@ the tile, because the drops of the two levels add. The analysis counts
 =============  =========================  ==================  ============
 Level          Limit per rail             Worst drop          Run
 =============  =========================  ==================  ============
-``srq_tile``   0.5%                       0.40%               tile_route_5
-``srq_top``    2.5%                       2.31%               top_route_4
+``srq_tile``   0.5%                       0.40%               tile_route_6
+``srq_top``    2.5%                       2.32%               top_route_5
 =============  =========================  ==================  ============
 
-The top's power is 404.97 mW at TT on the workload, with each tile counted
-at the 20.12 mW of its own run (top_route_4).
+The top's power is 407.04 mW at TT on the workload, with each tile counted
+at the 20.12 mW of its own run (top_route_5).
 
 Feed points
 ~~~~~~~~~~~
@@ -579,18 +579,14 @@ are the flow's. Run handoff_1 built the folders from top_route_4's results, and 
 Open items
 ----------
 
-The top is not signed off. Each miss of top_route_4 stands in
+The top is not signed off. Each miss of top_route_5 stands in
 ``signoff/pending`` with its figure and cause until a ``make signoff`` run
-shows it closed: hold of -4.1 ps at FF at the IQ pins of the north-east tile
-and on scan paths into ``core_regs.g_scale`` (``srq_top:slack``), slew of
-426.5 ps on three pins (``srq_top:electrical``), two registers moved off
-their clock gate (``srq_top:equiv``), the RTL comparison
-(``srq_top:rtl``), the router's patches lost in the ECO route
-(``srq_top:routing``, ``srq_top:drc``, ``srq_top:lvs``) and flat timing at
-FF (``flat-timing``). Each has a fix in the flow that has not yet run
-through ``make signoff``; the tile's cell in the top's GDS and the 78 bent
-M6 wires came from a via cell name that both levels' GDS used
-(``runs/top_lvs_1.rst``).
+shows it closed: setup of -20.7 ps at SS on four M-step endpoints, from the
+skew between clock gates' trees (``srq_top:slack``, and ``flat-timing``),
+and 89.88 ps of clock slew at TT on one port register
+(``srq_top:clocks``). The crossing entry that matched nothing is removed
+from the configuration. Routing, DRC, LVS, the equivalence check, the RTL
+comparison, slew and hold, which top_route_4 missed, pass in top_route_5.
 
 These also bear on integration and are not closed by a run yet:
 

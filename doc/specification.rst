@@ -667,14 +667,17 @@ and measured before and after with the TT leakage. Each tile and the top must
 have SLVT at most 28% and RVT at least 30% of their cells, with timing met.
 
 The figures are read by ``flow/lib/vt_mix.tcl`` on the databases before and
-after recovery, without taps, fill, decap, ties and macros. The top's come
-from a probe of its recovery stage on an earlier routed top, since the
-stage has not yet run in a full build.
+after recovery, without taps, fill, decap, ties and macros. In the full
+build top_route_5 the top's recovery ran and was undone by its guard, since
+setup was already short of zero before it, so its figures there are the
+same before and after; the recovered figures of the top come from a probe
+of the stage on an earlier routed top (top_eco_4).
 
 ==========  ================  ==========================  ==========================  =================
 Level       Run               Before: SLVT, LVT, RVT      After: SLVT, LVT, RVT       TT leakage (uW)
 ==========  ================  ==========================  ==========================  =================
-srq_tile    tile_route_5      15.3%, 7.2%, 77.5%          12.7%, 4.2%, 83.1%          78.0 to 67.1
+srq_tile    tile_route_6      15.3%, 7.2%, 77.5%          12.6%, 4.2%, 83.2%          78.0 to 67.0
+srq_top     top_route_5       11.5%, 12.5%, 75.9%         undone                      115.3
 srq_top     top_eco_4         9.2%, 11.7%, 79.2%          5.2%, 4.7%, 90.0%           85.7 to 57.8
 ==========  ================  ==========================  ==========================  =================
 

@@ -229,6 +229,24 @@ cell area without fill.
      - n/a
      - n/r
 
+   * - tile_route_6
+     - 9f26079
+     - ``make signoff`` of 41a96d7; GDS, views, sign-off
+     - +15.0 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,455
+   * - top_route_5
+     - 9f26079
+     - ``make signoff`` of 41a96d7; ECO with a new route, views, sign-off
+     - -20.7 (sign-off)
+     - -47.0
+     - +3.2 (sign-off)
+     - 0
+     - 0 (sign-off, 427 of 2,132 windows)
+     - 9,523 (sign-off's cell area)
    * - top_lvs_1 (probe)
      - 9f26079
      - top_route_4's GDS merged again with via cells named by level; sign-off lvs
@@ -255,8 +273,9 @@ Sign-off of the third routed tile cleared the port-register skew and the
 VSS drop that the second missed. The top was first routed in
 ``top_route_1``, after the floorplan change of ``top_place_2`` let its global
 route converge. ``top_route_3`` was the top built by an earlier
-``make signoff``. ``tile_route_5`` and ``top_route_4`` are the latest
-``make signoff`` run, from a clean clone of commit a51e74f, the first with
-the tile's pins in bit order and the ECO's new route; ``signoff_srq_tile.txt``
-and ``signoff_srq_top.txt`` hold its two sign-off runs, and the pictures
-``srq_tile_route_5.png`` and ``srq_top_route_4.png`` its routed layouts.
+``make signoff``. ``tile_route_5`` and ``top_route_4`` were the ``make signoff`` run of
+commit a51e74f, and ``tile_route_6`` and ``top_route_5`` are the latest, of
+commit 41a96d7, from a clean clone beside the locked limits;
+``signoff_srq_tile.txt`` and ``signoff_srq_top.txt`` hold its two sign-off
+runs, and the pictures ``srq_tile_route_6.png`` and ``srq_top_route_5.png``
+its routed layouts.

@@ -6,30 +6,30 @@ srq_tile,core_area_um2,8526.68
 srq_tile,die_area_um2,8930.25
 srq_tile,excepted_endpoints,0
 srq_tile,exceptions,1
-srq_tile,hold_slack_ns,0.012948
+srq_tile,hold_slack_ns,0.012815
 srq_tile,period_ns,0.941
-srq_tile,power_mw,20.1242
-srq_tile,setup_slack_ns,0.014942
+srq_tile,power_mw,20.1243
+srq_tile,setup_slack_ns,0.015
 srq_tile,synth_cells,34391
 srq_tile,tile_points_per_ns,1.0627
 srq_tile,timed_endpoints,18826
-srq_tile,wire_length_um,123159
+srq_tile,wire_length_um,123204
 srq_top,bench_latency_cycles,13
 srq_top,bench_points_per_cycle,16
 srq_top,bench_refresh_cycles,955
 srq_top,bench_steady_from_ns,13432.9
 srq_top,bench_steady_to_ns,21816.7
-srq_top,cell_area_um2,8788.01
+srq_top,cell_area_um2,9523.17
 srq_top,core_area_um2,207634
 srq_top,die_area_um2,207771
 srq_top,excepted_endpoints,656
 srq_top,exceptions,13
-srq_top,hold_slack_ns,-0.004102
-srq_top,max_delays_ns,3.85183
+srq_top,hold_slack_ns,0.00319
+srq_top,max_delays_ns,3.84375
 srq_top,period_ns,0.941
 srq_top,points_per_ns,17.0032
-srq_top,power_mw,404.97
-srq_top,setup_slack_ns,0.011736
-srq_top,synth_cells,50256
-srq_top,timed_endpoints,34524
-srq_top,wire_length_um,625398
+srq_top,power_mw,407.04
+srq_top,setup_slack_ns,-0.020742
+srq_top,synth_cells,52055
+srq_top,timed_endpoints,37608
+srq_top,wire_length_um,690956
