@@ -24,8 +24,12 @@ clean clone beside the locked limits with an empty build folder (run
 top_route_5, whose tile is tile_route_6; `runs/top_route_5.rst`), unless the
 Run column names another. The tile signs off. The top does not: it misses
 setup at SS by 20.7 ps, clock slew at TT on one pin, and the crossing check
-on a stale entry of its configuration, each listed under Status. Release
-1.0 has not been made, since it needs SIGNOFF PASS at both levels.
+on a stale entry of its configuration, each listed under Status. The fixes
+made for them since (commits 16aa972 and cf104ae: registers moved within
+their clock gate's tree where skew fails setup, port registers kept to
+leaves within 40 um, the crossing entry removed) have not run through
+`make signoff`. Release 1.0 has not been made, since it needs SIGNOFF PASS
+at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
