@@ -266,6 +266,15 @@ cell area without fill.
      - n/a
      - n/a
      - n/r
+   * - top_cts_5 (probe)
+     - 9f26079
+     - tree and global route on make signoff 5's placement, clock gates' trees balanced (gate_balance.tcl)
+     - -17.4 at global route (flow, against -32.2 without)
+     - -68.1
+     - +9.6 (flow)
+     - n/r
+     - n/a
+     - n/r
 
 n/r: not read.
 

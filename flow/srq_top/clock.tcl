@@ -57,6 +57,10 @@ utl::info FLW 959 "$moved leaf buffers moved to their flops"
 repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 
+# clock gates' trees against each other (gate_balance.tcl)
+source $::env(SRQ_TOP_FLOW)/gate_balance.tcl
+balance_gate_trees core_clk WC
+
 # macro clocks
 # Each tile and SRAM is clocked through a chain of buffers that starts at the
 # driver of a tree net and ends beside its clock pins (tree.tcl). With the

@@ -60,7 +60,7 @@ $(SRQ_TOP_KEY)/place: $(SRQ_TOP_STAMP)/floorplan FORCE
 	  --config $(SRQ_TOP_CONFIG) --sections placement --after $(SRQ_TOP_KEY)/floorplan
 
 $(SRQ_TOP_KEY)/cts: $(SRQ_TOP_STAMP)/place FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/macro_clocks.tcl flow/srq_top/clock.tcl flow/srq_top/tree.tcl flow/srq_top/skew.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/macro_clocks.tcl flow/srq_top/clock.tcl flow/srq_top/tree.tcl flow/srq_top/skew.tcl flow/srq_top/gate_balance.tcl \
 	  flow/srq_top/scan_enable.tcl flow/srq_top/port_clocks.tcl flow/srq_top/set_rc.tcl \
 	  --config $(SRQ_TOP_CONFIG) --sections "clock tree" --after $(SRQ_TOP_KEY)/place
 
