@@ -272,7 +272,7 @@ cell area without fill.
      - -17.4 at global route (flow, against -32.2 without)
      - -68.1
      - +9.6 (flow)
-     - n/r
+     - 0
      - n/a
      - n/r
 
