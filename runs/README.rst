@@ -268,10 +268,10 @@ cell area without fill.
      - n/r
    * - top_cts_5 (probe)
      - 9f26079
-     - tree and global route on make signoff 5's placement, clock gates' trees balanced (gate_balance.tcl)
-     - -17.4 at global route (flow, against -32.2 without)
-     - -68.1
-     - +9.6 (flow)
+     - tree and global route on make signoff 5's placement, clock gates' trees and their leaves balanced (gate_balance.tcl, cts11)
+     - -10.0 at global route (flow, against -32.2 without)
+     - -25.3
+     - +10.0 (flow)
      - 0
      - n/a
      - n/r

@@ -12,7 +12,8 @@ Probe      What ran                                                    Threads
 =========  ==========================================================  =========================
 cts8       the tree and global-route stages with dbe9bba's scripts      7 on CPUs 8-14
 cts9       the tree builder alone (``POST_CTS_TCL`` empty)              3 on CPUs 12-14
-cts10      cts8 with ``flow/srq_top/gate_balance.tcl``                  3 on CPUs 12-14
+cts10      cts8 with ``flow/srq_top/gate_balance.tcl``, gates alone      3 on CPUs 12-14
+cts11      cts10 with the leaves under the gates balanced too           3 on CPUs 12-14
 =========  ==========================================================  =========================
 
 Where the skew comes from
@@ -57,8 +58,8 @@ ps around the mean, and the register-weighted mean distance from 28.7 to 12.3
 ps. The groups left late were ungated tree nets of the builder's register tree
 (+21 to +44 ps), whose higher nets lie 60 um or more away.
 
-Result
-------
+Result, gates alone (cts10)
+--------------------------
 
 In cts10 it ran on the tree after the leaf moves: 401 groups from -70.2/+94.5
 to -24.7/+70.5 ps, mean distance 29.5 to 12.3 ps, with 9 delay buffers
@@ -88,6 +89,45 @@ skew is left on it, and the rest is the data path. The balanced tree needs
 more hold buffers at the tree stage, since paths between gates lose the hold
 room that the skew gave them. Clock slew of the inserted buffers, the
 detailed route and sign-off were not read.
+
+Result, with the leaves under the gates (cts11)
+-----------------------------------------------
+
+cts10's worst paths at global route, read again with placement parasitics,
+included ``stats_update.shift[5]`` (842.9 ps) into ``decayed4[174]``
+(778.7 ps): 64 ps of skew inside the gate of 652 registers, whose leaves
+spread over 68 ps. So the early-side rule was extended to each buffered leaf
+below a gate (the input of a buffer that drives registers), counted with what
+the same pass did above it; this is the version committed. On the builder's
+tree alone it took the leaves under the gates from -67.2/+95.8 to
+-24.6/+45.9 ps and the mean distance to 11.5 ps. In cts11 the leaves under
+the gates went from -66.1/+105.5 to -23.8/+47.0 ps and the groups as in
+cts10 (mean distance 10.3 ps), with 199 buffers inserted; ``skew.tcl`` then
+moved 103 registers.
+
+=============================  ======================  ======================  ======================
+Figure (flow's own reports)    cts8 (dbe9bba)          cts10 (gates)           cts11 (gates, leaves)
+=============================  ======================  ======================  ======================
+tree stage, setup              -22.77 ps               -18.43 ps               -22.76 ps
+tree stage, setup TNS          -219.4 ps               -58.7 ps                -171.5 ps
+tree stage, hold               -80.78 ps, 1 buffer     -10.03 ps, 590 buffers  -8.69 ps, 93 buffers
+global route, setup            -32.16 ps               -17.41 ps               -10.02 ps
+global route, setup TNS        -133.0 ps               -68.1 ps                -25.3 ps
+global route, endpoints        13                      7                       4
+global route, hold             +9.79 ps, 375 buffers   +9.61 ps, 293 buffers   +10.01 ps, 275 buffers
+global route, overflow         0                       0                       0
+cells after global route       89,560                  89,494                  89,543
+=============================  ======================  ======================  ======================
+
+Read with placement parasitics on cts11's global-route database, the paths
+from ``shift[*]`` into ``decayed4`` now see 14 to 24 ps of skew, and the
+worst ones left run from ``stats_update.digit3[7]`` (832.4 ps) and
+``digit3[1]`` (834.2 ps) into the accumulator terms (817 to 822 ps): 10 to
+15 ps of skew and a data path that the repair at global route did not
+shorten further. The detailed route, the ECO and sign-off were not run on
+any of these probes: ``make signoff`` of dbe9bba held twelve CPUs and up to
+35 GB through its detailed route and ECO route, so no probe route fitted
+beside it.
 
 Tried and not kept
 ------------------

@@ -23,15 +23,19 @@
 #   buffer higher up its own path, within 50 um of its pin.
 # - A group whose offset lies 25 ps or more before the target gets delay
 #   buffers (BUFx12, as the builder's) ahead of its gate's clock pin or its
-#   tree net's driver, one for each 33 ps it lies early, rounded.
+#   tree net's driver, one for each 33 ps it lies early, rounded. So does
+#   each buffered leaf below a gate (the input of a buffer that drives
+#   registers), counted with what was done above it: inside the gates of 200
+#   to 650 registers the leaves spread over 66 to 69 ps.
 # Every pass reads the arrivals that the last one left, so that a buffer that
 # took more or less than its estimate is made good in the next. A pass that
 # leaves the weighted mean offset no better by 0.5 ps than the one before it
 # ends the procedure. Needs tree.tcl, propagated clocks and parasitics; run
 # before the macros and port registers are hung, since those follow the
 # registers' mean. On that placement the groups went from -70.2/+94.5 to
-# -24.7/+70.5 ps around the mean, and setup at global route from -32.2 to
-# -17.4 ps (top_cts_5).
+# -24.7/+70.5 ps around the mean and the leaves under the gates from
+# -66.1/+105.5 to -23.8/+47.0, and setup at global route from -32.2 to
+# -10.0 ps (top_cts_5).
 
 # Registers, clock gates and tree buffers below a net of core_clk.
 proc balance_walk {net path} {
@@ -48,7 +52,7 @@ proc balance_walk {net path} {
       if {$gclk eq "NULL"} continue
       set pins [balance_gate_registers $gclk]
       if {[llength $pins]} {
-        dict set groups [$inst getName] [list $iterm $pins $path [$inst getName]]
+        dict set groups [$inst getName] [list $iterm $pins $path [$inst getName] [balance_gate_leaves $gclk]]
       }
     } elseif {[string match BUF* $name]} {
       set output [[$inst findITerm Y] getNet]
@@ -62,7 +66,7 @@ proc balance_walk {net path} {
   if {[llength $registers]} {
     set driver [net_driver $net]
     if {$driver ne ""} {
-      dict set groups [$net getName] [list [[$driver getInst] findITerm A] $registers $path [[$driver getInst] getName]]
+      dict set groups [$net getName] [list [[$driver getInst] findITerm A] $registers $path [[$driver getInst] getName] {}]
     }
   }
 }
@@ -83,6 +87,30 @@ proc balance_gate_registers {net} {
     }
   }
   return $pins
+}
+
+# The buffered leaves below a clock gate's output net: the input pin of each
+# buffer that drives registers, with their clock pins.
+proc balance_gate_leaves {net} {
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend leaves {*}[balance_gate_leaves $output] }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers [$iterm getName]
+    }
+  }
+  set driver [net_driver $net]
+  if {[llength $registers] && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaves [list [[$driver getInst] findITerm A] $registers]
+  }
+  return $leaves
 }
 
 # Mean arrival of up to 16 of the pins, spread over the list.
@@ -165,6 +193,25 @@ proc balance_gate_trees {clock_name corner} {
       set error [expr {$error + abs($arrival - $target) * [dict get $weights $name]}]
     }
     set error [expr {$error / $total}]
+    set measured $offsets
+    # the buffered leaves under each gate
+    set leaf_offsets [dict create]
+    set leaf_values {}
+    dict for {name group} $groups {
+      set leaves {}
+      foreach leaf [lindex $group 4] {
+        set arrival [balance_group_arrival [lindex $leaf 1] $corner]
+        if {$arrival eq ""} continue
+        lappend leaves [list [lindex $leaf 0] [expr {$arrival - $target}]]
+        lappend leaf_values [expr {$arrival - $target}]
+      }
+      dict set leaf_offsets $name $leaves
+    }
+    if {[llength $leaf_values]} {
+      set leaf_values [lsort -real $leaf_values]
+      utl::info FLW 989 [format "gate trees, pass %d: %d leaves under the gates from %+.1f to %+.1f ps" \
+        $pass [llength $leaf_values] [lindex $leaf_values 0] [lindex $leaf_values end]]
+    }
     set sorted [lsort -real [dict values $offsets]]
     utl::info FLW 989 [format "gate trees, pass %d: %d groups from %+.1f to %+.1f ps around %.1f ps, mean distance %.1f ps" \
       $pass [dict size $offsets] [lindex $sorted 0] [lindex $sorted end] $target $error]
@@ -272,16 +319,30 @@ proc balance_gate_trees {clock_name corner} {
       dict set offsets $name [lindex $best 1]
       incr rehung
     }
-    # early groups
+    # early groups, then early leaves under a gate, each counted with what
+    # this pass did above it
     set inserted 0
     dict for {name offset} $offsets {
-      if {$offset > -25} continue
-      set count [expr {int(round(-$offset / 33.0))}]
-      if {$count < 1} continue
       lassign [dict get $groups $name] pin pins path owner
       if {[dict exists $gone $owner]} continue
-      balance_insert_chain $pin $count
-      incr inserted $count
+      set count 0
+      if {$offset <= -25} {
+        set count [expr {int(round(-$offset / 33.0))}]
+        if {$count >= 1} {
+          balance_insert_chain $pin $count
+          incr inserted $count
+        }
+      }
+      set shift [expr {$offset - [dict get $measured $name] + 33.0 * $count}]
+      foreach leaf [dict get $leaf_offsets $name] {
+        lassign $leaf leaf_pin leaf_offset
+        set leaf_offset [expr {$leaf_offset + $shift}]
+        if {$leaf_offset > -25} continue
+        set leaf_count [expr {int(round(-$leaf_offset / 33.0))}]
+        if {$leaf_count < 1} continue
+        balance_insert_chain $leaf_pin $leaf_count
+        incr inserted $leaf_count
+      }
     }
     estimate_parasitics -placement
     utl::info FLW 989 "gate trees, pass $pass: $removed delay buffers removed, $rehung groups hung higher, $inserted buffers inserted"
