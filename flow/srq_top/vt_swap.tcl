@@ -49,10 +49,16 @@ proc instance_hold_slack {inst} {
 # SLVT. A cell swapped so far that then sits on a hold path under the hold
 # margin goes back and is not tried again. Timing is updated in full after
 # each batch. The swaps keep every wire.
+# A round that leaves the worst setup slack worse than before it is undone,
+# and the swaps end there. After the ECO route of dbe9bba's top, round 0 took
+# setup to -7.6 ps and round 1, whose faster cells pushed two cells of round 0
+# under the hold margin and back, left -13.6 ps (top_route_6).
 proc swap_for_setup {setup_margin hold_margin} {
   set swapped [dict create]
   set kept [dict create]
+  set best [sta::worst_slack_cmd max]
   for {set round 0} {$round < 8} {incr round} {
+    set changes {}
     set cells [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                     -slack_max $setup_margin] {
@@ -69,6 +75,7 @@ proc swap_for_setup {setup_margin hold_margin} {
       set twin [faster_twin [$inst getMaster]]
       if {$twin eq ""} continue
       if {![dict exists $swapped $name]} { dict set swapped $name [list $inst [$inst getMaster]] }
+      lappend changes [list $inst [$inst getMaster]]
       $inst swapMaster $twin
       incr count
     }
@@ -77,13 +84,26 @@ proc swap_for_setup {setup_margin hold_margin} {
     dict for {name entry} $swapped {
       lassign $entry inst master
       if {[dict exists $kept $name] || [instance_hold_slack $inst] >= $hold_margin} continue
+      lappend changes [list $inst [$inst getMaster]]
       $inst swapMaster $master
       dict set kept $name 1
       incr back
     }
     if {$back} { sta::find_timing_cmd 1 }
+    set worst [sta::worst_slack_cmd max]
     utl::info FLW 973 [format "swap round %d: %d cells on %d paths made faster, %d put back for hold, worst setup %.1f ps" \
-      $round $count [dict size $cells] $back [expr {[sta::worst_slack_cmd max] * 1e12}]]
+      $round $count [dict size $cells] $back [expr {$worst * 1e12}]]
+    if {$worst < $best} {
+      foreach change [lreverse $changes] {
+        lassign $change inst master
+        $inst swapMaster $master
+      }
+      sta::find_timing_cmd 1
+      utl::info FLW 979 [format "swap round %d undone: worst setup %.1f ps again" $round \
+        [expr {[sta::worst_slack_cmd max] * 1e12}]]
+      break
+    }
+    set best $worst
     if {$count == 0} break
   }
 }
