@@ -72,10 +72,14 @@ signoff-top:
 
 # Both levels are built to GDS and views first, the tile before the top,
 # which reads its views, and then gathered into their hand-off folders. The
-# checks then all run, three at a time (about 10 GB each at most), and the
-# target fails if any of them does.
-SIGNOFF_CHECKS = signoff-top signoff-tile flat-timing fourstate scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top \
-  tile-vt-mix
+# checks then run three at a time (about 10 GB each at most), and the target
+# fails if any of them does. The tile's sign-off runs in the first batch and
+# the top's in the second, since the top's check of its levels reads the
+# tile's own report: started together in make signoff 6, the top's found none
+# ("no run of its own has judged this GDS"), and passed when run again alone
+# on the same results.
+SIGNOFF_CHECKS_FIRST = signoff-tile fourstate scan-shift-tile
+SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-top clock-tree-tile clock-tree-top tile-vt-mix
 SIGNOFF_JOBS ?= 3
 
 signoff:
@@ -83,4 +87,5 @@ signoff:
 	$(MAKE) --no-print-directory srq_top-synth srq_top-floorplan srq_top-place srq_top-cts srq_top-grt srq_top-route \
 	  srq_top-final srq_top-eco srq_top-views
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS_FIRST); first=$$?; \
+	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS) && [ $$first -eq 0 ]

@@ -17,7 +17,12 @@
 # the skew and what the path misses, and never by more than the register's
 # other paths have to spare at that time, less 5 ps. A register stays under
 # its own clock gate, so that no enable is lost, and port registers, whose
-# mean sets the port budgets, do not move. Each register moves once. Hold
+# mean sets the port budgets, do not move. Each register moves once, and
+# each leaf takes two moved registers at most, and none where its registers
+# would see more than 45 ps of slew in the estimate: in make signoff 6
+# (dbe9bba), without those bounds, 74 of the M-step's cross_pair registers
+# went to one leaf, which drove them with 158 ps of slew at TT against the
+# 60 ps limit (115 ps in this estimate). Hold
 # repair follows in the flow. On the placement of commit 41a96d7 it moved
 # 322 registers and the setup repair after it ended at -22.8 ps in place of
 # -58.5 (runs/top_cts_4.rst). Needs tree.tcl, port_clocks.tcl, propagated
@@ -65,8 +70,9 @@ proc worst_pin_slack {pins} {
 
 # One pass: the moves are chosen on the timing as it stands and made
 # together, and the parasitics of the changed nets estimated after them.
-proc balance_setup_skew_pass {corner reach min_skew path_count moved_name} {
+proc balance_setup_skew_pass {corner reach min_skew path_count moved_name taken_name} {
   upvar $moved_name moved
+  upvar $taken_name taken
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set fixed $moved
@@ -129,6 +135,7 @@ proc balance_setup_skew_pass {corner reach min_skew path_count moved_name} {
       foreach leaf [dict get $leaves_of $root_name] {
         lassign $leaf net leaf_at leaf_x leaf_y
         if {$net eq [$iterm getNet]} continue
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
         set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
         if {$distance > $reach} continue
         set guess [expr {$leaf_at + 5 + 0.3 * $distance}]
@@ -137,7 +144,8 @@ proc balance_setup_skew_pass {corner reach min_skew path_count moved_name} {
         if {$best eq "" || $gain > [lindex $best 1]} { set best [list $net $gain] }
       }
       if {$best eq ""} continue
-      lappend chosen [list $iterm [lindex $best 0]]
+      lappend chosen [list $iterm [lindex $best 0] [$iterm getNet]]
+      dict incr taken [[lindex $best 0] getName]
       dict set fixed $name 1
       dict set moved $name 1
       # the other register of the path stays, so that one path gets one move
@@ -154,7 +162,35 @@ proc balance_setup_skew_pass {corner reach min_skew path_count moved_name} {
     $iterm connect $net
   }
   estimate_parasitics -placement
-  utl::info FLW 987 "$seen failing setup paths read, $skewed with the launch clock $min_skew ps or more after the capture clock, $moves registers moved"
+  # A leaf whose registers then see more than 45 ps of slew at this corner
+  # gets its moved registers back. On the trees of make signoff 5, whose
+  # clock pins all passed 60 ps at TT after the route but one, the estimate
+  # here was 44 ps at most but for that one.
+  set over [dict create]
+  foreach move $chosen {
+    lassign $move iterm net
+    set name [$net getName]
+    if {[dict exists $over $name]} continue
+    # a leaf with no slew read counts as over
+    set worst ""
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set slew [get_property [get_pins [$load getName]] slew_max]
+      if {[string is double -strict $slew] && ($worst eq "" || $slew > $worst)} { set worst $slew }
+    }
+    dict set over $name [expr {$worst eq "" || $worst > 45.0}]
+  }
+  set undone 0
+  foreach move $chosen {
+    lassign $move iterm net old_net
+    if {![dict get $over [$net getName]]} continue
+    $iterm disconnect
+    $iterm connect $old_net
+    incr undone
+  }
+  if {$undone} { estimate_parasitics -placement }
+  set moves [expr {$moves - $undone}]
+  utl::info FLW 987 "$seen failing setup paths read, $skewed with the launch clock $min_skew ps or more after the capture clock, $moves registers moved, $undone moved back for slew"
   return $moves
 }
 
@@ -162,10 +198,11 @@ proc balance_setup_skew_pass {corner reach min_skew path_count moved_name} {
 # moves once in all.
 proc balance_setup_skew {corner reach min_skew path_count} {
   set moved [dict create]
+  set taken [dict create]
   foreach pin [port_register_clock_pins core_clk] { dict set moved [get_full_name [get_cells -of_objects $pin]] 1 }
   set total 0
   for {set pass 0} {$pass < 3} {incr pass} {
-    set moves [balance_setup_skew_pass $corner $reach $min_skew $path_count moved]
+    set moves [balance_setup_skew_pass $corner $reach $min_skew $path_count moved taken]
     incr total $moves
     if {$moves == 0} break
   }
