@@ -10,11 +10,12 @@ west for tiles 0 to 7 and east for tiles 8 to 15, and all other ports are on
 the south edge. The tile's views are handed off with the top's, because the
 top's views and timing rest on them.
 
-The tile is signed off in run tile_route_6. The top is not signed off. Its
-last ``make signoff`` run, top_route_5 (commit 41a96d7), passed 21 sign-off
-checks and missed setup at SS by 20.7 ps, clock slew at TT on one pin and
-the crossing check on a stale entry of its configuration; flat timing
-failed at SS in func on the same setup paths (see Open items). Each figure below names the run that it comes from. Outlines and pin
+The tile is signed off in runs tile_route_6 and tile_route_7. The top is not
+signed off. Its last ``make signoff`` run, top_route_6 (commit dbe9bba),
+passed 27 sign-off checks and missed setup at SS by 13.6 ps, clock slew at
+TT on 76 register clock pins and the port-register skew on one; its levels
+check failed on the order of the checks and passed when run alone; flat
+timing failed at SS in func on the same setup paths (see Open items). Each figure below names the run that it comes from. Outlines and pin
 positions come from the flow scripts, which find their objects by query. A
 figure that no run has recorded yet is given by the final run record. Figures
 that rest on the SRAM macros are estimates (see SRAM views).
@@ -268,7 +269,10 @@ Level          Limit per rail             Worst drop          Run
 =============  =========================  ==================  ============
 
 The top's power is 407.04 mW at TT on the workload, with each tile counted
-at the 20.12 mW of its own run (top_route_5).
+at the 20.12 mW of its own run (top_route_5). Run top_route_6 read 85.01 mW
+and 2.21% of drop, with the tiles' power left out, since its top sign-off
+started before the tile's had written its report; those two figures are
+not used here.
 
 Feed points
 ~~~~~~~~~~~
@@ -579,14 +583,18 @@ are the flow's. Run handoff_1 built the folders from top_route_4's results, and 
 Open items
 ----------
 
-The top is not signed off. Each miss of top_route_5 stands in
+The top is not signed off. Each miss of top_route_6 stands in
 ``signoff/pending`` with its figure and cause until a ``make signoff`` run
-shows it closed: setup of -20.7 ps at SS on four M-step endpoints, from the
-skew between clock gates' trees (``srq_top:slack``, and ``flat-timing``),
-and 89.88 ps of clock slew at TT on one port register
-(``srq_top:clocks``). The crossing entry that matched nothing is removed
-from the configuration. Routing, DRC, LVS, the equivalence check, the RTL
-comparison, slew and hold, which top_route_4 missed, pass in top_route_5.
+shows it closed: setup of -13.6 ps at SS on three endpoints of the
+statistics update (``srq_top:slack``, and ``flat-timing``), from the
+skew between clock gates' trees that the tree builder's delay chains leave;
+158.34 ps of clock slew at TT on 76 register clock pins, whose registers the
+skew repair had moved onto one leaf, and 54.07 ps of port-register skew at SS
+on one register (``srq_top:clocks``); and the levels check, which ran before
+the tile's report existed (``srq_top:levels``). The flow has been changed
+for each since, and none of the changes has run through ``make signoff``.
+Routing, DRC, LVS, the equivalence check, the RTL comparison, slew, hold and
+the crossing check pass in top_route_6.
 
 These also bear on integration and are not closed by a run yet:
 

@@ -247,6 +247,24 @@ cell area without fill.
      - 0
      - 0 (sign-off, 427 of 2,132 windows)
      - 9,523 (sign-off's cell area)
+   * - tile_route_7
+     - 9f26079
+     - ``make signoff`` of dbe9bba; GDS, views, sign-off (as tile_route_6)
+     - +15.0 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,455
+   * - top_route_6
+     - 9f26079
+     - ``make signoff`` of dbe9bba; skew.tcl in the tree stage, ECO with a new route, views, sign-off
+     - -13.6 (sign-off)
+     - -28.1
+     - +5.0 (sign-off)
+     - 0
+     - 0 (sign-off, 427 of 2,132 windows)
+     - 9,470 (sign-off's cell area)
    * - top_lvs_1 (probe)
      - 9f26079
      - top_route_4's GDS merged again with via cells named by level; sign-off lvs
@@ -283,8 +301,10 @@ VSS drop that the second missed. The top was first routed in
 ``top_route_1``, after the floorplan change of ``top_place_2`` let its global
 route converge. ``top_route_3`` was the top built by an earlier
 ``make signoff``. ``tile_route_5`` and ``top_route_4`` were the ``make signoff`` run of
-commit a51e74f, and ``tile_route_6`` and ``top_route_5`` are the latest, of
-commit 41a96d7, from a clean clone beside the locked limits;
+commit a51e74f, ``tile_route_6`` and ``top_route_5`` that of commit
+41a96d7, and ``tile_route_7`` and ``top_route_6`` are the latest, of commit
+dbe9bba, from a clean clone beside the locked limits;
 ``signoff_srq_tile.txt`` and ``signoff_srq_top.txt`` hold its two sign-off
-runs, and the pictures ``srq_tile_route_6.png`` and ``srq_top_route_5.png``
-its routed layouts.
+runs, ``signoff_srq_tile_release.txt`` the tile's release bars tried on its
+results, and the pictures ``srq_tile_route_6.png`` (tile_route_7's is the
+same, byte for byte) and ``srq_top_route_6.png`` its routed layouts.
