@@ -14,6 +14,7 @@ cts8       the tree and global-route stages with dbe9bba's scripts      7 on CPU
 cts9       the tree builder alone (``POST_CTS_TCL`` empty)              3 on CPUs 12-14
 cts10      cts8 with ``flow/srq_top/gate_balance.tcl``, gates alone      3 on CPUs 12-14
 cts11      cts10 with the leaves under the gates balanced too           3 on CPUs 12-14
+cts12      cts11 with skew.tcl's moves bounded by leaf (commit 9357e8c)   3 on CPUs 12-14
 =========  ==========================================================  =========================
 
 Where the skew comes from
@@ -128,6 +129,21 @@ shorten further. The detailed route, the ECO and sign-off were not run on
 any of these probes: ``make signoff`` of dbe9bba held twelve CPUs and up to
 35 GB through its detailed route and ECO route, so no probe route fitted
 beside it.
+
+Bounded register moves (cts12)
+------------------------------
+
+``make signoff`` of dbe9bba (top_route_6) showed that ``skew.tcl`` had
+moved 74 ``cross_pair`` registers onto one leaf, which drove them with
+158 ps of slew at TT. With a leaf taking two moved registers at most and
+none past 45 ps of slew in the flow's estimate, cts12 (gate balance with
+leaves, as cts11) moved 55 registers, two of them back for slew; the
+estimate at SS read 43.3 ps at most on any register clock pin after the tree
+stage, against 59.2 ps in cts11 and 115.5 ps in top_route_6's tree stage.
+Tree stage: setup -24.19 ps (TNS -240.2), hold -8.69 ps after 189 hold
+buffers. Global route: setup -10.62 ps (TNS -24.8, 5 endpoints), hold
++10.04 ps after 325 hold buffers, no overflow. This is the tree that
+the flow now builds.
 
 Tried and not kept
 ------------------

@@ -150,8 +150,9 @@ Fixes made since, from this run's databases and probes, none run through
   threads), it moved 55 registers, two of them back for slew, and the
   estimate then read 43.3 ps at most on any register clock pin, against
   115.5 ps on this run's tree stage; the tree stage ended at -24.19 ps (TNS
-  -240.2) and hold -8.69 ps after 189 hold buffers. Its global route had
-  not finished when this record was written.
+  -240.2) and hold -8.69 ps after 189 hold buffers, and its global route
+  at -10.62 ps (TNS -24.8, 5 endpoints), hold +10.04 ps after 325 hold
+  buffers, against cts11's -10.02 ps without the bounds.
 - ``flow/srq_top/gate_balance.tcl`` (commits 198b8f8, 9744bda): the tree
   builder's delay chains trimmed and the clock gates' trees and their
   leaves balanced before repair; probe cts11 took global-route setup from
