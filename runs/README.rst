@@ -293,6 +293,15 @@ cell area without fill.
      - 0
      - n/a
      - n/r
+   * - top_eco_6 (probe)
+     - 9f26079
+     - ECO's first session on top_route_6's database with the clock-pin step (eco_clocks.tcl), before its route
+     - -7.6 before the ECO route (flow, against -17.9)
+     - -33.3
+     - +10.6 (flow)
+     - n/a
+     - n/a
+     - n/r
 
 n/r: not read.
 

@@ -1,7 +1,9 @@
 # ECO on the routed top
 # The final database is repaired against its own extraction (eco.tcl):
-# setup by threshold-voltage swaps to 10 ps past zero, then slew and hold to
-# 5 ps with buffers and delay cells, placed among the routed cells. Every
+# setup by threshold-voltage swaps to 10 ps past zero, then clock-pin
+# buffers for the port registers' skew and the setup that the swaps left
+# (eco_clocks.tcl), then slew and hold to 5 ps with buffers and delay cells,
+# placed among the routed cells. Every
 # signal net is then routed again along its global route (eco_route.tcl),
 # and setup and hold swapped again on that route's extraction
 # (eco_swap.tcl). Vt recovery then swaps cells with room to spare back to
@@ -25,7 +27,7 @@ SRQ_TOP_VT_MIX = $(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/
 srq_top-eco: $(SRQ_TOP_STAMP)/eco
 
 $(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
-	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_route.tcl flow/srq_top/eco_swap.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
+	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_clocks.tcl flow/srq_top/tree.tcl flow/srq_top/port_clocks.tcl flow/srq_top/eco_route.tcl flow/srq_top/eco_swap.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
 	  flow/srq_top/recover.tcl flow/lib/vt_mix.tcl scripts/vt_mix.py scripts/gds_unique_vias.py flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
 
 $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco

@@ -44,6 +44,7 @@ puts "after the swaps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_checks -path_delay max -format end -group_path_count 8
 
 # hold and slew with buffers
 # Cells that are not new or resized stay locked in detailed placement, and
@@ -64,6 +65,32 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
+
+# clock-pin delays for the port registers' skew and the setup that the swaps
+# left (eco_clocks.tcl), ahead of the hold repair, which then sees them. The
+# hold room at a delayed register's data pin is counted to 10 ps, 5 short of
+# the buffers' margin: the ECO route took up to 8 ps of hold (top_route_4),
+# and a delay cell on that pin would take back the setup won here. The
+# extraction is read again after each step (see eco_clocks.tcl).
+source $::env(SRQ_TOP_FLOW)/tree.tcl
+source $::env(SRQ_TOP_FLOW)/port_clocks.tcl
+source $::env(SRQ_TOP_FLOW)/eco_clocks.tcl
+eco_balance_port_registers core_clk WC
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+eco_setup_clock_delays $setup_margin [expr {$repair_hold_margin - 5}] WC
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts "after the clock-pin delays"
+eco_report_port_registers core_clk WC
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_checks -path_delay max -format end -group_path_count 8
+report_checks -path_delay max -digits 1
+
 repair_design -slew_margin $::env(SLEW_MARGIN)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $repair_hold_margin -repair_tns 100 -verbose

@@ -19,6 +19,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# the port registers on this route's extraction (eco_clocks.tcl)
+source $::env(SRQ_TOP_FLOW)/tree.tcl
+source $::env(SRQ_TOP_FLOW)/port_clocks.tcl
+source $::env(SRQ_TOP_FLOW)/eco_clocks.tcl
+foreach corner $::env(CORNERS) {
+  eco_report_port_registers core_clk $corner
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

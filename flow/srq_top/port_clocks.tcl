@@ -1,10 +1,12 @@
 # Port registers near the mean arrival
 #
-# The constraints count the port budgets from the mean clock arrival of the
-# registers on port paths, and sign-off holds each of those registers to
-# within 5% of the period (47.05 ps) of that mean. On top_route_1 three of
-# the seven core_clk port registers stood up to 81 ps after it, on leaves of
-# the register tree that end late. Here each port register more than 20 ps
+# The constraints count the port budgets from the mean clock arrival of all
+# the clock's registers, and sign-off holds each register on a port path to
+# within 5% of the period (47.05 ps) of that mean. Until make signoff 6 the
+# mean here was that of the port registers alone, which stood 20 ps before
+# the registers' mean at global route there (809.4 against 829.4 ps at SS).
+# On top_route_1 three of the seven core_clk port registers stood up to 81
+# ps after it, on leaves of the register tree that end late. Here each port register more than 20 ps
 # from the mean moves to the leaf net, within 40 um, whose driver comes out
 # nearest the mean, and the mean is taken again, for up to three passes. A
 # register that no such leaf brings within 25 ps gets a buffer chain of its
@@ -54,7 +56,7 @@ proc balance_port_registers {clock_name corner} {
   set gated [dict create]
   for {set pass 0} {$pass < 3} {incr pass} {
     set arrivals [lmap pin $pins { clock_arrival $pin $corner }]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [register_mean_arrival $clock_name $corner]
     set leaves {}
     set nets {}
     foreach entry [tree_nets $root] {
@@ -118,7 +120,7 @@ proc balance_port_registers {clock_name corner} {
     utl::info FLW 976 "[dict size $gated] port registers behind clock gates left in place: [dict keys $gated]"
   }
   set arrivals [lmap pin $pins { clock_arrival $pin $corner }]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [register_mean_arrival $clock_name $corner]
   foreach pin $pins arrival $arrivals {
     utl::info FLW 972 [format "%s at %.1f ps, %+.1f ps from the mean" [get_full_name $pin] $arrival \
       [expr {$arrival - $mean}]]

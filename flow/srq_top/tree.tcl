@@ -83,6 +83,23 @@ proc core_register_pins {} {
   return $pins
 }
 
+# Mean clock arrival of every register on a clock at one corner, in ps: the
+# mean from which the constraints count the port budgets and sign-off the
+# port registers' skew.
+proc register_mean_arrival {clock_name corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"] {
+    if {$clock_name ni [lmap clock [get_property $pin clocks] { get_property $clock name }]} continue
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { utl::error FLW 966 "no register on $clock_name has a clock arrival" }
+  return [expr {$sum / $count}]
+}
+
 # Buffer chains from a tree net to a macro's or a register's clock pins
 # (clock.tcl, port_clocks.tcl): BUFx16f every 100 um at most, the last one
 # beside the pins, which thus see a short wire. With BUFx12 every 50 um the
