@@ -10,12 +10,11 @@ west for tiles 0 to 7 and east for tiles 8 to 15, and all other ports are on
 the south edge. The tile's views are handed off with the top's, because the
 top's views and timing rest on them.
 
-The tile is signed off in runs tile_route_6 and tile_route_7. The top is not
-signed off. Its last ``make signoff`` run, top_route_6 (commit dbe9bba),
-passed 27 sign-off checks and missed setup at SS by 13.6 ps, clock slew at
-TT on 76 register clock pins and the port-register skew on one; its levels
-check failed on the order of the checks and passed when run alone; flat
-timing failed at SS in func on the same setup paths (see Open items). Each figure below names the run that it comes from. Outlines and pin
+The tile is signed off in runs tile_route_6, tile_route_7 and tile_route_8.
+The top is not signed off. Its last ``make signoff`` run, top_route_7
+(commit 6a153b7), missed setup at SS by 3.4 ps on two endpoints, and every
+other sign-off check passed on its own items; flat timing failed at SS in
+func on the same setup paths (see Open items). Each figure below names the run that it comes from. Outlines and pin
 positions come from the flow scripts, which find their objects by query. A
 figure that no run has recorded yet is given by the final run record. Figures
 that rest on the SRAM macros are estimates (see SRAM views).
@@ -265,11 +264,11 @@ the tile, because the drops of the two levels add. The analysis counts
 Level          Limit per rail             Worst drop          Run
 =============  =========================  ==================  ============
 ``srq_tile``   0.5%                       0.40%               tile_route_6
-``srq_top``    2.5%                       2.32%               top_route_5
+``srq_top``    2.5%                       2.32%               top_route_7
 =============  =========================  ==================  ============
 
-The top's power is 407.04 mW at TT on the workload, with each tile counted
-at the 20.12 mW of its own run (top_route_5). Run top_route_6 read 85.01 mW
+The top's power is 407.76 mW at TT on the workload, with each tile counted
+at the 20.12 mW of its own run (top_route_7). Run top_route_6 read 85.01 mW
 and 2.21% of drop, with the tiles' power left out, since its top sign-off
 started before the tile's had written its report; those two figures are
 not used here.
@@ -583,18 +582,17 @@ are the flow's. Run handoff_1 built the folders from top_route_4's results, and 
 Open items
 ----------
 
-The top is not signed off. Each miss of top_route_6 stands in
+The top is not signed off. The miss of top_route_7 stands in
 ``signoff/pending`` with its figure and cause until a ``make signoff`` run
-shows it closed: setup of -13.6 ps at SS on three endpoints of the
-statistics update (``srq_top:slack``, and ``flat-timing``), from the
-skew between clock gates' trees that the tree builder's delay chains leave;
-158.34 ps of clock slew at TT on 76 register clock pins, whose registers the
-skew repair had moved onto one leaf, and 54.07 ps of port-register skew at SS
-on one register (``srq_top:clocks``); and the levels check, which ran before
-the tile's report existed (``srq_top:levels``). The flow has been changed
-for each since, and none of the changes has run through ``make signoff``.
-Routing, DRC, LVS, the equivalence check, the RTL comparison, slew, hold and
-the crossing check pass in top_route_6.
+shows it closed: setup of -3.4 ps at SS on two endpoints of the statistics
+update (``srq_top:slack``, and ``flat-timing``), which the route's moves of
+the register tree's branches against the placement's estimate leave. The
+ECO has been changed for it since (clock-pin buffers and moves on the
+route's extraction), and the change has not run through ``make signoff``.
+Hold at FF is met by 0.19 ps only. Clock slew (40.9 ps at TT), the
+port-register skew (36.96 ps at SS), routing, DRC, LVS, the equivalence
+check, the RTL comparison, slew, IR drop and the crossing check pass in
+top_route_7.
 
 These also bear on integration and are not closed by a run yet:
 

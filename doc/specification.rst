@@ -668,7 +668,7 @@ have SLVT at most 28% and RVT at least 30% of their cells, with timing met.
 
 The figures are read by ``flow/lib/vt_mix.tcl`` on the databases before and
 after recovery, without taps, fill, decap, ties and macros. In the full
-build top_route_6 the top's recovery ran and was undone by its guard, since
+build top_route_7 the top's recovery ran and was undone by its guard, since
 setup was already short of zero before it, so its figures there are the
 same before and after; the recovered figures of the top come from a probe
 of the stage on an earlier routed top (top_eco_4).
@@ -676,8 +676,8 @@ of the stage on an earlier routed top (top_eco_4).
 ==========  ================  ==========================  ==========================  =================
 Level       Run               Before: SLVT, LVT, RVT      After: SLVT, LVT, RVT       TT leakage (uW)
 ==========  ================  ==========================  ==========================  =================
-srq_tile    tile_route_7      15.3%, 7.2%, 77.5%          12.6%, 4.2%, 83.2%          78.0 to 67.0
-srq_top     top_route_6       9.6%, 12.5%, 77.9%          undone                      100.5
+srq_tile    tile_route_8      15.3%, 7.2%, 77.5%          12.6%, 4.2%, 83.2%          78.0 to 67.0
+srq_top     top_route_7       11.4%, 12.0%, 76.6%         undone                      108.7
 srq_top     top_eco_4         9.2%, 11.7%, 79.2%          5.2%, 4.7%, 90.0%           85.7 to 57.8
 ==========  ================  ==========================  ==========================  =================
 

@@ -302,6 +302,24 @@ cell area without fill.
      - n/a
      - n/a
      - n/r
+   * - tile_route_8
+     - 9f26079
+     - ``make signoff`` of 6a153b7; GDS, views, sign-off (as tile_route_6)
+     - +15.0 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,455
+   * - top_route_7
+     - 9f26079
+     - ``make signoff`` of 6a153b7; gate trees balanced, bounded register moves, ECO with a new route, views, sign-off
+     - -3.4 (sign-off)
+     - -4.8
+     - +0.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off, 427 of 2,132 windows)
+     - 9,524 (sign-off's cell area)
 
 n/r: not read.
 
@@ -311,9 +329,11 @@ VSS drop that the second missed. The top was first routed in
 route converge. ``top_route_3`` was the top built by an earlier
 ``make signoff``. ``tile_route_5`` and ``top_route_4`` were the ``make signoff`` run of
 commit a51e74f, ``tile_route_6`` and ``top_route_5`` that of commit
-41a96d7, and ``tile_route_7`` and ``top_route_6`` are the latest, of commit
-dbe9bba, from a clean clone beside the locked limits;
+41a96d7, ``tile_route_7`` and ``top_route_6`` that of commit dbe9bba
+(``signoff_srq_tile_release.txt`` holds the tile's release bars tried on
+its results), and ``tile_route_8`` and ``top_route_7`` are the latest, of
+commit 6a153b7, from a clean clone beside the locked limits;
 ``signoff_srq_tile.txt`` and ``signoff_srq_top.txt`` hold its two sign-off
-runs, ``signoff_srq_tile_release.txt`` the tile's release bars tried on its
-results, and the pictures ``srq_tile_route_6.png`` (tile_route_7's is the
-same, byte for byte) and ``srq_top_route_6.png`` its routed layouts.
+runs, and the pictures ``srq_tile_route_6.png`` (tile_route_7's and
+tile_route_8's are the same, byte for byte) and ``srq_top_route_7.png`` its
+routed layouts.
