@@ -320,6 +320,15 @@ cell area without fill.
      - 0
      - 0 (sign-off, 427 of 2,132 windows)
      - 9,524 (sign-off's cell area)
+   * - top_eco_7 (probe)
+     - 9f26079
+     - ECO stage of 168e54e (clock-pin step) end to end on top_route_7's database; sign-off's slack check alone
+     - +7.3 (sign-off)
+     - 0
+     - +0.1 (sign-off, FF)
+     - n/a
+     - 0 (router)
+     - n/r
 
 n/r: not read.
 

@@ -90,7 +90,9 @@ Open, with its row in `signoff/pending` and its cause in
   buffers toward the mean, on the route's own extraction
   (`flow/srq_top/eco_clocks.tcl`, `runs/top_eco_6.rst`): on this run's
   routed database it took setup before the ECO route from -2.88 to -0.35
-  ps. It has not run through `make signoff`.
+  ps, and the whole stage on it gave setup +7.3 ps at SS and hold +0.1 ps
+  at FF by sign-off's slack check alone (probe top_eco_7,
+  `runs/top_eco_7.rst`). It has not run through `make signoff`.
 - Hold at FF is met by 0.19 ps only, on a scan input of the M-step.
 - Vt recovery of the top ran and was undone by its own guard, since setup
   was short before it.
