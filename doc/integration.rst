@@ -10,11 +10,11 @@ west for tiles 0 to 7 and east for tiles 8 to 15, and all other ports are on
 the south edge. The tile's views are handed off with the top's, because the
 top's views and timing rest on them.
 
-The tile is signed off in runs tile_route_6, tile_route_7 and tile_route_8.
-The top is not signed off. Its last ``make signoff`` run, top_route_7
-(commit 6a153b7), missed setup at SS by 3.4 ps on two endpoints, and every
-other sign-off check passed on its own items; flat timing failed at SS in
-func on the same setup paths (see Open items). Each figure below names the run that it comes from. Outlines and pin
+Both levels are signed off in one ``make signoff`` run of commit 5ebb5fd,
+release 1.0: tile_route_9 and top_route_8 (``SIGNOFF PASS`` at both levels;
+flat timing, scan shift, clock trees, four-state and hand-off checks pass on
+the same run). The tile is also signed off in runs tile_route_6 to
+tile_route_8, with the same figures. Each figure below names the run that it comes from. Outlines and pin
 positions come from the flow scripts, which find their objects by query. A
 figure that no run has recorded yet is given by the final run record. Figures
 that rest on the SRAM macros are estimates (see SRAM views).
@@ -264,11 +264,11 @@ the tile, because the drops of the two levels add. The analysis counts
 Level          Limit per rail             Worst drop          Run
 =============  =========================  ==================  ============
 ``srq_tile``   0.5%                       0.40%               tile_route_6
-``srq_top``    2.5%                       2.32%               top_route_7
+``srq_top``    2.5%                       2.32%               top_route_8
 =============  =========================  ==================  ============
 
 The top's power is 407.76 mW at TT on the workload, with each tile counted
-at the 20.12 mW of its own run (top_route_7). Run top_route_6 read 85.01 mW
+at the 20.12 mW of its own run (top_route_8, as top_route_7). Run top_route_6 read 85.01 mW
 and 2.21% of drop, with the tiles' power left out, since its top sign-off
 started before the tile's had written its report; those two figures are
 not used here.
@@ -582,17 +582,15 @@ are the flow's. Run handoff_1 built the folders from top_route_4's results, and 
 Open items
 ----------
 
-The top is not signed off. The miss of top_route_7 stands in
-``signoff/pending`` with its figure and cause until a ``make signoff`` run
-shows it closed: setup of -3.4 ps at SS on two endpoints of the statistics
-update (``srq_top:slack``, and ``flat-timing``), which the route's moves of
-the register tree's branches against the placement's estimate leave. The
-ECO has been changed for it since (clock-pin buffers and moves on the
-route's extraction), and the change has not run through ``make signoff``.
-Hold at FF is met by 0.19 ps only. Clock slew (40.9 ps at TT), the
-port-register skew (36.96 ps at SS), routing, DRC, LVS, the equivalence
-check, the RTL comparison, slew, IR drop and the crossing check pass in
-top_route_7.
+``signoff/pending`` holds no row: both levels sign off in top_route_8
+(release 1.0). Setup at SS is met by 7.3 ps and hold at FF by 0.07 ps only
+(a scan input of the M-step, ``update_seq.mstep.mean_pair[1][20]``, from a
+spine-stage register), by sign-off and flat timing alike; a chip-level
+change of the top's clock or of the tiles' views should recheck that
+path. Clock slew (40.0 ps at TT), the port-register skew (16.9 ps at SS),
+routing, DRC, LVS, the equivalence check, the RTL comparison, slew, IR drop
+and the crossing check pass in top_route_8. The top's Vt recovery was
+undone by its guard in that run.
 
 These also bear on integration and are not closed by a run yet:
 

@@ -668,16 +668,16 @@ have SLVT at most 28% and RVT at least 30% of their cells, with timing met.
 
 The figures are read by ``flow/lib/vt_mix.tcl`` on the databases before and
 after recovery, without taps, fill, decap, ties and macros. In the full
-build top_route_7 the top's recovery ran and was undone by its guard, since
-setup was already short of zero before it, so its figures there are the
-same before and after; the recovered figures of the top come from a probe
+build top_route_8 (release 1.0) the top's recovery ran and was undone by its
+guard, since hold at FF read -0.0 ps after it against +0.07 ps before, so
+its figures there are the same before and after; the recovered figures of the top come from a probe
 of the stage on an earlier routed top (top_eco_4).
 
 ==========  ================  ==========================  ==========================  =================
 Level       Run               Before: SLVT, LVT, RVT      After: SLVT, LVT, RVT       TT leakage (uW)
 ==========  ================  ==========================  ==========================  =================
-srq_tile    tile_route_8      15.3%, 7.2%, 77.5%          12.6%, 4.2%, 83.2%          78.0 to 67.0
-srq_top     top_route_7       11.4%, 12.0%, 76.6%         undone                      108.7
+srq_tile    tile_route_9      15.3%, 7.2%, 77.5%          12.6%, 4.2%, 83.2%          78.0 to 67.0
+srq_top     top_route_8       11.4%, 12.0%, 76.6%         undone                      108.6
 srq_top     top_eco_4         9.2%, 11.7%, 79.2%          5.2%, 4.7%, 90.0%           85.7 to 57.8
 ==========  ================  ==========================  ==========================  =================
 

@@ -330,6 +330,25 @@ cell area without fill.
      - 0 (router)
      - n/r
 
+   * - tile_route_9
+     - 9f26079
+     - ``make signoff`` of 5ebb5fd (release 1.0); GDS, views, sign-off and ``--release`` (as tile_route_6)
+     - +15.0 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,455
+   * - top_route_8
+     - 9f26079
+     - ``make signoff`` of 5ebb5fd (release 1.0); as top_route_7 up to the ECO, whose clock-pin step is new; views, sign-off
+     - +7.3 (sign-off)
+     - 0
+     - +0.07 (sign-off, FF)
+     - 0
+     - 0 (sign-off, 427 of 2,132 windows)
+     - 9,524 (sign-off's cell area)
+
 n/r: not read.
 
 Sign-off of the third routed tile cleared the port-register skew and the
@@ -339,10 +358,12 @@ route converge. ``top_route_3`` was the top built by an earlier
 ``make signoff``. ``tile_route_5`` and ``top_route_4`` were the ``make signoff`` run of
 commit a51e74f, ``tile_route_6`` and ``top_route_5`` that of commit
 41a96d7, ``tile_route_7`` and ``top_route_6`` that of commit dbe9bba
-(``signoff_srq_tile_release.txt`` holds the tile's release bars tried on
-its results), and ``tile_route_8`` and ``top_route_7`` are the latest, of
-commit 6a153b7, from a clean clone beside the locked limits;
-``signoff_srq_tile.txt`` and ``signoff_srq_top.txt`` hold its two sign-off
-runs, and the pictures ``srq_tile_route_6.png`` (tile_route_7's and
-tile_route_8's are the same, byte for byte) and ``srq_top_route_7.png`` its
-routed layouts.
+(the tile's release bars were first tried on its results), ``tile_route_8`` and ``top_route_7`` that of commit 6a153b7
+(``srq_top_route_7.png``), and ``tile_route_9`` and ``top_route_8`` are the
+latest, of commit 5ebb5fd, release 1.0, from a clean clone beside the
+locked limits; ``signoff_srq_tile.txt`` and ``signoff_srq_top.txt`` hold its
+two sign-off runs, ``signoff_srq_tile_release.txt`` and
+``signoff_srq_top_release.txt`` the release bars on its results
+(``release_1.0.rst``), and the pictures ``srq_tile_route_6.png``
+(tile_route_7's, tile_route_8's and tile_route_9's are the same, byte for
+byte) and ``srq_top_route_8.png`` its routed layouts.

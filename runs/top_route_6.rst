@@ -37,7 +37,8 @@ leakage 78.02 to 66.97 uW).
 The release bars were tried on these results as well, beside the run:
 ``signoff run signoff/srq_tile.toml --release`` on the clone, with its own
 output folder, gave ``SIGNOFF PASS srq_tile: 29 passed``
-(``runs/signoff_srq_tile_release.txt``). That is not a release: the commit
+(``runs/signoff_srq_tile_release.txt`` held it; that file now holds the
+same check on tile_route_9, release 1.0, with the same figures). That is not a release: the commit
 is not the final one (see the README).
 
 srq_top (top_route_6)

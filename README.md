@@ -11,99 +11,82 @@ on ASAP7 at 1.0625 GHz (941 ps) at the SS corner: sixteen copies of the tile
 `srq_tile` (eight qubits each) under the control top `srq_top`, which holds
 nine SRAM macros, the refit engine and an AHB-Lite slave.
 
-<img src="runs/srq_top_route_7.png" alt="srq_top after routing" width="160">
+<img src="runs/srq_top_route_8.png" alt="srq_top after routing" width="160">
 
-The top after routing (top_route_7): sixteen tiles in two columns, the
+The top after routing (top_route_8, release 1.0): sixteen tiles in two columns, the
 spine between them with the SRAMs and the refit engine, and the IQ and LLR
 ports on the die edges beside each tile.
 
 ## Targets and results
 
-The figures come from one `make signoff` run of commit 6a153b7, from a
-clean clone beside the locked limits with an empty build folder (run
-top_route_7, whose tile is tile_route_8; `runs/top_route_7.rst`), unless the
-Run column names another. The tile signs off. The top does not: it misses
-setup at SS by 3.4 ps on two endpoints, listed under Status; every other
-check of its sign-off passes, its clocks and levels checks included, which
-the run reported as failed only because `signoff/pending` still named them
-(the rows have left it since). The fix made since (commit 168e54e: the
-ECO's clock-pin buffers and moves for the port registers and the last
-setup endpoints, on the route's extraction) has been judged on probes only
-and has not run through `make signoff`. Release 1.0 has not been made: it
-is to be the commit of a `make signoff` run that signs off both levels, or
-that states the rows left open.
+The figures come from one `make signoff` run of commit 5ebb5fd, release
+1.0, from a clean clone beside the locked limits with an empty build folder
+(run top_route_8, whose tile is tile_route_9; `runs/top_route_8.rst`),
+unless the Run column names another. Both levels sign off: `SIGNOFF PASS`
+for `srq_tile` (28 checks) and `srq_top` (30 checks) in that run, with every
+project check of `make signoff` passing, and `signoff/pending` holds no row.
+Release 1.0 is commit 5ebb5fd; the release bars (`signoff run
+signoff/NAME.toml --release`) on that run's results are recorded in
+`runs/release_1.0.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | tile_route_8 |
-| core clock, tile | 941 ps at SS, hold at SS and FF | setup +15.0 ps, hold +12.8 ps (sign-off) | tile_route_8 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release bars pass (29 checks) | tile_route_9 |
+| core clock, tile | 941 ps at SS, hold at SS and FF | setup +15.0 ps, hold +12.8 ps (sign-off) | tile_route_9 |
 | throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench, workload |
 | throughput, block | 17.0 points/ns | 16 points a cycle, 17.003 points/ns | top bench, workload |
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
 | refresh after round end | 1,000 cycles | 955 cycles | top bench, workload and rounds |
-| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_8 |
-| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_8 |
-| tile static IR drop | 0.5% | 0.40% (sign-off) | tile_route_8 |
-| tile port-register skew | 47.05 ps | 33.1 ps at SS (sign-off) | tile_route_8 |
-| tile clock-tree slew at TT | 60 ps | 30.3 ps (sign-off); CLOCK TREE PASS (`make clock-tree-tile`, which holds the tree to 60 ps at TT) | tile_route_8 |
-| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.3%, 77.5% before recovery; 12.6%, 83.2% after | tile_route_8 |
-| tile TT leakage | reported | 78.02 uW before recovery, 66.97 uW after | tile_route_8 |
-| tile DRC, LVS | clean | clean (sign-off) | tile_route_8 |
-| top sign-off | SIGNOFF PASS | **not passed**: setup at SS (open); 27 checks pass, and clocks and levels failed only on their stale pending rows, every item of their own passing; routing, DRC, LVS, equivalence, the RTL comparison, crossings, slew and IR drop pass | top_route_7 |
-| core clock, top | 941 ps at SS, hold at SS and FF | setup -3.4 ps at SS, **over** (2 endpoints, TNS -4.8 ps); hold met at every corner and mode, +0.19 ps at FF (sign-off) | top_route_7 |
-| top flat timing | met at SS and FF, func and shift | SS func setup -3.36 ps, **over**; hold met (+12.64 ps at SS, +0.19 at FF); SS shift and FF met; views at most 1.05 ps better than flat | top_route_7 |
-| top cells (own logic) | 54,000 (1.5 x 36,000) | 52,080 synthesized (sign-off's size check passes, 52,055 by its count) | top_route_7 |
-| top power | reported | 407.76 mW at TT on the workload (sign-off) | top_route_7 |
-| top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline); goals pass | top_route_7 |
-| top slew | 320 ps | met, 236.3 ps at worst (sign-off) | top_route_7 |
-| top routing, DRC, LVS | clean | clean (sign-off; the deck on 427 of 2,132 windows, as sign-off draws them) | top_route_7 |
-| top clocks (port skew, clock-pin slew) | 47.05 ps, 60 ps at TT | port skew 36.96 ps at SS; clock-pin slew 40.9 ps at TT (sign-off) | top_route_7 |
-| top static IR drop | 2.5% | 2.32% VDD, 1.90% VSS (sign-off) | top_route_7 |
-| top scan shift | every chain | 20 chains, pass | top_route_7 |
-| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 11.4%, 76.6%; recovery ran and was undone by its guard, since setup was short before it | top_route_7 |
-| top TT leakage, own cells | reported | 108.7 uW (no recovery kept); the recovery probe top_eco_4 took another database from 85.7 to 57.8 uW | top_route_7 |
-| equivalence, RTL comparison (top) | pass | pass | top_route_7 |
+| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_9 |
+| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_9 |
+| tile static IR drop | 0.5% | 0.40% (sign-off) | tile_route_9 |
+| tile port-register skew | 47.05 ps | 33.1 ps at SS (sign-off) | tile_route_9 |
+| tile clock-tree slew at TT | 60 ps | 30.3 ps (sign-off); CLOCK TREE PASS (`make clock-tree-tile`, which holds the tree to 60 ps at TT) | tile_route_9 |
+| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.3%, 77.5% before recovery; 12.6%, 83.2% after | tile_route_9 |
+| tile TT leakage | reported | 78.02 uW before recovery, 66.97 uW after | tile_route_9 |
+| tile DRC, LVS | clean | clean (sign-off) | tile_route_9 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | top_route_8 |
+| core clock, top | 941 ps at SS, hold at SS and FF | setup +7.3 ps at SS; hold +9.5 ps at SS, +0.07 ps at FF (sign-off) | top_route_8 |
+| top flat timing | met at SS and FF, func and shift | FLAT TIMING PASS: SS func setup +7.34 ps; hold +9.49 ps at SS, +0.07 at FF; shift met; views at most 1.05 ps better than flat | top_route_8 |
+| top cells (own logic) | 54,000 (1.5 x 36,000) | 52,080 synthesized (sign-off's size check passes, 52,018 by its count) | top_route_8 |
+| top power | reported | 407.76 mW at TT on the workload, the tiles included (sign-off) | top_route_8 |
+| top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline); goals pass | top_route_8 |
+| top slew | 320 ps | met, 273.8 ps at worst at SS (sign-off) | top_route_8 |
+| top routing, DRC, LVS | clean | clean (sign-off; the deck on 427 of 2,132 windows, as sign-off draws them) | top_route_8 |
+| top clocks (port skew, clock-pin slew) | 47.05 ps, 60 ps at TT | port skew 16.9 ps at SS; clock-pin slew 40.0 ps at TT (sign-off) | top_route_8 |
+| top static IR drop | 2.5% | 2.32% VDD, 1.90% VSS (sign-off) | top_route_8 |
+| top scan shift | every chain | 20 chains, pass | top_route_8 |
+| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 11.4%, 76.6%; recovery ran and was undone by its guard (hold -0.0 ps after it, +0.07 before), so before and after are the same | top_route_8 |
+| top TT leakage, own cells | reported | 108.6 uW before and after (no recovery kept); the recovery probe top_eco_4 took another database from 85.7 to 57.8 uW | top_route_8 |
+| equivalence, RTL comparison (top) | pass | pass | top_route_8 |
 
 ## Status
 
-Closed in top_route_7, against top_route_6: the clock-pin slew at TT
-(158.34 to 40.9 ps, with at most two moved registers a leaf), the
-port-register skew (54.07 to 36.96 ps) and levels (the tile's sign-off now
-runs first). The top's power and IR drop again include the tiles. Setup at
-SS went from -13.6 to -3.4 ps with the clock gates' trees balanced
-(`flow/srq_top/gate_balance.tcl`) and a swap round that worsens setup
-undone. Routing, DRC, LVS, equivalence, the RTL comparison, slew and hold
-pass. Sign-off's lock check passed in the run. The tile came out as in
-tile_route_6, and the release bars (`signoff run signoff/srq_tile.toml
---release`) passed on tile_route_7's identical results
-(`runs/signoff_srq_tile_release.txt`).
+Closed in top_route_8, against top_route_7: setup at SS, from -3.4 to +7.3
+ps, by the ECO's clock-pin step (`flow/srq_top/eco_clocks.tcl`: on the
+route's own extraction, clock-pin buffers or a later net of their own tree
+for the last setup endpoints, and buffers toward the mean clock arrival for
+the port registers); port-register skew fell from 36.96 to 16.9 ps. Both
+levels sign off in one clean `make signoff`, the project's flat timing,
+scan-shift, clock-tree, four-state, hand-off and Vt-mix checks pass on the
+same run, and sign-off's lock check passed in it. The tile came out as in
+tile_route_6.
 
-Open, with its row in `signoff/pending` and its cause in
-`runs/top_route_7.rst`:
+Open: nothing in `signoff/pending`. Thin or not done:
 
-- Setup at SS, -3.4 ps on 2 endpoints (the statistics update's decay
-  adders, `shift[7]` to `decayed4[393]`). The global route read -10.6 ps;
-  the route moved the register tree's branches apart against the
-  placement's estimate (-30.6 ps before the ECO), and the ECO's swaps made
-  up all but 3.4 ps. Since the run, the ECO gives the last setup endpoints
-  clock-pin buffers or nets of their own tree, and the port registers
-  buffers toward the mean, on the route's own extraction
-  (`flow/srq_top/eco_clocks.tcl`, `runs/top_eco_6.rst`): on this run's
-  routed database it took setup before the ECO route from -2.88 to -0.35
-  ps, and the whole stage on it gave setup +7.3 ps at SS and hold +0.1 ps
-  at FF by sign-off's slack check alone (probe top_eco_7,
-  `runs/top_eco_7.rst`). It has not run through `make signoff`.
-- Hold at FF is met by 0.19 ps only, on a scan input of the M-step.
-- Vt recovery of the top ran and was undone by its own guard, since setup
-  was short before it.
+- Hold at FF is met by 0.07 ps, on a scan input of the M-step
+  (`update_seq.mstep.mean_pair[1][20]`), by sign-off and by flat timing
+  alike. The swaps after the ECO route trade hold for setup down to 0.
+- Vt recovery of the top ran and was undone by its own guard (hold -0.0 ps
+  after it); the top's mix meets the limits without it.
 
 Known gaps:
 
 - `make clock-tree-top` holds the top's tree to the library's slew limit,
   which the buffer chains' inner nets need, not to 60 ps at TT; it passed
   on top_route_6, where sign-off read 158.34 ps on 76 register clock pins.
-- The ECO stage routes every signal net again (48 minutes on twelve
-  threads in top_route_7).
+- The ECO stage routes every signal net again (54 minutes on twelve
+  threads in top_route_8).
 - The top's GDS still holds every standard cell's shapes twice (once from
   the kit's GDS and once from the tile's); they coincide, and LVS passes.
 - One mutant survives at the top (`srq_shot_buffer.sv`, the seen bit that
@@ -151,7 +134,7 @@ committed.
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
-| `make signoff` | rebuilds both levels to GDS, ECO and views, gathers the hand-off folders, runs `signoff --record` on both and every check above (three at a time, the tile's sign-off in a first batch and the top's after it), and fails unless all pass; it took 5 h 25 min for top_route_7 and runs outside CI. `NUM_CORES` and `FLOW_CPUS` set the tile flow's threads and CPUs, `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` the top's (top_route_7: 8 on 0-7 and 12 on 0-11), `CHECK_CPUS` the checks' |
+| `make signoff` | rebuilds both levels to GDS, ECO and views, gathers the hand-off folders, runs `signoff --record` on both and every check above (three at a time, the tile's sign-off in a first batch and the top's after it), and fails unless all pass; it took 5 h 58 min for top_route_8 and runs outside CI. `NUM_CORES` and `FLOW_CPUS` set the tile flow's threads and CPUs, `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` the top's (top_route_8: 8 on 0-7 and 12 on 0-11), `CHECK_CPUS` the checks' |
 | `make handoff` | each level's GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and one stand-alone SDC a mode under `build/handoff/`, checked by `scripts/check_handoff.py` |
 | `make tile-vt-mix` | the tile's Vt mix and TT leakage before and after recovery, held to the limits |
 
