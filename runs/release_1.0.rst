@@ -41,5 +41,14 @@ folder, on that run's results in the same clone:
   committed before this run (tile_route_8's, equal to this run's) and
   passed (17 of 17). Output: ``runs/signoff_srq_tile_release.txt``.
 
-- srq_top: started at 10:17 after ``make signoff`` had ended, on CPUs 0 to
-  11. It was still running when this record was written.
+- srq_top: started 10:16:57 after ``make signoff`` had ended, on CPUs 0 to
+  11; 49 min 14 s, peak 18.5 GB::
+
+    SIGNOFF PASS srq_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+  Its record check compared the top's figures with ``runs/signoff.csv`` as
+  this run's ``--record`` had written it, and passed (21 of 21); the deck
+  ran on the same 427 of the die's 2,132 windows. Output:
+  ``runs/signoff_srq_top_release.txt``.
+
+Both levels pass the release bars with nothing open.

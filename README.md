@@ -27,7 +27,8 @@ for `srq_tile` (28 checks) and `srq_top` (30 checks) in that run, with every
 project check of `make signoff` passing, and `signoff/pending` holds no row.
 Release 1.0 is commit 5ebb5fd; the release bars (`signoff run
 signoff/NAME.toml --release`) on that run's results are recorded in
-`runs/release_1.0.rst`.
+`runs/release_1.0.rst`: `SIGNOFF PASS` at both levels (29 checks for the
+tile, 31 for the top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +46,7 @@ signoff/NAME.toml --release`) on that run's results are recorded in
 | tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.3%, 77.5% before recovery; 12.6%, 83.2% after | tile_route_9 |
 | tile TT leakage | reported | 78.02 uW before recovery, 66.97 uW after | tile_route_9 |
 | tile DRC, LVS | clean | clean (sign-off) | tile_route_9 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | top_route_8 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; release bars pass (31 checks) | top_route_8 |
 | core clock, top | 941 ps at SS, hold at SS and FF | setup +7.3 ps at SS; hold +9.5 ps at SS, +0.07 ps at FF (sign-off) | top_route_8 |
 | top flat timing | met at SS and FF, func and shift | FLAT TIMING PASS: SS func setup +7.34 ps; hold +9.49 ps at SS, +0.07 at FF; shift met; views at most 1.05 ps better than flat | top_route_8 |
 | top cells (own logic) | 54,000 (1.5 x 36,000) | 52,080 synthesized (sign-off's size check passes, 52,018 by its count) | top_route_8 |
