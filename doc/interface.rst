@@ -82,9 +82,18 @@ Port                        Dir  Width  Function
 ==========================  ===  =====  =============================================
 
 A point at the IQ pins in cycle c gives its LLR in cycle c + 13, with
-``llr_qubit`` equal to ``iq_qubit``. ``llr_valid`` is 0 in every other cycle
-and ``llr_excited`` and ``llr_leakage`` are then not defined. The tile never
-stalls, and every valid point gives exactly one LLR unless a reset intervenes.
+``llr_qubit`` equal to ``iq_qubit``. ``llr_valid`` is 0 in every other cycle.
+The tile never stalls, and every valid point gives exactly one LLR unless a
+reset intervenes.
+
+``llr_qubit``, ``llr_excited`` and ``llr_leakage`` are 0 in every cycle in
+which ``llr_valid`` is 0, so that the decoder can OR or compare the slices
+without qualifying them. The rule holds from the first rising edge of
+``core_clk`` at which ``core_rst_n`` is low, at which ``llr_valid`` and the
+slices clear together, and through every later reset. Before the first
+reset after power-up the slices are unknown. At the top the same holds at
+each tile's LLR slices once the first core reset has taken effect in the
+tiles. Release 1.0 left the slices undefined without ``llr_valid``.
 
 Register map
 ------------
@@ -103,10 +112,16 @@ Offset            Name           Access  Function
 0x0014            ``REFRESHES``  R       [15:0] completed refreshes, wraps
 0x0018            ``WFLOOR``     RW      [15:0] weight floor, units of 1/15 point
 0x001C            ``VFLOOR``     RW      [15:0] variance floor, LSB^2
+0x0020            ``REVISION``   R       [15:8] major, [7:0] minor release number, 0x0101 in release 1.1
 0x1000 to 0x1BFF  parameters     RW      class k at 0x1000 + 0x400 k, qubit n at + 8 n
 0x2000 to 0x37FF  statistics     R       word A of class k at 0x2000 + 0x800 k, word B at 0x2400 + 0x800 k, qubit n at + 8 n
 0x3800 to 0x39FF  scales         RW      qubit n at 0x3800 + 4 n, bits [5:0]
 ================  =============  ======  ===================================================================================
+
+``REVISION`` reads 0x0101 in release 1.1. Release 1.0 has no register at
+0x0020, so a read there gets ERROR, which tells software the two apart. Each
+bit of the number is driven by a tie cell of its own, so that a metal-only
+change can give a later release its number.
 
 Reset values: ``CTRL`` 0x31 (suspended, decay 3), ``OVERRUN`` 0,
 ``REFRESHES`` 0, ``WFLOOR`` 16 (about one point), ``VFLOOR`` 400. Register bits
@@ -134,14 +149,15 @@ effect, when any of these hold:
 
 - ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
 - the address is unmapped, or outside the windows above;
-- it writes ``ID``, ``STATUS``, ``REFRESHES`` or the statistics window;
+- it writes ``ID``, ``REVISION``, ``STATUS``, ``REFRESHES`` or the statistics window;
 - it writes ``CMD`` with both bits set, or with a bit set while a job runs
   (decided on the core side when the write arrives there);
 - it writes the high half of a parameter word with no staged low half of the
   same word;
 - it reaches the core side while the core is in reset, as the fabric sees it.
 
-``ID`` and most ERROR responses are served on the fabric side. Every other
+``ID``, ``REVISION`` and most ERROR responses are served on the fabric side,
+so they are answered while the core is in reset as well. Every other
 access crosses to the core side and holds ``ahb_hreadyout`` low until it is
 done. The core side decides the busy check on ``CMD`` and returns an error
 flag with ``ack``. ``ahb_hrdata`` is zero outside the last cycle of a read's

@@ -180,7 +180,7 @@ R9      L, leakage LLR l
 R10     lp_k, responsibilities, 12-bit saturation (shot buffer write)
 R11     product with the scale
 R12     rounding and saturation
-R13     LLR output register
+R13     LLR output register, loaded with zero without a valid point in R12
 ======  ====================================================================
 
 A point at the tile's IQ pins in cycle c is in R1 in cycle c + 1 and its LLR
@@ -689,3 +689,36 @@ RTL freeze
 The RTL is frozen at commit 9f26079, whose tile units are unchanged since
 commit 6f81f5b. A later change under ``rtl/`` needs a reason from a report, a
 review finding or a failing test, and its commit message names it.
+
+Revisions
+---------
+
+Release 1.0 (commit 5ebb5fd) is the base of every later release. Release 1.1
+changes the function at two points and is carried into 1.0's routed
+databases by ECO, with neither level placed or clocked again.
+
+=======  =========  ====================================================  ==========================================================
+Release  Level      Change                                                Reason
+=======  =========  ====================================================  ==========================================================
+1.1      srq_tile   ``llr_qubit``, ``llr_excited`` and ``llr_leakage``    the decoder can OR or compare LLR slices without
+                    are 0 in every cycle without ``llr_valid``, reset     qualifying them by ``llr_valid``
+                    included
+1.1      srq_top    read-only ``REVISION`` register at 0x0020, 0x0101     software tells a 1.1 block from a 1.0 block, which
+                                                                          answers ERROR at 0x0020
+1.1      both       spare gates in free sites                             later fixes can be made in metal alone
+=======  =========  ====================================================  ==========================================================
+
+In the tile the R13 registers of the LLR slices load zero unless R12 holds a
+valid point and the core reset is high, and their two clock gates (the
+quantizer's R13 gate and the carried qubit index's) also open in the cycle
+after a valid point and while the core reset is low. The pins stay driven by
+the same registers through the same port buffers, so the LLR output paths
+and their budget are those of 1.0, and the latency stays 13 cycles. At the
+top the revision number is decoded on the fabric side like ``ID``, from
+sixteen tie cells. No register, scan chain, port or pin is added or removed
+at either level.
+
+The 1.1 RTL is release 1.0's with the patches in ``eco/`` applied, which
+``make release-sources`` does in a copy under ``build/``. The ECO, its checks
+and its figures are described in *Ilkeston-SRQ integration notes*.
+

@@ -26,10 +26,12 @@ fourstate-top:
 	vvp -n build/fourstate/top.vvp | tee build/fourstate/top.log
 	grep -q "^FOURSTATE PASS" build/fourstate/top.log
 
-function-tile:
+# The sign-off configurations judge release 1.1, whose sources are patched
+# copies (flow/release.mk).
+function-tile: release-sources
 	signoff run signoff/srq_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_tile
 
-function-top:
+function-top: release-sources
 	signoff run signoff/srq_top.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_top
 
 # the top's early check reads its synthesized netlist, with the tiles and SRAMs by their views

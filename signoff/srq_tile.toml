@@ -1,10 +1,21 @@
 include = "signoff/srq_tile.limits.toml"
-design = "designs/srq_tile.json"
+design = "designs/srq_tile_eco.json"
 
+# Release 1.1: the ECO on release 1.0's final tile (flow/eco), judged
+# against the 1.1 RTL synthesized alone.
 [files]
-synth = "build/srq_tile/results/asap7/srq_tile/base/1_2_yosys.v"
-odb = "build/srq_tile/results/asap7/srq_tile/base/6_final.odb"
-gds = "build/srq_tile/results/asap7/srq_tile/base/6_final.gds"
+synth = "build/release_1.1/srq_tile/results/asap7/srq_tile/base/1_2_yosys.v"
+odb = "build/srq_tile/results/asap7/srq_tile/release_1.1/6_final.odb"
+gds = "build/srq_tile/results/asap7/srq_tile/release_1.1/6_final.gds"
+
+# The ECO keeps 1.0's outline, pins, pin order, clock tree and placement.
+# The cells that it adds, removes, resizes or moves are written by name to
+# runs/eco_srq_tile_cells.txt by the ECO stage, and are listed here.
+[frozen]
+start = "build/srq_tile/results/asap7/srq_tile/base/6_final.odb"
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+except = ["eco_*", "spare_*"]
+reason = "eco_* are the patch's gates and the repair buffers of its paths, and spare_* the spare gates, all in free sites"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,95 @@
+{
+  "top": "srq_top",
+  "files": [
+    "build/release_1.1/src/rtl/srq_pkg.sv",
+    "build/release_1.1/src/rtl/srq_top_pkg.sv",
+    "build/release_1.1/src/rtl/srq_mstep_tables.sv",
+    "build/release_1.1/src/rtl/srq_clock_gate.sv",
+    "build/release_1.1/src/rtl/srq_param_file.sv",
+    "build/release_1.1/src/rtl/srq_qf_eval.sv",
+    "build/release_1.1/src/rtl/srq_lse.sv",
+    "build/release_1.1/src/rtl/srq_quantizer.sv",
+    "build/release_1.1/src/rtl/srq_shot_buffer.sv",
+    "build/release_1.1/src/rtl/srq_tile.sv",
+    "build/release_1.1/src/rtl/srq_tie_cell.sv",
+    "build/release_1.1/src/rtl/srq_sync.sv",
+    "build/release_1.1/src/rtl/srq_reset_sync.sv",
+    "build/release_1.1/src/rtl/srq_sram_sp_128x64.sv",
+    "build/release_1.1/src/rtl/srq_sram_1r1w_128x64.sv",
+    "build/release_1.1/src/rtl/srq_spine_stage.sv",
+    "build/release_1.1/src/rtl/srq_booth_multiplier.sv",
+    "build/release_1.1/src/rtl/srq_stats_update.sv",
+    "build/release_1.1/src/rtl/srq_mstep.sv",
+    "build/release_1.1/src/rtl/srq_update_seq.sv",
+    "build/release_1.1/src/rtl/srq_core_regs.sv",
+    "build/release_1.1/src/rtl/srq_ahb_slave.sv",
+    "build/release_1.1/src/rtl/srq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "srq_top_tb",
+    "files": [
+      "build/release_1.1/src/tb/srq_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/release_1.1/src/tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=rounds +fabric_ns=2.0",
+      "+test=overrun +fabric_ns=2.0",
+      "+test=overlap +fabric_ns=2.0",
+      "+test=suspend +fabric_ns=2.0",
+      "+test=reset_core +fabric_ns=2.0",
+      "+test=reset_fabric +fabric_ns=2.0",
+      "+test=reset_both +fabric_ns=2.0",
+      "+test=ahb",
+      "+test=refit +fabric_ns=2.0"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/release_1.1/src/model/srq_model.py",
+  "macros": [
+    "srq_tile",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/srq_top/config.mk",
+    "sdc": [
+      "constraints/srq_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
