@@ -201,3 +201,4 @@ include flow/vt.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
 include flow/release.mk
+include flow/eco/eco.mk

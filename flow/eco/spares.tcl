@@ -1,0 +1,328 @@
+proc spare_logic_cell {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]}
+}
+
+proc spare_region {block} {
+  set core [$block getCoreArea]
+
+  # macro columns
+  set west [$core xMin]
+  set east [$core xMax]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set macros 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    incr macros
+    set box [$inst getBBox]
+    if {[$master getName] eq "srq_tile"} {
+      if {[$box xMin] > $middle} { set east [expr {min($east, [$box xMin])}] }
+    } else {
+      set west [expr {max($west, [$box xMax])}]
+    }
+  }
+  if {!$macros} {
+    return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  }
+
+  # logic column: the gap between the SRAMs and the east tiles, as high as the top's cells in it reach (all its cells would take in the edge strips' port buffers)
+  set south [$core yMax]
+  set north [$core yMin]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || ![spare_logic_cell $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x < $west || $x > $east} continue
+    set south [expr {min($south, [$box yMin])}]
+    set north [expr {max($north, [$box yMax])}]
+  }
+  if {$south >= $north} {
+    utl::error FLW 997 "no standard cell stands between the SRAM column and the east tiles"
+  }
+  return [list $west $south $east $north]
+}
+
+proc spare_free_sites {block} {
+  # rows by height
+  set levels [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend levels [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set ys [lsort -integer [dict keys $levels]]
+  set first [lindex $ys 0]
+  set site [[lindex [$block getRows] 0] getSite]
+  set height [$site getHeight]
+  set width [$site getWidth]
+
+  # placed cells, halos and blockages
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set bounds [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+    lappend boxes $bounds
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # blocked spans per row
+  set taken [dict create]
+  foreach bounds $boxes {
+    lassign $bounds x0 y0 x1 y1
+    set last [expr {($y1 - 1 - $first) / $height}]
+    for {set k [expr {max(0, ($y0 - $first) / $height)}]} {$k <= $last} {incr k} {
+      set y [expr {$first + $k * $height}]
+      if {[dict exists $levels $y]} { dict lappend taken $y [list $x0 $x1] }
+    }
+  }
+
+  # free stretches on the site grid
+  set gaps [dict create]
+  set orients [dict create]
+  foreach y $ys {
+    set blocked {}
+    if {[dict exists $taken $y]} { set blocked [lsort -integer -index 0 [dict get $taken $y]] }
+    set free {}
+    foreach segment [dict get $levels $y] {
+      lassign $segment start end orient
+      dict set orients $y $orient
+      set cursor $start
+      set stretches {}
+      foreach span $blocked {
+        lassign $span x0 x1
+        if {$x1 <= $cursor} continue
+        if {$x0 >= $end} break
+        if {$x0 > $cursor} { lappend stretches [list $cursor $x0] }
+        set cursor $x1
+      }
+      if {$cursor < $end} { lappend stretches [list $cursor $end] }
+      foreach stretch $stretches {
+        lassign $stretch x0 x1
+        set x0 [expr {$start + (($x0 - $start + $width - 1) / $width) * $width}]
+        set x1 [expr {$start + (($x1 - $start) / $width) * $width}]
+        if {$x1 > $x0} { lappend free [list $x0 $x1] }
+      }
+    }
+    dict set gaps $y $free
+  }
+  return [dict create ys $ys gaps $gaps orients $orients height $height width $width]
+}
+
+# nearest free site, one site clear of any cell
+proc spare_place {inst sites_name x y} {
+  upvar 1 $sites_name sites
+  set ys [dict get $sites ys]
+  set height [dict get $sites height]
+  set pitch [dict get $sites width]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance inf
+
+  # closest rows first
+  set start [expr {max(0, [lsearch -integer -sorted -bisect $ys [expr {$y - $height / 2}]])}]
+  for {set step 0} {1} {incr step} {
+    set levels {}
+    foreach k [list [expr {$start - $step}] [expr {$start + $step + 1}]] {
+      if {$k >= 0 && $k < [llength $ys]} { lappend levels [lindex $ys $k] }
+    }
+    if {![llength $levels]} break
+    set nearest inf
+    foreach level $levels {
+      set dy [expr {abs($level + $height / 2 - $y)}]
+      set nearest [expr {min($nearest, $dy)}]
+      if {$dy >= $best_distance} continue
+      set index 0
+      foreach gap [dict get $sites gaps $level] {
+        lassign $gap x0 x1
+        set low [expr {$x0 + $pitch}]
+        set high [expr {$x1 - $pitch - $width}]
+        if {$high >= $low} {
+          set wanted [expr {min(max($x - $width / 2, $low), $high)}]
+          set at [expr {min($low + round(double($wanted - $low) / $pitch) * $pitch, $high)}]
+          set distance [expr {abs($at + $width / 2 - $x) + $dy}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $level $index $at]
+          }
+        }
+        incr index
+      }
+    }
+    if {$nearest >= $best_distance} break
+  }
+  if {$best eq ""} {
+    utl::error FLW 998 "no free site left for [$inst getName]"
+  }
+
+  # split the stretch
+  lassign $best level index at
+  lassign [lindex [dict get $sites gaps $level] $index] x0 x1
+  set split {}
+  if {$at > $x0} { lappend split [list $x0 $at] }
+  if {$x1 > $at + $width} { lappend split [list [expr {$at + $width}] $x1] }
+  dict set sites gaps $level [lreplace [dict get $sites gaps $level] $index $index {*}$split]
+  $inst setOrient [dict get $sites orients $level]
+  $inst setLocation $at $level
+  $inst setPlacementStatus PLACED
+}
+
+# Spare gates in free sites, so that later fixes can be made in metal alone:
+#
+#   add_spare_cells ?COUNT? ?REGION?
+#
+# puts COUNT gates of each type (0: one per thousand logic cells of the
+# region) on an even grid over REGION ({x0 y0 x1 y1} in um; empty: the core
+# of a block without macros, the spine's logic column at the top). Each grid
+# point takes one gate of every type and the tie cells that hold their inputs
+# low; outputs stay unconnected. Nothing placed moves: the spares go only
+# into free sites, one site clear of any other cell so that pins beside them
+# keep their access points, and are locked there. Fill cells count as placed
+# cells, so they are removed first.
+proc add_spare_cells {{count 0} {region {}}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # no spares yet
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      utl::error FLW 999 "[$inst getName] is there already"
+    }
+  }
+
+  # region
+  if {[llength $region]} {
+    set area [lmap value $region {expr {round($value * $dbu)}}]
+  } else {
+    set area [spare_region $block]
+  }
+  lassign $area x0 y0 x1 y1
+
+  # one per thousand logic cells
+  if {$count <= 0} {
+    set cells 0
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || ![spare_logic_cell $inst]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { incr cells }
+    }
+    set count [expr {max(1, ($cells + 999) / 1000)}]
+  }
+
+  # masters
+  # The kit has no 2-to-1 multiplexer. The AO22 stands in for one, with the
+  # select on A1 and its complement from the group's inverter on B1.
+  set types {
+    inv INVx1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    and2 AND2x2_ASAP7_75t_R
+    or2 OR2x2_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    ao22 AO22x1_ASAP7_75t_R
+  }
+  dict for {type name} $types {
+    if {[$db findMaster $name] eq "NULL"} {
+      utl::error FLW 996 "no master $name for the spare $type"
+    }
+  }
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+  # grid points
+  # Rows share the points as evenly as they can. The number of rows is the
+  # one for which half a step across plus half a step up, the farthest that a
+  # point of the region lies from the grid, is least.
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set rows 1
+  set reach inf
+  for {set tried 1} {$tried <= $count} {incr tried} {
+    set tried_reach [expr {$width / 2.0 / ($count / $tried) + $height / 2.0 / $tried}]
+    if {$tried_reach < $reach} {
+      set reach $tried_reach
+      set rows $tried
+    }
+  }
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set in_row [expr {$count * ($row + 1) / $rows - $count * $row / $rows}]
+    set y [expr {round($y0 + ($row + 0.5) * $height / $rows)}]
+    for {set column 0} {$column < $in_row} {incr column} {
+      lappend points [list [expr {round($x0 + ($column + 0.5) * $width / $in_row)}] $y]
+    }
+  }
+
+  # spare groups
+  set sites [spare_free_sites $block]
+  set tie_fanout 16
+  set numbers [dict create tie 0]
+  set spares {}
+  set tie_nets {}
+  foreach point $points {
+    lassign $point x y
+    set tie_net ""
+    set loads 0
+    dict for {type name} $types {
+      set number [expr {[dict exists $numbers $type] ? [dict get $numbers $type] : 0}]
+      dict set numbers $type [expr {$number + 1}]
+      set inst [odb::dbInst_create $block [$db findMaster $name] spare_${type}_$number]
+      spare_place $inst sites $x $y
+      lappend spares $inst
+
+      # inputs to a tie cell
+      # A gate's inputs share one tie cell, which holds up to sixteen.
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      }
+      if {$tie_net eq "" || $loads + [llength $inputs] > $tie_fanout} {
+        set tie_number [dict get $numbers tie]
+        dict set numbers tie [expr {$tie_number + 1}]
+        set tie [odb::dbInst_create $block $tie_master spare_tie_$tie_number]
+        spare_place $tie sites $x $y
+        lappend spares $tie
+        set tie_net [odb::dbNet_create $block spare_low_$tie_number]
+        [$tie findITerm L] connect $tie_net
+        lappend tie_nets $tie_net
+        set loads 0
+      }
+      foreach iterm $inputs {
+        $iterm connect $tie_net
+        incr loads
+      }
+    }
+  }
+
+  # supplies, then dont_touch and locked
+  # global_connect skips dont_touch cells, so it runs first.
+  global_connect
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
+  set added 0.0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    set added [expr {$added + double([$master getWidth]) * [$master getHeight]}]
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+  }
+
+  # report
+  puts [format "spare cells: %d of each of %d types and %d tie cells in %d groups, %.1f um2, %.2f%% of the region (%.3f %.3f %.3f %.3f um)" \
+    $count [dict size $types] [dict get $numbers tie] [llength $points] [expr {$added / $dbu / $dbu}] \
+    [expr {100.0 * $added / (double($width) * $height)}] {*}[lmap value $area {expr {double($value) / $dbu}}]]
+  return $spares
+}
