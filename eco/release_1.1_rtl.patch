@@ -109,7 +109,7 @@ index 5bbba75..442b8e7 100644
  endmodule
 diff --git a/rtl/srq_tie_cell.sv b/rtl/srq_tie_cell.sv
 new file mode 100644
-index 0000000..797acb1
+index 0000000..99573dc
 --- /dev/null
 +++ b/rtl/srq_tie_cell.sv
 @@ -0,0 +1,18 @@
@@ -121,11 +121,11 @@ index 0000000..797acb1
 +
 +  // a kit tie cell, kept through synthesis so that a metal fix can change it
 +  if (VALUE) begin : g_high
-+    (* keep *) TIEHIx1_ASAP7_75t_R cell (
++    (* keep *) TIEHIx1_ASAP7_75t_R tie_high (
 +      .H (tie)
 +    );
 +  end else begin : g_low
-+    (* keep *) TIELOx1_ASAP7_75t_R cell (
++    (* keep *) TIELOx1_ASAP7_75t_R tie_low (
 +      .L (tie)
 +    );
 +  end
