@@ -72,7 +72,7 @@ index 4960d15..3110b5f 100644
                ahb_hrdata <= kept_data;
              end
 diff --git a/rtl/srq_quantizer.sv b/rtl/srq_quantizer.sv
-index 5bbba75..442b8e7 100644
+index 5bbba75..6e6d9c8 100644
 --- a/rtl/srq_quantizer.sv
 +++ b/rtl/srq_quantizer.sv
 @@ -4,6 +4,8 @@ module srq_quantizer
@@ -84,16 +84,26 @@ index 5bbba75..442b8e7 100644
    input  logic signed [RATIO_BITS-1:0]       ratio_excited,
    input  logic signed [RATIO_BITS-1:0]       ratio_leakage,
    input  logic [SCALE_BITS-1:0]              scale,
-@@ -22,7 +24,7 @@ module srq_quantizer
+@@ -20,9 +22,17 @@ module srq_quantizer
+   logic [12:10] stage_clk;
+ 
    for (genvar stage = 10; stage <= 12; stage++) begin : g_gate
++    logic enable;
++
++    if (stage == 12) begin : g_output
++      assign enable = output_enable;
++    end else begin : g_inner
++      assign enable = stage_valid[stage];
++    end
++
      srq_clock_gate gate (
        .clk       (core_clk),
 -      .enable    (stage_valid[stage]),
-+      .enable    ((stage == 12) ? output_enable : stage_valid[stage]),
++      .enable    (enable),
        .scan_en   (scan_en),
        .gated_clk (stage_clk[stage])
      );
-@@ -62,10 +64,10 @@ module srq_quantizer
+@@ -62,10 +72,10 @@ module srq_quantizer
      leakage_r12 <= LLR_LEAKAGE_BITS'(quantize(scaled_leakage_r11, LEVEL_BITS'(LEAKAGE_LIMIT)));
    end
  
@@ -132,7 +142,7 @@ index 0000000..99573dc
 +
 +endmodule
 diff --git a/rtl/srq_tile.sv b/rtl/srq_tile.sv
-index 09863c7..cfe4d21 100644
+index 09863c7..313da92 100644
 --- a/rtl/srq_tile.sv
 +++ b/rtl/srq_tile.sv
 @@ -113,6 +113,15 @@ module srq_tile
@@ -151,27 +161,44 @@ index 09863c7..cfe4d21 100644
    // fields carried beside the point
    logic [QUBIT_BITS-1:0]  qubit_carry [1:13];
    logic [SAMPLE_BITS-1:0] sample_i_carry [1:10];
-@@ -130,13 +139,17 @@ module srq_tile
+@@ -125,20 +134,31 @@ module srq_tile
+   assign scale_carry[1] = read_scale;
  
+   for (genvar stage = 2; stage <= 13; stage++) begin : g_carry
++    logic                  carry_enable;
+     logic                  carry_clk;
+     logic [QUBIT_BITS-1:0] qubit;
+ 
++    if (stage == 13) begin : g_output
++      assign carry_enable = llr_enable;
++
++      always_ff @(posedge carry_clk) begin
++        qubit <= llr_load ? qubit_carry[stage-1] : '0;
++      end
++    end else begin : g_inner
++      assign carry_enable = stage_valid[stage-1];
++
++      always_ff @(posedge carry_clk) begin
++        qubit <= qubit_carry[stage-1];
++      end
++    end
++
      srq_clock_gate gate (
        .clk       (core_clk),
 -      .enable    (stage_valid[stage-1]),
-+      .enable    ((stage == 13) ? llr_enable : stage_valid[stage-1]),
++      .enable    (carry_enable),
        .scan_en   (scan_en),
        .gated_clk (carry_clk)
      );
  
-     always_ff @(posedge carry_clk) begin
+-    always_ff @(posedge carry_clk) begin
 -      qubit <= qubit_carry[stage-1];
-+      if (stage == 13) begin
-+        qubit <= llr_load ? qubit_carry[stage-1] : '0;
-+      end else begin
-+        qubit <= qubit_carry[stage-1];
-+      end
-     end
- 
+-    end
+-
      assign qubit_carry[stage] = qubit;
-@@ -199,6 +212,8 @@ module srq_tile
+ 
+     if (stage <= 10) begin : g_sample
+@@ -199,6 +219,8 @@ module srq_tile
      .core_clk      (core_clk),
      .scan_en       (scan_en),
      .stage_valid   (stage_valid[12:10]),
