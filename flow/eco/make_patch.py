@@ -55,6 +55,8 @@ def liberty_functions(paths):
                 match = re.match(r'\s*function\s*:\s*"(.*)"', line)
                 if match and cell and pin:
                     expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    # a constant output drives every lane
+                    expression = {"1": "-1", "0": "0"}.get(expression.strip(), expression)
                     functions[cell][pin] = compile(expression, f"{cell}/{pin}", "eval")
     return functions
 
@@ -77,9 +79,13 @@ def read_netlist(path, module):
             else:
                 bits = [name]
             (inputs if kind == "input" else outputs).update(bits)
+    widths = {}
+    for high, low, name in re.findall(r"^\s*(?:input|output|wire)\s+\[(\d+):(\d+)\]\s*(\\\S+|[\w$]+)\s*;", body, re.M):
+        widths[clean(name)] = (int(high), int(low))
     aliases = {}
     for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.M):
-        aliases[clean(left)] = clean(right)
+        for bit, source in zip(expand(left, widths), expand(right, widths)):
+            aliases[bit] = source
     cells = {}
     pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
     for master, name, pins in pattern.findall(body):
@@ -87,10 +93,54 @@ def read_netlist(path, module):
             continue
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins):
-            if net:
-                connections[pin] = clean(net)
+            if not net:
+                continue
+            bits = expand(net, widths)
+            if len(bits) == 1:
+                connections[pin] = bits[0]
+            else:
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{index}]"] = bit
         cells[clean(name)] = (master, connections)
     return inputs, outputs, aliases, cells
+
+
+def expand(expression, widths):
+    """Bits of a connection, most significant first, each as NAME[INDEX] or a scalar name."""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        parts = []
+        depth = 0
+        current = ""
+        for char in expression[1:-1]:
+            if char == "," and depth == 0:
+                parts.append(current)
+                current = ""
+                continue
+            depth += char == "{"
+            depth -= char == "}"
+            current += char
+        parts.append(current)
+        return [bit for part in parts for bit in expand(part, widths)]
+    constant = re.fullmatch(r"(\d+)'([bh])([0-9a-fA-FxXzZ_]+)", expression)
+    if constant:
+        count, base, digits = int(constant.group(1)), constant.group(2), constant.group(3).replace("_", "")
+        value = int(digits, 2 if base == "b" else 16)
+        return [f"1'h{(value >> index) & 1}" for index in range(count - 1, -1, -1)]
+    if expression.startswith("\\"):
+        return [clean(expression)]
+    ranged = re.fullmatch(r"([\w$]+)\s*\[(\d+):(\d+)\]", expression)
+    if ranged:
+        name, high, low = ranged.group(1), int(ranged.group(2)), int(ranged.group(3))
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+    if re.fullmatch(r"[\w$]+\s*\[\d+\]", expression):
+        return [expression.replace(" ", "")]
+    if expression in widths:
+        high, low = widths[expression]
+        step = -1 if high >= low else 1
+        return [f"{expression}[{index}]" for index in range(high, low + step, step)]
+    return [clean(expression)]
 
 
 def clean(name):
@@ -181,12 +231,23 @@ def port_net(netlist, port):
     return port
 
 
-def leaf_values(width, seed):
-    """Random leaf values, with lanes biased toward mostly 0 and mostly 1 so that decodes hit."""
+def leaf_values(width, seed, directed):
+    """Random leaf values, with lanes biased toward mostly 0 and mostly 1 so that decodes hit.
+
+    In the upper half of the lanes, the input ports named in directed hold the given values.
+    """
     generator = random.Random(seed)
     cache = {}
+    half = width // 2
+    upper = ((1 << (width - half)) - 1) << half
 
     def value(key):
+        if key not in cache and key.startswith("port "):
+            match = re.fullmatch(r"port ([\w$.]+?)(?:\[(\d+)\])?", key)
+            if match and match.group(1) in directed:
+                bit = (directed[match.group(1)] >> int(match.group(2) or 0)) & 1
+                value(key + " random")
+                cache[key] = (cache[key + " random"] & ~upper) | (upper if bit else 0)
         if key not in cache:
             lane = width // 6
             bits = 0
@@ -242,6 +303,8 @@ def main():
     parser.add_argument("--changed", nargs="+", required=True,
                         help="changed registers and clock gates, as NAME or NAME:PIN, where * matches any text")
     parser.add_argument("--vectors", type=int, default=6144)
+    parser.add_argument("--directed", nargs="*", default=[],
+                        help="PORT=VALUE, held in half of the vectors, where a change needs a narrow decode")
     parser.add_argument("--tcl", required=True, help="patch to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -279,7 +342,11 @@ def main():
         return False
 
     functions = liberty_functions([path for pattern in args.liberty for path in glob.glob(pattern)])
-    value = leaf_values(args.vectors, 1)
+    directed = {}
+    for entry in args.directed:
+        name, _, number = entry.partition("=")
+        directed[name] = int(number, 0)
+    value = leaf_values(args.vectors, 1, directed)
     keys = sorted(new_points)
     old_values = simulate(old, functions, value, [old.endpoint_net(old_points[key]) for key in keys])
     new_values = simulate(new, functions, value, [new.endpoint_net(new_points[key]) for key in keys])
@@ -338,16 +405,17 @@ def main():
             name, out_pin = new.driver[current]
             master, pins = new.cells[name]
             count[0] += 1
-            instance = f"eco_{count[0]}"
+            # cells that the RTL instantiates, such as tie cells, keep their RTL names
+            instance = f"eco_{count[0]}" if re.match(r"[_$]", name) else "eco_" + odb_name(name)
             output = f"eco_net_{count[0]}"
             copied.append((instance, master, name))
-            lines.append(f"eco_add_cell {instance} {master} {{{name}}}")
+            lines.append(f"eco_add_cell {{{instance}}} {master} {{{name}}}")
             lines.append(f"eco_add_net {output}")
-            lines.append(f"eco_connect {instance} {out_pin} {output}")
+            lines.append(f"eco_connect {{{instance}}} {out_pin} {output}")
             for pin, input_net in sorted(pins.items()):
                 if new.direction(master, pin) == "OUTPUT":
                     continue
-                lines.append(f"eco_connect {instance} {pin} {made[new.resolve(input_net)]}")
+                lines.append(f"eco_connect {{{instance}}} {pin} {made[new.resolve(input_net)]}")
             made[current] = output
         return made[net]
 

@@ -17,6 +17,9 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SRQ_FLOW_SDC)
+if {[info exists ::env(ECO_SDC_EXTRA)]} {
+  source $::env(ECO_SDC_EXTRA)
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 puts "released database"
@@ -62,7 +65,7 @@ legalize_new $before
 # slew and hold of the patched paths
 # Hold is repaired to a margin above the swaps' 5 ps, since a route takes a
 # few ps of hold from the paths that it changes.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
