@@ -85,7 +85,7 @@ clock-pin slew at TT                           40.0 ps against 60, 0 of 7,982 pi
 data slew                                      273.8 ps at SS against 320
 =============================================  ===================================
 
-Passed as well: lock, size (52,018 cells by its count against 54,000),
+Passed as well: lock, size (52,055 cells, ``synth_cells`` on its figures line, against 54,000),
 placement, design, structure, crossings (8 of 8), equiv, bench (16 points
 a cycle, refresh in 955 cycles), grid, coverage, parasitics, electrical,
 corners, rtl, gatesim, power (407.76 mW at TT, the tiles' 20.12 mW each
