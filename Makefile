@@ -9,7 +9,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 NUM_CORES ?= 8
 FLOW_CPUS ?= 4-11
 
-CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top vt-fault-slvt gds-vias-test
+CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top vt-fault-slvt gds-vias-test \
+  gds-cells-test
 
 ci: $(CI_STEPS)
 
@@ -21,7 +22,12 @@ ci-steps:
 gds-vias-test:
 	$(KLAYOUT_PYTHON) tests/test_gds_unique_vias.py
 
-.PHONY: gds-vias-test ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
+# the merge's doubled standard cells reproduced, then left once
+# (tests/test_gds_single_cells.py)
+gds-cells-test:
+	$(KLAYOUT_PYTHON) tests/test_gds_single_cells.py
+
+.PHONY: gds-vias-test gds-cells-test ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
   tile-cts tile-grt tile-route tile-final tile-views tile-report-cts tile-report-final tile-image-route
 FORCE:
 

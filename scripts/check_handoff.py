@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Check that a level's hand-off folder is complete and that its SDC stands alone."""
+"""Check that a level's hand-off folder is complete, its SDC stands alone and its GDS draws each cell once."""
 
 import argparse
 import glob
+import math
+import mmap
 import os
 import re
+import struct
 import sys
+from collections import Counter
+from functools import reduce
 
 CORNERS = ("WC", "TC", "BC")
 # object queries, and the list that write_sdc gathers several of them in
@@ -15,6 +20,10 @@ MEASURING = {"source", "proc", "expr"}
 # commands whose braced words are scripts or expressions, scanned like the rest
 SCRIPTED = {"if", "for", "foreach", "while", "eval", "catch", "uplevel", "namespace", "switch",
             "proc", "apply", "time", "lmap", "try"}
+# GDSII record types
+ENDLIB = 0x04
+STRNAME = 0x06
+EXAMPLES = 3
 
 
 class Command:
@@ -156,6 +165,96 @@ def m7_problems(path, design):
     return [f"{os.path.basename(path)} obstructs M7 across the whole width, with no band left open"]
 
 
+def examples(items):
+    more = f" and {len(items) - EXAMPLES} more" if len(items) > EXAMPLES else ""
+    return ", ".join(items[:EXAMPLES]) + more
+
+
+def structure_names(path):
+    """Names of the GDS file's structures, one entry for each definition, read record by record."""
+    names = []
+    header = struct.Struct(">HB").unpack_from
+    with open(path, "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        position = 0
+        end = len(data) - 4
+        while position <= end:
+            length, kind = header(data, position)
+            if length < 4 or position + length > len(data):
+                raise ValueError(f"bad record at byte {position}")
+            if kind == STRNAME:
+                names.append(data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace"))
+            elif kind == ENDLIB:
+                return names
+            position += length
+    raise ValueError("no end of library record")
+
+
+def shape_key(shape):
+    if shape.is_box() or shape.is_polygon() or shape.is_simple_polygon():
+        key = ("polygon", str(shape.polygon))
+    elif shape.is_path():
+        key = ("path", str(shape.path))
+    elif shape.is_text():
+        text = shape.text
+        key = ("text", text.string, str(text.trans), text.size, text.font, int(text.halign), int(text.valign))
+    else:
+        key = ("other", str(shape))
+    if shape.prop_id:
+        key += (tuple(sorted((str(name), str(value)) for name, value in shape.properties().items())),)
+    return key
+
+
+def stacked(layout, cell):
+    """How many times over a structure holds the same shapes and references (1 when it is not stacked)."""
+    sizes = [cell.shapes(index).size() for index in layout.layer_indexes()] + [cell.child_instances()]
+    copies = reduce(math.gcd, sizes, 0)
+    for index in layout.layer_indexes():
+        if copies < 2:
+            return 1
+        counted = Counter(shape_key(shape) for shape in cell.shapes(index).each())
+        copies = reduce(math.gcd, counted.values(), copies)
+    if copies < 2:
+        return 1
+    counted = Counter((instance.cell_index, str(instance.cplx_trans), str(instance.a), str(instance.b),
+                       instance.na, instance.nb) for instance in cell.each_inst())
+    return reduce(math.gcd, counted.values(), copies)
+
+
+def gds_problems(path):
+    """A structure defined twice, or one that holds the same contents two or more times over.
+
+    The flow's merge reads a block's GDS into the cells that the kit's GDS
+    made, so each of the block's standard cells comes out with every shape
+    drawn twice. A kit cell may draw a few shapes twice, never all of them.
+    """
+    name = os.path.basename(path)
+    try:
+        names = structure_names(path)
+    except (OSError, ValueError) as error:
+        return [f"{name} cannot be read: {error}"]
+    twice = sorted(structure for structure, count in Counter(names).items() if count > 1)
+    if twice:
+        return [f"{name} defines a structure more than once: {examples(twice)}"]
+
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        return [f"{name} cannot be checked: no klayout module in {sys.executable}"]
+    layout = kdb.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        return [f"{name} cannot be read: {error}"]
+    found = []
+    for cell in layout.each_cell():
+        copies = stacked(layout, cell)
+        if copies > 1:
+            found.append(f"{cell.name} {copies} times")
+    if found:
+        return [f"{name} draws every shape of a structure two or more times over: {examples(found)}"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="the level's hand-off folder, for example build/handoff/srq_tile")
@@ -182,6 +281,10 @@ def main():
         path = os.path.join(args.folder, f"{design}.{mode}.sdc")
         if os.path.isfile(path):
             problems += sdc_problems(open(path, errors="replace").read(), os.path.basename(path))
+
+    gds = os.path.join(args.folder, f"{design}.gds")
+    if os.path.isfile(gds) and os.path.getsize(gds):
+        problems += gds_problems(gds)
 
     lef = os.path.join(args.folder, f"{design}.lef")
     if args.m7_bands and os.path.isfile(lef) and os.path.getsize(lef):

@@ -100,7 +100,7 @@ srq_top-release-eco: $(SRQ_TOP_STAMP)/release-eco
 
 $(SRQ_TOP_KEY)/release-eco: FORCE $(RELEASE_TOP_WORK)/synth.done $(TILE_BUILD)/eco-views.done | $(SRQ_TOP_KEY)/eco
 	@$(SRQ_TOP_KEYGEN) $@ --files $(ECO_SCRIPTS) $(RELEASE_TOP_SYNTH) flow/srq_top/final.tcl flow/srq_top/set_rc.tcl \
-	  flow/srq_top/scan_enable.tcl scripts/gds_unique_vias.py $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/srq_tile_WC.lib \
+	  flow/srq_top/scan_enable.tcl scripts/gds_unique_vias.py scripts/gds_single_cells.py $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/srq_tile_WC.lib \
 	  $(TILE_ECO_RESULTS)/srq_tile_TC.lib $(TILE_ECO_RESULTS)/srq_tile_BC.lib \
 	  --text "$(TOP_ECO_CHANGED) $(TOP_ECO_DIRECTED) $(TOP_ECO_SPARES) $(ECO_MARGINS)" --after $(SRQ_TOP_KEY)/eco
 
@@ -119,6 +119,9 @@ $(SRQ_TOP_STAMP)/release-eco: $(SRQ_TOP_KEY)/release-eco $(SRQ_TOP_STAMP)/eco
 	  ECO_SET_RC=$(CURDIR)/flow/srq_top/set_rc.tcl $(ECO_MARGINS)
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_unique_vias.py --top srq_top --prefix srq_top \
+	  $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_1_merged.gds
+	$(KLAYOUT_PYTHON) scripts/gds_single_cells.py --top srq_top \
+	  $(foreach vt,R L SL,--library $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_1_merged.gds
 	@mkdir -p $(@D) && touch $@
 
