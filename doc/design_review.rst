@@ -8,7 +8,9 @@ the plan or the specification took, and the test or run that covers it. Rows
 DR-1 to DR-14 come from the review of the architecture plan, DR-15 to DR-19
 from a second review of it, DR-20 to DR-32 from the review of this
 specification, and DR-33 onward from the review of the change that made the
-M-step take a record every second cycle. Test names are bench runs (``tile:NAME`` is
+M-step take a record every second cycle. ECO-1 to ECO-6 come from the review
+of the release 1.1 plan, which was read against the statement of work and
+the released design. Test names are bench runs (``tile:NAME`` is
 ``+test=NAME`` of the tile testbench, ``top:NAME`` of the top testbench,
 ``model`` is ``model/test_model.py``).
 
@@ -311,6 +313,71 @@ Faults and fixes
      - low
      - Reworded.
      - specification text
+   * - ECO-1
+     - Ten AND2 cells between the stage-13 registers and the LLR pins took
+       34 to 48 ps at SS from an output budget that had about 40 ps left in
+       top_route_3, and put ten more loads on ``llr_valid``.
+     - high
+     - The stage-13 registers load zero unless stage 12 holds a valid point,
+       and their two clock gates also open in the cycle after a valid point
+       and in reset. The pins stay driven by the same registers through the
+       same port buffers.
+     - tile and top bench assertions that the slices are zero without
+       ``llr_valid``, seen to fail on the 1.0 RTL
+       (``runs/release_1.1_bench.rst``); LLR port slack before and after the
+       ECO (``make tile-eco-timing``, ``runs/tile_eco_1.rst``)
+   * - ECO-2
+     - The 1.0 ECO steps would change the frozen clock tree (clock-pin
+       buffers for port registers over 20 ps from the mean and for endpoints
+       under 10 ps of setup) and leave their slew and hold buffers unrouted.
+     - high
+     - A 1.1 ECO stage (``flow/eco``) with no clock-pin step, slew and hold
+       repair to 15 ps on the patched paths alone, the released cells and
+       nets held dont_touch meanwhile, swaps after the route that skip the
+       clock network and keep every hold endpoint at 5 ps or at its own
+       slack, and a check that every net is routed.
+     - sign-off's frozen check (clock tree), routing and LVS at both levels
+   * - ECO-3
+     - Routing only the changed nets stopped the top's router three times
+       with DRT-1231, on scan-enable pins of ``core_regs.g_scale`` flops that
+       it had not been given, about 40 minutes a try (top_eco_2).
+     - high
+     - ``flow/eco/route.sh`` retries in a new session with the nets that the
+       stop names routed again too, and only after three tries routes every
+       signal net along its global route.
+     - the ECO route's log (tries, nets rerouted, time) in the run records
+   * - ECO-4
+     - The frozen exception list left out the cells that the ECO removes and
+       moves: the swept decode gates, a cone that would drive a pin without
+       its port buffer, and legalized resized cells.
+     - medium
+     - Port buffers stay in front of the pins (``eco_port_net`` and
+       ``eco_rewire_port``). The ECO writes every added, removed, resized and
+       moved cell by name (``eco_cells.txt``), and the sign-off
+       configurations list them with a reason.
+     - sign-off's frozen check at both levels
+   * - ECO-5
+     - The run-time and memory budget left out the 1.1 top synthesis, and
+       the tile's sign-off beside the top's 36 GB detailed route leaves about
+       3 GB of 47.
+     - medium
+     - ``flow/release_run.sh`` runs the 1.1 synthesis, the tile's ECO and its
+       sign-off on CPUs 12 to 14 beside the top's base flow, and holds the
+       top's detailed route until they are done. Each step's time and peak
+       memory go to ``build/release_1.1/schedule.txt``.
+     - the release run's schedule in ``runs/release_1.1.rst``
+   * - ECO-6
+     - The top mutant that survives in 1.0 (``shot_seen`` stuck at 1 in
+       ``srq_shot_buffer.sv``) changes only fields of unseen records, which
+       the statistics zero by the separate seen bit, so a top test may not
+       exist.
+     - low
+     - The specification defines those fields at the tile boundary (zero for
+       an unseen record), so the spine stage asserts them where each tile's
+       record enters the chain. The mutant check reads the RTL without
+       assertions and still cannot see it; the README lists it with that
+       reason.
+     - the assertion in every top run; the tile bench; sign-off's mutants
 
 First synthesis
 ---------------

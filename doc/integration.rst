@@ -579,6 +579,45 @@ exceptions for it are written out, as flat timing reads that mode. Sign-off
 writes its own netlist and extraction for its checks, and the files above
 are the flow's. Run handoff_1 built the folders from top_route_4's results, and flat timing on the delivered files read the same figures as on the project's constraints.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with two late functional changes, carried into
+1.0's routed databases by ECO (``flow/eco``), and spare gates at both
+levels. Neither level is placed or clocked again, and the outlines, pins,
+pin order, obstructions and clock trees are 1.0's. The changes at the ports
+and registers are these:
+
+- ``llr_qubit``, ``llr_excited`` and ``llr_leakage`` are 0 in every cycle
+  in which ``llr_valid`` is 0, from the first core clock edge of the first
+  core reset onward, so that the decoder can OR or compare LLR slices
+  without qualifying them. The LLR pins are driven by the same registers
+  through the same port buffers as in 1.0, and the LLR output budget of
+  470 ps is unchanged.
+- ``REVISION`` at 0x0020 reads 0x0101 ([15:8] major, [7:0] minor) with
+  OKAY, from the fabric side, also while the core is in reset. A write gets
+  ERROR. Release 1.0 answers ERROR at 0x0020, which tells the two apart.
+  Each bit of the number comes from a tie cell of its own
+  (``eco_ahb_slave.g_revision[N].tie.g_high.tie_high`` or
+  ``...g_low.tie_low`` in the top's netlist), so that a metal-only change
+  can give a later release its number by moving the net of a bit to a tie
+  cell of the other value.
+
+Chip integration takes again the tile's Liberty views and GDS, and the
+top's GDS, netlist, SPEF and Liberty views. The LEF of both levels and
+every pin are unchanged, which the ECO stage checks for the tile's LEF
+before the top reads it.
+
+Spare gates
+~~~~~~~~~~~
+
+Each level holds spare gates in free sites, spread on an even grid where its
+logic is: over the whole core of the tile, and over the spine's logic column
+at the top. They are RVT, named ``spare_TYPE_N``, dont_touch and locked,
+with every input tied low by a tie cell of their group and every output
+unconnected. No spare is a flip-flop. ``scripts/spare_cells.py`` measures
+them on a final database.
+
 Open items
 ----------
 

@@ -33,11 +33,7 @@ dict for {name cell} $before {
 }
 close $state
 remove_fillers
-
-# The released cells and nets are dont_touch until the patch's own repair is
-# done, so that sizing and buffering reach only what the patch makes.
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
+set start_nets [lmap net [$block getNets] {$net getName}]
 global_route -start_incremental
 
 # patch
@@ -62,6 +58,21 @@ proc legalize_new {before} {
 }
 legalize_new $before
 
+# The released cells and nets are dont_touch during the patch's own repair,
+# so that sizing and buffering reach only what the patch made.
+proc hold_released {before start_nets value} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $before] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setDoNotTouch $value }
+  }
+  foreach name $start_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch $value }
+  }
+}
+hold_released $before $start_nets 1
+
 # slew and hold of the patched paths
 # Hold is repaired to a margin above the swaps' 5 ps, since a route takes a
 # few ps of hold from the paths that it changes.
@@ -69,8 +80,7 @@ repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
+hold_released $before $start_nets 0
 
 # Repair cells join the patch's names, which the frozen exceptions list.
 foreach inst [$block getInsts] {
@@ -83,7 +93,7 @@ legalize_new $before
 
 # spare gates in free sites
 source $::env(PROJECT_ROOT)/flow/eco/spares.tcl
-eco_add_spares {*}$::env(ECO_SPARES)
+add_spare_cells {*}$::env(ECO_SPARES)
 
 # nets whose pins changed
 dict for {name state} [eco_cell_state] {

@@ -5,27 +5,26 @@ proc spare_logic_cell {inst} {
 proc spare_region {block} {
   set core [$block getCoreArea]
 
-  # macro columns
+  # tile columns
   set west [$core xMin]
   set east [$core xMax]
   set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set macros 0
+  set tiles 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    incr macros
+    if {[[$inst getMaster] getName] ne "srq_tile"} continue
+    incr tiles
     set box [$inst getBBox]
-    if {[$master getName] eq "srq_tile"} {
-      if {[$box xMin] > $middle} { set east [expr {min($east, [$box xMin])}] }
-    } else {
+    if {[$box xMax] < $middle} {
       set west [expr {max($west, [$box xMax])}]
+    } else {
+      set east [expr {min($east, [$box xMin])}]
     }
   }
-  if {!$macros} {
+  if {!$tiles} {
     return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   }
 
-  # logic column: the gap between the SRAMs and the east tiles, as high as the top's cells in it reach (all its cells would take in the edge strips' port buffers)
+  # the spine between the tile columns, as high as the top's cells in it reach: a third of them stand west of the SRAMs' east edge, and all the top's cells would take in the strips' port buffers
   set south [$core yMax]
   set north [$core yMin]
   foreach inst [$block getInsts] {
@@ -37,7 +36,7 @@ proc spare_region {block} {
     set north [expr {max($north, [$box yMax])}]
   }
   if {$south >= $north} {
-    utl::error FLW 997 "no standard cell stands between the SRAM column and the east tiles"
+    utl::error FLW 997 "no standard cell stands between the tile columns"
   }
   return [list $west $south $east $north]
 }
@@ -78,8 +77,8 @@ proc spare_free_sites {block} {
   foreach bounds $boxes {
     lassign $bounds x0 y0 x1 y1
     set last [expr {($y1 - 1 - $first) / $height}]
-    for {set k [expr {max(0, ($y0 - $first) / $height)}]} {$k <= $last} {incr k} {
-      set y [expr {$first + $k * $height}]
+    for {set row [expr {max(0, ($y0 - $first) / $height)}]} {$row <= $last} {incr row} {
+      set y [expr {$first + $row * $height}]
       if {[dict exists $levels $y]} { dict lappend taken $y [list $x0 $x1] }
     }
   }
@@ -116,7 +115,7 @@ proc spare_free_sites {block} {
   return [dict create ys $ys gaps $gaps orients $orients height $height width $width]
 }
 
-# nearest free site, one site clear of any cell
+# nearest free site
 proc spare_place {inst sites_name x y} {
   upvar 1 $sites_name sites
   set ys [dict get $sites ys]
@@ -130,8 +129,8 @@ proc spare_place {inst sites_name x y} {
   set start [expr {max(0, [lsearch -integer -sorted -bisect $ys [expr {$y - $height / 2}]])}]
   for {set step 0} {1} {incr step} {
     set levels {}
-    foreach k [list [expr {$start - $step}] [expr {$start + $step + 1}]] {
-      if {$k >= 0 && $k < [llength $ys]} { lappend levels [lindex $ys $k] }
+    foreach row [list [expr {$start - $step}] [expr {$start + $step + 1}]] {
+      if {$row >= 0 && $row < [llength $ys]} { lappend levels [lindex $ys $row] }
     }
     if {![llength $levels]} break
     set nearest inf
@@ -180,23 +179,17 @@ proc spare_place {inst sites_name x y} {
 #
 # puts COUNT gates of each type (0: one per thousand logic cells of the
 # region) on an even grid over REGION ({x0 y0 x1 y1} in um; empty: the core
-# of a block without macros, the spine's logic column at the top). Each grid
-# point takes one gate of every type and the tie cells that hold their inputs
-# low; outputs stay unconnected. Nothing placed moves: the spares go only
-# into free sites, one site clear of any other cell so that pins beside them
-# keep their access points, and are locked there. Fill cells count as placed
-# cells, so they are removed first.
+# of a block without tiles, the spine between the tile columns at the top).
+# Each grid point takes one gate of every type and the tie cells that hold
+# their inputs low; outputs stay unconnected. Nothing placed moves: the spares
+# go only into free sites, clear of macros, halos and blockages and one site
+# clear of any other cell so that pins beside them keep their access points,
+# and are locked there. Fill cells count as placed cells, so they are removed
+# first. Called again, for another region, it numbers on from the spares
+# already there.
 proc add_spare_cells {{count 0} {region {}}} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-
-  # no spares yet
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      utl::error FLW 999 "[$inst getName] is there already"
-    }
-  }
 
   # region
   if {[llength $region]} {
@@ -234,9 +227,10 @@ proc add_spare_cells {{count 0} {region {}}} {
     xor2 XOR2x1_ASAP7_75t_R
     ao22 AO22x1_ASAP7_75t_R
   }
+  set db [ord::get_db]
   dict for {type name} $types {
     if {[$db findMaster $name] eq "NULL"} {
-      utl::error FLW 996 "no master $name for the spare $type"
+      utl::error FLW 999 "no master $name for the spare $type"
     }
   }
   set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
@@ -268,7 +262,16 @@ proc add_spare_cells {{count 0} {region {}}} {
   # spare groups
   set sites [spare_free_sites $block]
   set tie_fanout 16
+
+  # numbering after earlier spares
   set numbers [dict create tie 0]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> type number]} {
+      if {![dict exists $numbers $type] || [dict get $numbers $type] <= $number} {
+        dict set numbers $type [expr {$number + 1}]
+      }
+    }
+  }
   set spares {}
   set tie_nets {}
   foreach point $points {
@@ -322,7 +325,7 @@ proc add_spare_cells {{count 0} {region {}}} {
 
   # report
   puts [format "spare cells: %d of each of %d types and %d tie cells in %d groups, %.1f um2, %.2f%% of the region (%.3f %.3f %.3f %.3f um)" \
-    $count [dict size $types] [dict get $numbers tie] [llength $points] [expr {$added / $dbu / $dbu}] \
+    $count [dict size $types] [llength $tie_nets] [llength $points] [expr {$added / $dbu / $dbu}] \
     [expr {100.0 * $added / (double($width) * $height)}] {*}[lmap value $area {expr {double($value) / $dbu}}]]
   return $spares
 }
