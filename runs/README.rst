@@ -348,6 +348,15 @@ cell area without fill.
      - 0
      - 0 (sign-off, 427 of 2,132 windows)
      - 9,524 (sign-off's cell area)
+   * - tile_eco_1
+     - 1.1 patches
+     - probe of the 1.1 ECO stage on a rebuilt 1.0 tile; patch, spares and repair done, the ECO route stopped by DRT-1231 in its first try
+     - +15.01 (flow, before the route)
+     - 0
+     - +12.62 (flow, before the route)
+     - n/a
+     - 480 (router, iteration 1)
+     - n/r
 
 n/r: not read.
 
@@ -367,3 +376,8 @@ two sign-off runs, ``signoff_srq_tile_release.txt`` and
 (``release_1.0.rst``), and the pictures ``srq_tile_route_6.png``
 (tile_route_7's, tile_route_8's and tile_route_9's are the same, byte for
 byte) and ``srq_top_route_8.png`` its routed layouts.
+
+``tile_eco_1`` is the first probe of release 1.1's ECO stage
+(``tile_eco_1.rst``), on the tile of a 1.0 base rebuilt in the same build
+folder. The bench results of the 1.1 sources are in
+``release_1.1_bench.rst``.

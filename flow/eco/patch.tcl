@@ -92,8 +92,10 @@ foreach inst [$block getInsts] {
 legalize_new $before
 
 # spare gates in free sites
-source $::env(PROJECT_ROOT)/flow/eco/spares.tcl
-add_spare_cells {*}$::env(ECO_SPARES)
+if {$::env(ECO_SPARES) ne "none"} {
+  source $::env(PROJECT_ROOT)/flow/eco/spares.tcl
+  add_spare_cells {*}$::env(ECO_SPARES)
+}
 
 # nets whose pins changed
 dict for {name state} [eco_cell_state] {

@@ -51,7 +51,7 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   utl::info FLW 969 "ECO route: [dict size $nets] nets named by the router's stops, wires of $destroyed destroyed"
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 write_db $::env(RESULTS_DIR)/6_eco_routed.odb
