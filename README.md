@@ -17,7 +17,19 @@ The top after routing (top_route_8, release 1.0): sixteen tiles in two columns, 
 spine between them with the SRAMs and the refit engine, and the IQ and LLR
 ports on the die edges beside each tile.
 
-## Targets and results
+## Releases
+
+| Release | Commit | State |
+|---|---|---|
+| 1.0 | 5ebb5fd | signed off at both levels; the table below is its |
+| 1.1 | main, after 5ebb5fd | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020 and spare gates, by ECO on 1.0's routed databases; RTL and benches written and passing, ECO stage written; **not signed off**, its release run not made (see Release 1.1) |
+
+The 1.0 RTL, flow and benches stay as they were, because 1.0's databases are
+the ECO's start. The 1.1 RTL and bench changes are the patches in `eco/`,
+which `make release-sources` applies to a copy under `build/`, and the
+sign-off configurations judge that copy.
+
+## Targets and results of release 1.0
 
 The figures come from one `make signoff` run of commit 5ebb5fd, release
 1.0, from a clean clone beside the locked limits with an empty build folder
@@ -49,7 +61,7 @@ tile, 31 for the top).
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; release bars pass (31 checks) | top_route_8 |
 | core clock, top | 941 ps at SS, hold at SS and FF | setup +7.3 ps at SS; hold +9.5 ps at SS, +0.07 ps at FF (sign-off) | top_route_8 |
 | top flat timing | met at SS and FF, func and shift | FLAT TIMING PASS: SS func setup +7.34 ps; hold +9.49 ps at SS, +0.07 at FF; shift met; views at most 1.05 ps better than flat | top_route_8 |
-| top cells (own logic) | 54,000 (1.5 x 36,000) | 52,080 synthesized (sign-off's size check passes, 52,018 by its count) | top_route_8 |
+| top cells (own logic) | 54,000 (1.5 x 36,000) | 52,055 (sign-off's `synth_cells`; its size check passes) | top_route_8 |
 | top power | reported | 407.76 mW at TT on the workload, the tiles included (sign-off) | top_route_8 |
 | top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline); goals pass | top_route_8 |
 | top slew | 320 ps | met, 273.8 ps at worst at SS (sign-off) | top_route_8 |
@@ -61,7 +73,56 @@ tile, 31 for the top).
 | top TT leakage, own cells | reported | 108.6 uW before and after (no recovery kept); the recovery probe top_eco_4 took another database from 85.7 to 57.8 uW | top_route_8 |
 | equivalence, RTL comparison (top) | pass | pass | top_route_8 |
 
-## Status
+## Release 1.1
+
+What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
+
+| Item | Result |
+|---|---|
+| tile bench, 8 runs | pass on 1.1; LLR slices checked zero without `llr_valid` in every cycle; every run fails on the 1.0 RTL |
+| top bench, 10 runs | pass on 1.1; every tile slice of the LLR ports checked, `REVISION` reads 0x0101 (also in core reset), writes get ERROR; 9 of 10 runs fail on 1.0 |
+| four-state, both levels | FOURSTATE PASS on 1.1, FAIL on 1.0 (unknown LLR slices) |
+| mutants, tile / top | 29 of 30 and 20 of 20 in control logic at both levels |
+| coverage, tile / top | lines 100% and 98.9%, branches 100% and 96.8% |
+| `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit dedbfda, with an empty HOME (32 minutes, beside the ECO probes) |
+| tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
+| tile ECO route | not finished: the first try stopped with DRT-1231 on an untouched scan input after 77 minutes on 3 threads; the retry was running when this commit was made |
+
+Not done: the release run (`make signoff` of 1.1), the top's ECO on a
+database, the 1.1 views, hand-off and sign-off at both levels, the frozen
+check, gate-level simulation of the new benches, and the measurement of the
+spare gates on a final database. The `[frozen]` tables except the ECO's
+`eco_*` and `spare_*` cells so far; the cells that it removes, resizes or
+moves, which it writes to `eco_cells.txt`, still have to be listed.
+
+Known for 1.1:
+
+- The tile's ECO route met DRT-1231 as the top's had in 1.0; the retry that
+  destroys the named net's wires as well got past the pin access. Most of
+  the router's first 653 violations were not from the spares' tie nets (a
+  probe without spares read 151 at 30% of its first iteration, against
+  201).
+- The 1.0 tile base took 133 minutes here, against about an hour in 1.0's
+  record, with this session's other jobs on CPUs 8 to 14, so the 7-hour
+  budget of the release run has to be measured again.
+- Hold at FF of 1.0 (+0.07 ps after its swaps, set to keep 5 ps): after
+  the 1.0 ECO route and its setup swaps the path read -4.0 ps, the hold
+  swaps could only slow cells that have a slower twin, and the setup swaps
+  checked hold only at the swapped cell's own pins, so a faster cell or
+  clock buffer that shortened another path was not seen. This is read from the 1.0 stage's code and top_route_8's
+  record, not from its log, since the top's 1.0 base was not rebuilt here.
+  The 1.1 swaps (`flow/eco/swap.tcl`) skip the clock network and check
+  every hold endpoint under 5 ps after each round.
+- One top mutant still survives (`srq_shot_buffer.sv`, the seen bit stuck
+  at 1). The spine stage now asserts the tile's shot record where it enters
+  the chain, which catches the change in the bench's own runs, but the
+  mutant check reads the RTL without assertions. Keeping the spine stage
+  whole in that check would kill it at the price of the spine stage's own
+  mutants, and was not taken. The tile bench kills it.
+- A new tile survivor, `srq_quantizer.sv` bit 17 of the magnitude stuck at
+  0, cannot be shown: the magnitude is at most 129,024, below 2^17.
+
+## Status of release 1.0
 
 Closed in top_route_8, against top_route_7: setup at SS, from -3.4 to +7.3
 ps, by the ECO's clock-pin step (`flow/srq_top/eco_clocks.tcl`: on the
@@ -90,6 +151,8 @@ Known gaps:
   threads in top_route_8).
 - The top's GDS still holds every standard cell's shapes twice (once from
   the kit's GDS and once from the tile's); they coincide, and LVS passes.
+  Release 1.1 fixes it (`scripts/gds_single_cells.py`), and `make handoff`
+  now refuses such a GDS.
 - One mutant survives at the top (`srq_shot_buffer.sv`, the seen bit that
   gates `shot_valid` stuck at 1). It changes only unseen shot records, which
   the E-step multiplies by zero, so no top output shows it. The tile
@@ -115,7 +178,10 @@ the tile's flow through global placement with the flow checks and the
 floorplan check, `signoff run --early` on both levels, the Vt-mix check on a
 planted report that it must refuse, and the test of the GDS via renaming
 (`tests/test_gds_unique_vias.py`), which first reproduces the merge fault
-that the renaming prevents.
+that the renaming prevents, and the test of the single-copy standard cells
+(`tests/test_gds_single_cells.py`), which first reproduces the doubled cells
+of the merge. The model, four-state, bench, mutant and coverage checks run
+on the 1.1 sources.
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command, which judges every level), OpenROAD with OpenROAD-flow-scripts in
@@ -135,8 +201,13 @@ committed.
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
-| `make signoff` | rebuilds both levels to GDS, ECO and views, gathers the hand-off folders, runs `signoff --record` on both and every check above (three at a time, the tile's sign-off in a first batch and the top's after it), and fails unless all pass; it took 5 h 58 min for top_route_8 and runs outside CI. `NUM_CORES` and `FLOW_CPUS` set the tile flow's threads and CPUs, `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` the top's (top_route_8: 8 on 0-7 and 12 on 0-11), `CHECK_CPUS` the checks' |
-| `make handoff` | each level's GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and one stand-alone SDC a mode under `build/handoff/`, checked by `scripts/check_handoff.py` |
+| `make signoff` | the release 1.1 run (`flow/release_run.sh`): rebuilds the 1.0 base of both levels, runs the 1.1 synthesis, the tile's ECO, views and sign-off beside the top's base flow on `SIDE_CPUS` (12-14), holds the top's detailed route until they are done, then the top's ECO, views, hand-off and every check, and fails unless all pass; each step's time and peak memory go to `build/release_1.1/schedule.txt`. `NUM_CORES` and `FLOW_CPUS` set the tile base's threads and CPUs, `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` the top's (release 1.0: 8 on 0-7 and 12 on 0-11). Release 1.0's run (commit 5ebb5fd) took 5 h 58 min |
+| `make release-sources` | the 1.1 RTL, model, benches and cases: `rtl`, `tb`, `model` and `tests` copied to `build/release_1.1/src` and patched with `eco/release_1.1_*.patch` |
+| `make release-tile-synth`, `release-top-synth` | each level's 1.1 RTL synthesized alone with its 1.0 settings (`files.synth` of the 1.1 sign-off) |
+| `make tile-eco tile-eco-views` | the 1.1 ECO on the tile's released final database (`flow/eco`), as the `release_1.1` variant, and its views |
+| `make srq_top-release-eco srq_top-release-views` | the same on the top's released database (1.0's ECO result), with the 1.1 tile's views and GDS |
+| `make tile-eco-timing`, `release-vt-mix` | hold at SS, TT and FF, endpoints under 5 ps and LLR port slack before and after the tile's ECO; Vt mix and TT leakage of both levels, 1.0 against 1.1 |
+| `make handoff` | each level's GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and one stand-alone SDC a mode under `build/handoff/` (release 1.1's files), checked by `scripts/check_handoff.py`, which also refuses a GDS with a cell defined or drawn twice |
 | `make tile-vt-mix` | the tile's Vt mix and TT leakage before and after recovery, held to the limits |
 
 ## Repository
@@ -144,6 +215,7 @@ committed.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/` | release 1.1's RTL and bench changes, as patches on release 1.0 |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and its self-test |
 | `tb/` | testbenches and the SRAM models |
