@@ -40,15 +40,22 @@ RELEASE_TOP_RTL = $(filter-out $(filter-out %/srq_pkg.sv %/srq_clock_gate.sv,$(R
 release-tile-synth: $(RELEASE_TILE_WORK)/synth.done
 release-top-synth: $(RELEASE_TOP_WORK)/synth.done
 
+# The 1.1 synthesis has thread and CPU settings of its own, so that running
+# it beside the base flow changes none of the base's stage keys.
+RELEASE_CPUS ?= 12-14
+RELEASE_THREADS ?= 3
+RELEASE_TILE_ORFS = taskset -c $(RELEASE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(PROJECT_ROOT)/$(RELEASE_TILE_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
+  NUM_CORES=$(RELEASE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
 $(RELEASE_TILE_WORK)/synth.key: $(RELEASE_DIR)/sources.done FORCE
 	@mkdir -p $(@D)
 	@$(STAGE_KEY) $@ --files $(RELEASE_TILE_RTL) $(TILE_SDC) $(ORFS_SCRIPTS) \
 	  --config $(TILE_CONFIG) --sections "libraries and corners" constraints synthesis \
-	  --text "$(TILE_SETTINGS)"
+	  --text "$(TILE_DONT_USE)"
 
 $(RELEASE_TILE_WORK)/synth.done: $(RELEASE_TILE_WORK)/synth.key
-	$(TILE_ORFS) WORK_HOME=$(PROJECT_ROOT)/$(RELEASE_TILE_WORK) \
-	  VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/,$(RELEASE_TILE_RTL))" clean_synth synth
+	$(RELEASE_TILE_ORFS) VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/,$(RELEASE_TILE_RTL))" clean_synth synth
 	touch $@
 
 $(RELEASE_TOP_WORK)/synth.key: $(RELEASE_DIR)/sources.done $(SRQ_TOP_STAMP)/abstract FORCE
@@ -58,6 +65,8 @@ $(RELEASE_TOP_WORK)/synth.key: $(RELEASE_DIR)/sources.done $(SRQ_TOP_STAMP)/abst
 	  --config $(SRQ_TOP_CONFIG) --sections "libraries and corners" constraints synthesis \
 	  --text "$(SRQ_TOP_DONT_USE)"
 
+$(RELEASE_TOP_WORK)/synth.done: override SRQ_TOP_CPUS = $(RELEASE_CPUS)
+$(RELEASE_TOP_WORK)/synth.done: override SRQ_TOP_THREADS = $(RELEASE_THREADS)
 $(RELEASE_TOP_WORK)/synth.done: $(RELEASE_TOP_WORK)/synth.key
 	$(SRQ_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_WORK) \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(RELEASE_TOP_RTL))" do-yosys-canonicalize do-yosys do-1_synth

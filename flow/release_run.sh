@@ -14,9 +14,10 @@ run_start=$(date +%s)
 
 tile_flow="NUM_CORES=${NUM_CORES:-8} FLOW_CPUS=${FLOW_CPUS:-0-7}"
 top_flow="SRQ_TOP_THREADS=${SRQ_TOP_THREADS:-12} SRQ_TOP_CPUS=${SRQ_TOP_CPUS:-0-11}"
-side="FLOW_CPUS=${SIDE_CPUS:-12-14} NUM_CORES=${SIDE_THREADS:-3} SRQ_TOP_CPUS=${SIDE_CPUS:-12-14}
-  SRQ_TOP_THREADS=${SIDE_THREADS:-3} TILE_ECO_CPUS=${SIDE_CPUS:-12-14} TILE_ECO_THREADS=${SIDE_THREADS:-3}
-  CHECK_CPUS=${SIDE_CPUS:-12-14}"
+# The side's settings name only the side's own steps, so that none of the
+# base's stage keys, which hold its thread counts, changes under them.
+side="RELEASE_CPUS=${SIDE_CPUS:-12-14} RELEASE_THREADS=${SIDE_THREADS:-3} TILE_ECO_CPUS=${SIDE_CPUS:-12-14}
+  TILE_ECO_THREADS=${SIDE_THREADS:-3} CHECK_CPUS=${SIDE_CPUS:-12-14}"
 
 # one make step, timed, with the peak memory of its largest process
 step() {
@@ -45,9 +46,9 @@ step tile_base $tile_flow tile-synth tile-floorplan tile-place tile-cts tile-grt
 # side: 1.1 sources and synthesis, the tile's ECO, views and sign-off
 (
   # shellcheck disable=SC2086
-  step release_synth $side release-sources release-tile-synth release-top-synth &&
-  step tile_eco $side tile-eco tile-eco-views &&
-  step tile_signoff $side signoff-tile
+  step release_synth $tile_flow $side release-sources release-tile-synth release-top-synth &&
+  step tile_eco $tile_flow $side tile-eco tile-eco-views &&
+  step tile_signoff $tile_flow $side signoff-tile
   echo $? > build/release_1.1/side.status
 ) &
 side_pid=$!
@@ -68,7 +69,8 @@ fi
 step top_base_route $tile_flow $top_flow srq_top-route srq_top-final srq_top-eco || exit 1
 # shellcheck disable=SC2086
 step top_eco $tile_flow $top_flow srq_top-release-eco srq_top-release-views || exit 1
-step handoff handoff || exit 1
+# shellcheck disable=SC2086
+step handoff $tile_flow $top_flow handoff || exit 1
 
 # checks, three at a time; the tile's sign-off ran on the side
 # shellcheck disable=SC2086
