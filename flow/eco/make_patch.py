@@ -424,7 +424,7 @@ def main():
         if kind == "const":
             return "[eco_constant " + leaf.split()[1] + "]"
         if kind == "port":
-            return "[eco_port_net {" + odb_name(net) + "}]"
+            return "[eco_port_net {" + net + "}]"
         if kind == "cell":
             name, pin = new.driver[net]
             base = register_base(name)
@@ -440,7 +440,7 @@ def main():
         if kind == "pin":
             lines.append(f"eco_rewire {{{odb_name(old_name)}}} {pin} {source}")
         else:
-            lines.append(f"eco_rewire_port {{{odb_name(name)}}} {source}")
+            lines.append(f"eco_rewire_port {{{name}}} {source}")
 
     with open(args.tcl, "w") as out:
         out.write("\n".join(header + lines) + "\n")
