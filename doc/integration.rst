@@ -611,12 +611,51 @@ before the top reads it.
 Spare gates
 ~~~~~~~~~~~
 
-Each level holds spare gates in free sites, spread on an even grid where its
-logic is: over the whole core of the tile, and over the spine's logic column
-at the top. They are RVT, named ``spare_TYPE_N``, dont_touch and locked,
-with every input tied low by a tie cell of their group and every output
-unconnected. No spare is a flip-flop. ``scripts/spare_cells.py`` measures
-them on a final database.
+Each level holds spare gates in free sites, so that later fixes can be made
+in metal alone. The ECO stage adds them after its patch (``add_spare_cells``
+in ``flow/eco/spares.tcl``) on an even grid over the level's logic: the
+whole core of the tile, and at the top the spine between the two tile
+columns, as high as the top's own cells in it reach, clear of the SRAMs. A
+third of the spine's cells stand west of the SRAM column's east edge, so the
+spine is used whole. Each grid point takes one gate of each type and two tie
+cells. Every input is tied low by a ``TIELOx1_ASAP7_75t_R`` of its group, at
+most sixteen inputs to a tie cell, and every output is unconnected. Gates
+are named ``spare_TYPE_N``, tie cells ``spare_tie_N`` and their nets
+``spare_low_N``. Cells and tie nets are dont_touch, the cells are locked one
+site clear of any other cell, no cell of the released database moves, and no
+spare is a flip-flop. Each level gets one gate of each type per thousand
+logic cells of its region. The kit has no 2-to-1 multiplexer, so the AO22
+serves as one, with the group's spare inverter giving the complement of the
+select. To use a spare, clear dont_touch on the cell and its tie net and
+rename it, since ``scripts/spare_cells.py`` fails any ``spare_*`` cell whose
+inputs are not tied.
+
+======  ========================  =====  ==========================
+Type    Master                    Tile   Farthest logic cell, tile
+======  ========================  =====  ==========================
+inv     ``INVx1_ASAP7_75t_R``       40   15.36 um
+buf     ``BUFx2_ASAP7_75t_R``       40   15.53 um
+nand2   ``NAND2x1_ASAP7_75t_R``     40   15.66 um
+nor2    ``NOR2x1_ASAP7_75t_R``      40   15.93 um
+and2    ``AND2x2_ASAP7_75t_R``      40   15.74 um
+or2     ``OR2x2_ASAP7_75t_R``       40   15.77 um
+aoi22   ``AOI22x1_ASAP7_75t_R``     40   16.74 um
+oai22   ``OAI22x1_ASAP7_75t_R``     40   16.58 um
+xor2    ``XOR2x1_ASAP7_75t_R``      40   17.23 um
+ao22    ``AO22x1_ASAP7_75t_R``      40   16.39 um
+tie     ``TIELOx1_ASAP7_75t_R``     80
+======  ========================  =====  ==========================
+
+Distances are Manhattan, from cell centre to cell centre, as
+``scripts/spare_cells.py`` measured them on a copy of release 1.0's final
+tile database with the spares added and the fill placed again: 400 gates and
+80 tie cells, 46.1 um2, 0.54% of the core (utilization 64.4% to 64.9%),
+``check_placement -verbose`` clean and none of 41,105 cells moved. That is
+not the ECO's final database, which no run has finished yet. On the top's
+placed database the same rule gives 59 gates of each type and 118 tie cells,
+with the farthest spine cell 29 to 31 um from a spare of each type. The
+top's 624 port buffers in the edge strips and its 1,272 cells in the
+channels between tiles are farther, up to about 130 um, and get no spares.
 
 Open items
 ----------
