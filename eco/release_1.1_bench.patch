@@ -1,3 +1,38 @@
+diff --git a/model/srq_model.py b/model/srq_model.py
+index b0f443c..5d98c2a 100644
+--- a/model/srq_model.py
++++ b/model/srq_model.py
+@@ -282,7 +282,8 @@ class TileModel:
+             if data is None:
+                 shot_mask &= ~((1 << SHOT_DATA_BITS) - 1)
+             shot_data = pack_shot(ShotRecord(*(data or (0, 0, 0, 0, 0)), index, seen))
+-        return TileOutputs(self.started, out.valid, out.qubit,
++        # release 1.1: the LLR slices are zero in every cycle without llr_valid
++        return TileOutputs(self.started, out.valid, out.qubit if out.valid else 0,
+                            out.result.excited if llr_known else 0, out.result.leakage if llr_known else 0,
+                            bool(llr_known), shot_valid, shot_data, shot_mask)
+ 
+diff --git a/model/test_model.py b/model/test_model.py
+index db79ee6..72a787d 100755
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -418,6 +418,16 @@ def tile_latency_is_thirteen():
+     assert valid == [13] and outputs[13].llr_qubit == 3 and outputs[13].llr_excited == 7
+ 
+ 
++@test
++def tile_llr_slices_zero_without_valid():
++    tile = loaded_tile([WORDS] * m.QUBITS_PER_TILE)
++    stimulus = [m.TileInputs(iq_valid=int(n % 3 == 0), iq_qubit=5, iq_i=40 + n) for n in range(30)]
++    outputs = [tile.step(inputs) for inputs in stimulus]
++    idle = [out for out in outputs if out.known and not out.llr_valid]
++    assert idle and all((out.llr_qubit, out.llr_excited, out.llr_leakage) == (0, 0, 0) for out in idle)
++    assert any(out.llr_valid and out.llr_qubit == 5 for out in outputs)
++
++
+ @test
+ def tile_commit_rule():
+     tile = loaded_tile([WORDS] * m.QUBITS_PER_TILE)
 diff --git a/rtl/srq_spine_stage.sv b/rtl/srq_spine_stage.sv
 index 72840ef..ac49111 100644
 --- a/rtl/srq_spine_stage.sv
@@ -259,6 +294,46 @@ index 041e384..8b1a9f4 100644
      for (int n = 0; n < MAX_OPS; n++)
        op_mem[n] = '0;
      $readmemh(ops_file, op_mem);
+diff --git a/tests/cases/tile_rounds.hex b/tests/cases/tile_rounds.hex
+index 6560c05..ec0f0ab 100644
+--- a/tests/cases/tile_rounds.hex
++++ b/tests/cases/tile_rounds.hex
+@@ -408,7 +408,7 @@
+ 00ffffffffff0000000000000db0700000000000000000000173dd6003
+ 00ffffffffff0000000000000d727000000000000000000002a3e49503
+ 00ffffffffff0000000000000d707000000000000000000001f4db1003
+-00ffffffffff0000000000000002100000000000000000000178e47643
++00ffffffffff0000000000000000100000000000000000000178e47643
+ 00ffffffffff0080f019ade31d97700000000000000000000ec9158303
+ 00ffffffffff00900feb6fa01d71700000000000000000000169e5a603
+ 00ffffffffff00a0f0f68ff91d507000000000000000000001d5dab003
+@@ -450,7 +450,7 @@
+ 00ffffffffff0000000000000d757000000000000000000000b4d1e603
+ 00ffffffffff0000000000000d5670000000000000000000045fa2b103
+ 00ffffffffff0000000000000d60700000000000000000000ed916b303
+-00ffffffffff0000000000000003100000000000000000000f5218e343
++00ffffffffff0000000000000000100000000000000000000f5218e343
+ 00ffffffffff0080f01a5dd91d91700000000000000000000df5040103
+ 00ffffffffff009f00cfc07f1d607000000000000000000001c0d95003
+ 00ffffffffff00a0f1fae0031d9370000000000000000000020fe14003
+@@ -487,7 +487,7 @@
+ 00ffffffffff0000000000000d9770000000000000000000016b0f8703
+ 00ffffffffff0000000000000d73700000000000000000000472ede603
+ 00ffffffffff0000000000000d6770000000000000000000021c00d503
+-00ffffffffff00000000000000011000000000000000000002d7fb5543
++00ffffffffff00000000000000001000000000000000000002d7fb5543
+ 00ffffffffff00801e20fe141d9070000000000000000000014f0e8703
+ 00ffffffffff0090f0e0d07b1d257000000000000000000000e7de6603
+ 00ffffffffff00a0f0f4fff113767000000000000000000000f8dbb603
+@@ -517,7 +517,7 @@
+ 00ffffffffff0000000000000d70700000000000000000000e87fab103
+ 00ffffffffff0000000000000d627000000000000000000001f6d71003
+ 00ffffffffff0000000000000d94700000000000000000000e4307e103
+-00ffffffffff0000000000000004100000000000000000000f4700f243
++00ffffffffff0000000000000000100000000000000000000f4700f243
+ 00ffffffffff0080f0191dc71d927000000000000000000001fad79003
+ 00ffffffffff0090f0de406e1d277000000000000000000001eb205703
+ 00ffffffffff00a0f0f45fc51d73700000000000000000000f1d1ab303
 diff --git a/tests/cases/top_ahb_ops.hex b/tests/cases/top_ahb_ops.hex
 index df83cd4..8427685 100644
 --- a/tests/cases/top_ahb_ops.hex

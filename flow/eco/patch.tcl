@@ -42,14 +42,23 @@ eco_sweep
 eco_place_new
 utl::info FLW 965 "ECO patch: [llength $::eco_added] cells added, [llength $::eco_removed] removed"
 
-# Only the new cells move in legalization.
+# Only the new cells move in legalization, and each keeps a site clear on
+# both sides, so that the routed pins beside it keep their access points.
+# Abutted, 18 new cells in the tile gave the router about 150 spacing and
+# short violations around them in its first pass (tile_eco_1).
 proc legalize_new {before} {
   set locked {}
+  set added {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [get_cells [$inst getName]]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  if {[llength $added]} {
+    set_placement_padding -instances $added -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
