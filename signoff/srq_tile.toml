@@ -14,8 +14,9 @@ gds = "build/srq_tile/results/asap7/srq_tile/release_1.1/6_final.gds"
 [frozen]
 start = "build/srq_tile/results/asap7/srq_tile/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["eco_*", "spare_*"]
-reason = "eco_* are the patch's gates and the repair buffers of its paths, and spare_* the spare gates, all in free sites"
+except = ["eco_*", "spare_*", "FILLER_*",
+          "_55919_", "_55920_", "_55953_", "_55954_", "_55955_", "_59587_", "_59588_", "_61885_", "_62200_", "_62201_"]
+reason = "eco_* are the patch's gates and the repair buffers of its paths and spare_* the spare gates, all in free sites; fill is taken out and placed again around them; the ten inverters that fed the old LLR and clock-gate enable nets are swept by the patch (probe tile_eco_1)"
 
 [[mode]]
 name = "func"

@@ -25,8 +25,8 @@ gds = "build/srq_top/results/asap7/srq_top/release_1.1/6_final.gds"
 [frozen]
 start = "build/srq_top/results/asap7/srq_top/eco/6_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["eco_*", "spare_*"]
-reason = "eco_* are the patch's gates and the repair buffers of its paths, and spare_* the spare gates, all in free sites"
+except = ["eco_*", "spare_*", "FILLER_*"]
+reason = "eco_* are the patch's gates and the repair buffers of its paths and spare_* the spare gates, all in free sites; fill is taken out and placed again around them; the gates that the patch sweeps are still to be listed from the ECO's eco_cells.txt"
 
 # The scan ports carry data only in shift. In func the chain inputs get a
 # tenth of their chain's period outside, the chain outputs a fiftieth, since
