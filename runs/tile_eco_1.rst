@@ -70,12 +70,26 @@ The violations of iteration 0 were mostly spacing and shorts on M1 and M2::
   Short                0     70      2     30      0      4      0
   eolKeepOut           0     30      0     21      0      3      0
 
-A second probe, probe_nospares, ran the same patch without the spare gates
-(32 nets to route, 4 threads). It read 151 violations at 30% of iteration 0,
-against 201 at the same point with the spares, so the spares' tie nets are
-not the main cause. Their place is not yet known, because the router writes
-its report only at the end: ``flow/eco/route.tcl`` now asks for it after
-every iteration (``-drc_report_iter_step 1``).
+Two more probes looked for the cause, each stopped in its first iteration:
+
+==================  ==============================================  ===============================
+Probe               Change                                          Violations at 30% of iteration 0
+==================  ==============================================  ===============================
+tile_eco_1, try 1   the stage as written                            201
+probe_nospares      no spare gates (32 nets to route)               151
+probe_padding       a site kept clear beside each new cell, as the  216
+                    1.0 top's ECO kept it
+==================  ==============================================  ===============================
+
+Neither the spares' tie nets nor abutment is the main cause. The nets whose
+wires the patch destroyed are small (at most 9 pins, the port buffer's net
+of ``core_rst_n``), and the violations appear when the router's sweep
+reaches one band of the tile, between 20% and 30% of it, and grow little
+after. Their place is not read yet, because the router writes its report
+only at the end: ``flow/eco/route.tcl`` now asks for it after every
+iteration (``-drc_report_iter_step 1``). The next step is to read that
+report on a probe and to route the released database unchanged, to tell a
+fault of the patch from the router's view of 1.0's own wires.
 
 Not done
 --------
