@@ -43,9 +43,8 @@ eco_place_new
 utl::info FLW 965 "ECO patch: [llength $::eco_added] cells added, [llength $::eco_removed] removed"
 
 # Only the new cells move in legalization, and each keeps a site clear on
-# both sides, so that the routed pins beside it keep their access points.
-# Abutted, 18 new cells in the tile gave the router about 150 spacing and
-# short violations around them in its first pass (tile_eco_1).
+# both sides, as in the 1.0 top's ECO, so that the routed pins beside it
+# keep their access points.
 proc legalize_new {before} {
   set locked {}
   set added {}
