@@ -86,7 +86,7 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 | coverage, tile / top | lines 100% and 98.9%, branches 100% and 96.8% |
 | `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit dedbfda, with an empty HOME (32 minutes, beside the ECO probes) |
 | tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
-| tile ECO route | not finished: the first try stopped with DRT-1231 on an untouched scan input after 77 minutes on 3 threads; the retry was running when this commit was made |
+| tile ECO route | not finished: the first try stopped with DRT-1231 on an untouched scan input after 77 minutes on 3 threads, with 480 violations left after its second iteration; the retry was running when this commit was made |
 
 Not done: the release run (`make signoff` of 1.1), the top's ECO on a
 database, the 1.1 views, hand-off and sign-off at both levels, the frozen
@@ -98,10 +98,12 @@ moves, which it writes to `eco_cells.txt`, still have to be listed.
 Known for 1.1:
 
 - The tile's ECO route met DRT-1231 as the top's had in 1.0; the retry that
-  destroys the named net's wires as well got past the pin access. Most of
-  the router's first 653 violations were not from the spares' tie nets (a
-  probe without spares read 151 at 30% of its first iteration, against
-  201).
+  destroys the named net's wires as well got past the pin access. The
+  router's first pass leaves 653 violations, and their cause is not found:
+  a probe without spares and one with a site clear beside each new cell
+  gave as many (`runs/tile_eco_1.rst`). Until it is, the tile's ECO route
+  takes over an hour on three threads, which the release run's schedule
+  does not allow for.
 - The 1.0 tile base took 133 minutes here, against about an hour in 1.0's
   record, with this session's other jobs on CPUs 8 to 14, so the 7-hour
   budget of the release run has to be measured again.
