@@ -1,11 +1,8 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-# Release 1.1 run of make signoff. The 1.0 base is rebuilt at its own
-# thread counts, so that it repeats tile_route_9 and top_route_8. The tile's
-# ECO, its views and sign-off and the 1.1 top synthesis run beside the top's
-# base flow on the side CPUs, and must be done before the top's detailed
-# route starts, whose 36 GB peak leaves too little memory for them.
+# The side jobs must be done before the top's detailed route starts, whose
+# 36 GB peak leaves too little memory for them.
 make_cmd=${MAKE:-make}
 schedule=build/release_1.1/schedule.txt
 mkdir -p build/release_1.1 build/scripts
