@@ -22,6 +22,7 @@ TILE_ECO_CHANGED = "quantizer.llr_excited*:D" "quantizer.llr_leakage*:D" "llr_qu
 TILE_ECO_SPARES ?= 
 TILE_ECO_RESULTS = $(TILE_BUILD)/results/asap7/srq_tile/$(RELEASE_VARIANT)
 TILE_ECO_LOGS = $(TILE_BUILD)/logs/asap7/srq_tile/$(RELEASE_VARIANT)
+TILE_ECO_REPORTS = $(TILE_BUILD)/reports/asap7/srq_tile/$(RELEASE_VARIANT)
 TILE_ECO_CPUS ?= $(FLOW_CPUS)
 TILE_ECO_THREADS ?= $(NUM_CORES)
 TILE_ECO_ORFS = taskset -c $(TILE_ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -36,7 +37,7 @@ $(TILE_BUILD)/eco.key: FORCE $(RELEASE_TILE_WORK)/synth.done | $(TILE_BUILD)/fin
 	  --after $(TILE_BUILD)/final.key $(RELEASE_TILE_WORK)/synth.key
 
 $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.key $(TILE_BUILD)/final.done $(RELEASE_TILE_WORK)/synth.done
-	mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS)
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS) $(TILE_ECO_REPORTS)
 	$(PYTHON) flow/eco/make_patch.py --old $(TILE_RESULTS)/1_2_yosys.v --new $(RELEASE_TILE_SYNTH) --module srq_tile \
 	  --lef $(ECO_LEFS) --liberty "$(ECO_LIBERTY)" --changed $(TILE_ECO_CHANGED) \
 	  --tcl $(TILE_ECO_RESULTS)/eco_patch.tcl --report $(TILE_ECO_RESULTS)/eco_patch.txt
