@@ -91,9 +91,11 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 Not done: the release run (`make signoff` of 1.1), the top's ECO on a
 database, the 1.1 views, hand-off and sign-off at both levels, the frozen
 check, gate-level simulation of the new benches, and the measurement of the
-spare gates on a final database. The `[frozen]` tables except the ECO's
-`eco_*` and `spare_*` cells so far; the cells that it removes, resizes or
-moves, which it writes to `eco_cells.txt`, still have to be listed.
+spare gates on a final database. The tile's `[frozen]` table excepts the
+ECO's `eco_*` and `spare_*` cells, the fill and the ten inverters that probe
+tile_eco_1 swept; the top's excepts the first three only, and the cells that
+its patch sweeps, which the stage writes to `eco_cells.txt`, still have to
+be listed.
 
 Known for 1.1:
 
@@ -104,9 +106,10 @@ Known for 1.1:
   gave as many (`runs/tile_eco_1.rst`). Until it is, the tile's ECO route
   takes over an hour on three threads, which the release run's schedule
   does not allow for.
-- The 1.0 tile base took 133 minutes here, against about an hour in 1.0's
-  record, with this session's other jobs on CPUs 8 to 14, so the 7-hour
-  budget of the release run has to be measured again.
+- The 1.0 tile base took 133 minutes here, with other jobs on CPUs 8 to
+  14, while 1.0's record has the top's synthesis ending 71 minutes after
+  the start of its run, so the 7-hour budget of the release run has to be
+  measured again.
 - Hold at FF of 1.0 (+0.07 ps after its swaps, set to keep 5 ps): after
   the 1.0 ECO route and its setup swaps the path read -4.0 ps, the hold
   swaps could only slow cells that have a slower twin, and the setup swaps
