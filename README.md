@@ -90,8 +90,10 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 
 Not done: the release run (`make signoff` of 1.1), the top's ECO on a
 database, the 1.1 views, hand-off and sign-off at both levels, the frozen
-check, gate-level simulation of the new benches, and the measurement of the
-spare gates on a final database. The tile's `[frozen]` table excepts the
+check, gate-level simulation of the new benches, the measurement of the
+spare gates on a final database, and the new hand-off GDS check on 1.0's own
+top GDS (it refuses the doubled cells of a merge on small layouts in CI and
+on a two-tile merge of 1.0's real tile GDS). The tile's `[frozen]` table excepts the
 ECO's `eco_*` and `spare_*` cells, the fill and the ten inverters that probe
 tile_eco_1 swept; the top's excepts the first three only, and the cells that
 its patch sweeps, which the stage writes to `eco_cells.txt`, still have to
