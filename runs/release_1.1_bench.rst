@@ -90,9 +90,12 @@ survivor               ``srq_quantizer.sv:49``, bit 17 of the       ``srq_shot_b
 four-state (Icarus)    FOURSTATE PASS srq_tile                      FOURSTATE PASS srq_top
 =====================  ===========================================  ===========================================
 
-The tile's survivor cannot be shown by any test. The magnitude of a 12-bit
-ratio times a scale of at most 63 is at most 129,024, below 2^17, so bit 17
-is always 0. Release 1.0's record lists no tile survivor.
+The tile's mutant at ``srq_quantizer.sv:49`` cannot be shown by any test.
+The magnitude of a 12-bit ratio times a scale of at most 63 is at most
+129,024, below 2^17, so bit 17 is always 0. The mutant check proves it
+equivalent and draws another (``mutants.csv`` of the CI run of commit
+74ea0c4: 30 of 30 caught, 2 proved equivalent, and 20 of 20 in control
+logic).
 
 With the 1.0 bench on the 1.1 RTL the same count was 54 s, its ahb run
 ending early at a failure, while the physical build ran on CPUs 0 to 11.

@@ -82,9 +82,9 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 | tile bench, 8 runs | pass on 1.1; LLR slices checked zero without `llr_valid` in every cycle; every run fails on the 1.0 RTL |
 | top bench, 10 runs | pass on 1.1; every tile slice of the LLR ports checked, `REVISION` reads 0x0101 (also in core reset), writes get ERROR; 9 of 10 runs fail on 1.0 |
 | four-state, both levels | FOURSTATE PASS on 1.1, FAIL on 1.0 (unknown LLR slices) |
-| mutants, tile / top | 29 of 30 and 20 of 20 in control logic at both levels |
+| mutants, tile / top | tile 30 of 30 and 20 of 20 in control logic; top 29 of 30 and 20 of 20 (CI run of 74ea0c4) |
 | coverage, tile / top | lines 100% and 98.9%, branches 100% and 96.8% |
-| `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit dedbfda, with an empty HOME (32 minutes, beside the ECO probes) |
+| `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit 74ea0c4, with an empty HOME (24 minutes, beside an ECO route) |
 | tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
 | tile ECO route | not finished: the first try stopped with DRT-1231 on an untouched scan input after 77 minutes on 3 threads, with 480 violations left after its second iteration; the retry was running when this commit was made |
 
@@ -126,8 +126,9 @@ Known for 1.1:
   mutant check reads the RTL without assertions. Keeping the spine stage
   whole in that check would kill it at the price of the spine stage's own
   mutants, and was not taken. The tile bench kills it.
-- A new tile survivor, `srq_quantizer.sv` bit 17 of the magnitude stuck at
-  0, cannot be shown: the magnitude is at most 129,024, below 2^17.
+- The tile's draw now holds `srq_quantizer.sv` bit 17 of the magnitude
+  stuck at 0, which the mutant check proves equivalent (the magnitude is at
+  most 129,024, below 2^17) and replaces.
 
 ## Status of release 1.0
 
