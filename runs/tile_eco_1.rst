@@ -81,15 +81,29 @@ probe_padding       a site kept clear beside each new cell, as the  216
                     1.0 top's ECO kept it
 ==================  ==============================================  ===============================
 
+A last probe ran the router over release 1.0's final tile unchanged, with
+no patch, no spare and no wire destroyed (11 threads). Its first pass read
+431 violations, all of them spacing on M1 and M2, about as many as the
+ECO's own first pass::
+
+  [INFO DRT-0199]   Number of violations = 431.
+  Viol/Layer          M1     M2
+  Metal Spacing      159    272
+
 Neither the spares' tie nets nor abutment is the main cause. The nets whose
 wires the patch destroyed are small (at most 9 pins, the port buffer's net
 of ``core_rst_n``), and the violations appear when the router's sweep
 reaches one band of the tile, between 20% and 30% of it, and grow little
 after. Their place is not read yet, because the router writes its report
 only at the end: ``flow/eco/route.tcl`` now asks for it after every
-iteration (``-drc_report_iter_step 1``). The next step is to read that
-report on a probe and to route the released database unchanged, to tell a
-fault of the patch from the router's view of 1.0's own wires.
+iteration (``-drc_report_iter_step 1``). Most of the violations are
+therefore in the router's view of 1.0's own final wires, which the kit's
+deck passed in tile_route_9, and the ECO adds about 200 shorts and
+end-of-line faults where the router then rips up nets that it was not given.
+The next step is to read the unchanged run's report for their place and
+kind (the final database was written after fill and Vt recovery, which the
+router did not see), and to keep the router from ripping up released nets
+over them.
 
 Not done
 --------

@@ -103,11 +103,13 @@ Known for 1.1:
 
 - The tile's ECO route met DRT-1231 as the top's had in 1.0; the retry that
   destroys the named net's wires as well got past the pin access. The
-  router's first pass leaves 653 violations, and their cause is not found:
-  a probe without spares and one with a site clear beside each new cell
-  gave as many (`runs/tile_eco_1.rst`). Until it is, the tile's ECO route
-  takes over an hour on three threads, which the release run's schedule
-  does not allow for.
+  router's first pass leaves 653 violations. A probe without spares and one
+  with a site clear beside each new cell gave as many, and the router run
+  over 1.0's final tile unchanged read 431, all M1 and M2 spacing, so most
+  are in the router's view of 1.0's own wires, which the deck passed
+  (`runs/tile_eco_1.rst`). Until that is mended, the tile's ECO route takes
+  over an hour on three threads, which the release run's schedule does not
+  allow for.
 - The 1.0 tile base took 133 minutes here, with other jobs on CPUs 8 to
   14, while 1.0's record has the top's synthesis ending 71 minutes after
   the start of its run, so the 7-hour budget of the release run has to be
