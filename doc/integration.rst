@@ -617,11 +617,11 @@ in ``flow/eco/spares.tcl``) on an even grid over the level's logic: the
 whole core of the tile, and at the top the spine between the two tile
 columns, as high as the top's own cells in it reach, clear of the SRAMs. A
 third of the spine's cells stand west of the SRAM column's east edge, so the
-spine is used whole. Each grid point takes one gate of each type and two tie
-cells. Every input is tied low by a ``TIELOx1_ASAP7_75t_R`` of its group, at
-most sixteen inputs to a tie cell, and every output is unconnected. Gates
+spine is used whole. Each grid point takes one gate of each type, and each
+gate a ``TIELOx1_ASAP7_75t_R`` of its own that abuts it in the same free
+stretch and holds all its inputs low; every output is unconnected. Gates
 are named ``spare_TYPE_N``, tie cells ``spare_tie_N`` and their nets
-``spare_low_N``. Cells and tie nets are dont_touch, the cells are locked one
+``spare_low_N``. Cells and tie nets are dont_touch, each pair is locked one
 site clear of any other cell, no cell of the released database moves, and no
 spare is a flip-flop. Each level gets one gate of each type per thousand
 logic cells of its region. The kit has no 2-to-1 multiplexer, so the AO22

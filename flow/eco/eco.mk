@@ -135,6 +135,23 @@ srq_top-release-views: $(SRQ_TOP_STAMP)/release-eco
 	done
 	test -s $(TOP_ECO_RESULTS)/6_final.v && test -s $(TOP_ECO_RESULTS)/6_final.spef
 
+# hold at SS, TT and FF and endpoints under 5 ps of the top, on its own
+# views: 1.0's final database with the 1.0 tile views, then 1.1's with the
+# 1.1 views, one session a corner
+.PHONY: srq_top-release-timing
+srq_top-release-timing: $(SRQ_TOP_STAMP)/release-eco
+	@mkdir -p build/scripts
+	@for corner in WC TC BC; do \
+	  $(SRQ_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/timing_report.tcl RUN_LOG_NAME_STEM=timing_1.0_$$corner \
+	    REPORT_CORNER=$$corner REPORT_ODB=$(CURDIR)/$(TOP_ECO_START)/6_final.odb REPORT_SPEF=$(CURDIR)/$(TOP_ECO_START)/6_final.spef \
+	    REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc > build/scripts/eco_timing_top_1.0_$$corner.txt 2>&1 || exit 1; \
+	  grep "^timing\|^llr ports" build/scripts/eco_timing_top_1.0_$$corner.txt | sed "s/^/1.0: /"; \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/timing_report.tcl RUN_LOG_NAME_STEM=timing_1.1_$$corner \
+	    REPORT_CORNER=$$corner REPORT_ODB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(CURDIR)/constraints/srq_top.func.sdc > build/scripts/eco_timing_top_1.1_$$corner.txt 2>&1 || exit 1; \
+	  grep "^timing\|^llr ports" build/scripts/eco_timing_top_1.1_$$corner.txt | sed "s/^/1.1: /"; \
+	done
+
 # Vt mix and TT leakage of each level, released (1.0) against 1.1
 RELEASE_VT = $(RELEASE_DIR)/vt
 .PHONY: release-vt-mix

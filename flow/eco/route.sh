@@ -12,7 +12,8 @@ rm -f "$retry_log"
 start=$(date +%s)
 
 # Each try is a session of its own on the placed ECO database. A try that
-# stops with DRT-1231 hands its lines to the next, which routes the nets that
+# stops with DRT-1231, or ends with violations beside released nets
+# (ECO-RETRY lines), hands its lines to the next, which routes the nets that
 # they name as well. When the tries run out, every signal net is routed
 # along its global route.
 for try in $(seq 1 "$tries"); do
@@ -26,12 +27,12 @@ for try in $(seq 1 "$tries"); do
     echo "eco route: try $try routed in $(( $(date +%s) - start )) s"
     exit 0
   fi
-  if ! grep -q "DRT-1231" "$log"; then
+  if ! grep -q "DRT-1231\|^ECO-RETRY " "$log"; then
     tail -n 20 "$log"
-    echo "eco route: try $try failed without DRT-1231"
+    echo "eco route: try $try failed without naming a net"
     exit 1
   fi
-  grep "DRT-1231" "$log" | tee -a "$retry_log"
+  grep "DRT-1231\|^ECO-RETRY " "$log" | tee -a "$retry_log"
 done
 
 log="$log_dir/eco_route_all.log"

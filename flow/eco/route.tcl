@@ -51,8 +51,92 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   utl::info FLW 969 "ECO route: [dict size $nets] nets named by the router's stops, wires of $destroyed destroyed"
 }
 
+# The router reroutes every regular net that has a global route, and 1.0's
+# final database keeps the guides of all of them: on 1.0's unchanged tile its
+# first pass then read 431 spacing violations in released wires
+# (runs/tile_eco_1.rst). Outside the route of every net, each net that still
+# has its wires is held: its shapes become special wiring, which the router
+# takes as fixed, its wire is set aside, and after the route the wire is put
+# back and the special wiring removed. Only the nets without wires are routed
+# (in the route of every signal net, the clock nets are held).
+set held {}
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set shapes 0
+set routed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend routed [$net getName]
+    }
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  lappend held [list $net $wire]
+}
+foreach name $routed { puts "eco route: $name" }
+utl::info FLW 973 "ECO route: [llength $routed] nets to route; [llength $held] routed nets held\
+ as fixed special wiring ($shapes shapes)"
+
+# With the released wires held, what the router cannot mend in its first
+# passes stays (probe tile_eco_2: 17 violations from the third iteration on),
+# so a try ends after eight iterations and hands the held nets beside them to
+# the next. The route of every signal net runs the flow's full count.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+} else {
+  set end_iteration 8
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $end_iteration -verbose 1
+
+# Violations that the route leaves against held nets end the try: the next
+# try destroys those nets' wires as well and routes them with the rest.
+set held_names [dict create]
+foreach entry $held { dict set held_names [[lindex $entry 0] getName] 1 }
+set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set named [dict create]
+foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $report]] {
+  if {[dict exists $held_names $name]} { dict set named $name 1 }
+}
+close $report
+if {[dict size $named]} {
+  foreach name [dict keys $named] { puts "ECO-RETRY $name" }
+  utl::error FLW 975 "ECO route: violations left beside [dict size $named] held nets, which the next try routes"
+}
+
+# the held nets get their own wires back
+foreach entry $held {
+  lassign $entry net wire
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  $wire attach $net
+}
+if {[llength $held]} {
+  utl::info FLW 974 "ECO route: [llength $held] held nets given back their 1.0 wires"
+}
 
 write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 

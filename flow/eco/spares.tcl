@@ -116,12 +116,15 @@ proc spare_free_sites {block} {
 }
 
 # nearest free site
-proc spare_place {inst sites_name x y} {
+proc spare_place {inst sites_name x y {partner ""}} {
   upvar 1 $sites_name sites
   set ys [dict get $sites ys]
   set height [dict get $sites height]
   set pitch [dict get $sites width]
   set width [[$inst getMaster] getWidth]
+  if {$partner ne ""} {
+    set width [expr {$width + [[$partner getMaster] getWidth]}]
+  }
   set best ""
   set best_distance inf
 
@@ -171,6 +174,11 @@ proc spare_place {inst sites_name x y} {
   $inst setOrient [dict get $sites orients $level]
   $inst setLocation $at $level
   $inst setPlacementStatus PLACED
+  if {$partner ne ""} {
+    $partner setOrient [dict get $sites orients $level]
+    $partner setLocation [expr {$at + [[$inst getMaster] getWidth]}] $level
+    $partner setPlacementStatus PLACED
+  }
 }
 
 # Spare gates in free sites, so that later fixes can be made in metal alone:
@@ -180,8 +188,8 @@ proc spare_place {inst sites_name x y} {
 # puts COUNT gates of each type (0: one per thousand logic cells of the
 # region) on an even grid over REGION ({x0 y0 x1 y1} in um; empty: the core
 # of a block without tiles, the spine between the tile columns at the top).
-# Each grid point takes one gate of every type and the tie cells that hold
-# their inputs low; outputs stay unconnected. Nothing placed moves: the spares
+# Each grid point takes one gate of every type, each with a tie cell beside
+# it that holds its inputs low; outputs stay unconnected. Nothing placed moves: the spares
 # go only into free sites, clear of macros, halos and blockages and one site
 # clear of any other cell so that pins beside them keep their access points,
 # and are locked there. Fill cells count as placed cells, so they are removed
@@ -261,7 +269,6 @@ proc add_spare_cells {{count 0} {region {}}} {
 
   # spare groups
   set sites [spare_free_sites $block]
-  set tie_fanout 16
 
   # numbering after earlier spares
   set numbers [dict create tie 0]
@@ -276,35 +283,25 @@ proc add_spare_cells {{count 0} {region {}}} {
   set tie_nets {}
   foreach point $points {
     lassign $point x y
-    set tie_net ""
-    set loads 0
     dict for {type name} $types {
       set number [expr {[dict exists $numbers $type] ? [dict get $numbers $type] : 0}]
       dict set numbers $type [expr {$number + 1}]
       set inst [odb::dbInst_create $block [$db findMaster $name] spare_${type}_$number]
-      spare_place $inst sites $x $y
-      lappend spares $inst
 
-      # inputs to a tie cell
-      # A gate's inputs share one tie cell, which holds up to sixteen.
-      set inputs {}
+      # A gate's inputs go to a tie cell of its own, which abuts it, so that
+      # each tie net stays inside the pair's free stretch. Ties shared by a
+      # group ran through the released wires between the group's gates, and
+      # the router could not reach their pins there (probe tile_eco_2).
+      set tie_number [dict get $numbers tie]
+      dict set numbers tie [expr {$tie_number + 1}]
+      set tie [odb::dbInst_create $block $tie_master spare_tie_$tie_number]
+      spare_place $inst sites $x $y $tie
+      lappend spares $inst $tie
+      set tie_net [odb::dbNet_create $block spare_low_$tie_number]
+      [$tie findITerm L] connect $tie_net
+      lappend tie_nets $tie_net
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { lappend inputs $iterm }
-      }
-      if {$tie_net eq "" || $loads + [llength $inputs] > $tie_fanout} {
-        set tie_number [dict get $numbers tie]
-        dict set numbers tie [expr {$tie_number + 1}]
-        set tie [odb::dbInst_create $block $tie_master spare_tie_$tie_number]
-        spare_place $tie sites $x $y
-        lappend spares $tie
-        set tie_net [odb::dbNet_create $block spare_low_$tie_number]
-        [$tie findITerm L] connect $tie_net
-        lappend tie_nets $tie_net
-        set loads 0
-      }
-      foreach iterm $inputs {
-        $iterm connect $tie_net
-        incr loads
+        if {[$iterm isInputSignal]} { $iterm connect $tie_net }
       }
     }
   }
