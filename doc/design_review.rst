@@ -344,7 +344,14 @@ Faults and fixes
      - high
      - ``flow/eco/route.sh`` retries in a new session with the nets that the
        stop names routed again too, and only after three tries routes every
-       signal net along its global route.
+       signal net along its global route. The released database keeps the
+       guides of every net, so the router rerouted the whole block and met
+       hundreds of violations in released wires (probes tile_eco_1 and
+       tile_eco_2). ``flow/eco/route.tcl`` therefore holds every net that
+       keeps its wires as fixed special wiring during the route and gives it
+       its wire back after, and a try that ends with violations beside held
+       nets names them for the next try as well. Spare gates are placed
+       where few released M1 and M2 wires cross them.
      - the ECO route's log (tries, nets rerouted, time) in the run records
    * - ECO-4
      - The frozen exception list left out the cells that the ECO removes and

@@ -79,3 +79,21 @@ net whose M2 wire crosses the spare's pins. It was stopped in its sixth
 iteration, since the held nets would not move, and for the memory that the
 top's detailed route beside it needed. A try now ends after eight
 iterations, and the retry routes the held nets that the violations name.
+
+Spare gates are now placed where few released wires cross them: each M1 or
+M2 wire across a candidate's span costs twelve rows of distance. On 1.0's
+tile this took the wires across the 800 spare cells from 1,515 to 176, and
+the cells with none from 181 to 632. The next ``make tile-eco`` read 55
+violations after iteration 0 (7 min 14 s), 7 after iteration 1 (9 min) and 2
+from iteration 4 on, both beside one held net (``_24281_``), and then
+crashed as the router wrote its access points back::
+
+  Signal 11 received
+   2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+   3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+1.0's route had stored a preferred access point on all 132,690 pins of the
+tile, and the router computes none for the held pins. With every stored
+preferred access point cleared before the route, the same route (stopped
+after iteration 1) returned without a crash. ``flow/eco/route.tcl`` clears
+them.

@@ -96,6 +96,15 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend held [list $net $wire]
 }
+# The router writes its access points back at the end, and a preferred
+# access point that 1.0's route stored on a held pin made it crash there
+# (dbITerm::setAccessPoint, probe tile_eco_2): every stored preferred
+# access point is cleared first, and the router's new ones replace them.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]]} { $iterm clearPrefAccessPoints }
+  }
+}
 foreach name $routed { puts "eco route: $name" }
 utl::info FLW 973 "ECO route: [llength $routed] nets to route; [llength $held] routed nets held\
  as fixed special wiring ($shapes shapes)"

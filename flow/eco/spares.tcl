@@ -112,7 +112,48 @@ proc spare_free_sites {block} {
     }
     dict set gaps $y $free
   }
-  return [dict create ys $ys gaps $gaps orients $orients height $height width $width]
+
+  # released M1 and M2 wires across each row
+  # A spare's pins are M1 and are reached from M2. Where the released M2
+  # wires fill the tracks over a pin, the router cannot reach it without
+  # moving them (probe tile_eco_2), so spare_place weighs every wire that
+  # crosses a candidate's span.
+  set wires [dict create]
+  set tech [[$block getDataBase] getTech]
+  set low_layers [list [$tech findLayer M1] [$tech findLayer M2]]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [$shape getTechLayer] ni $low_layers} continue
+        set y0 [$shape yMin]
+        set y1 [$shape yMax]
+        set last [expr {($y1 - 1 - $first) / $height}]
+        for {set row [expr {max(0, ($y0 - $first) / $height)}]} {$row <= $last} {incr row} {
+          set y [expr {$first + $row * $height}]
+          if {[dict exists $levels $y]} { dict lappend wires $y [list [$shape xMin] [$shape xMax]] }
+        }
+      }
+    }
+  }
+  return [dict create ys $ys gaps $gaps orients $orients height $height width $width wires $wires]
+}
+
+# released M1 and M2 wires that cross x0 to x1 in the row at level
+proc spare_crossings {sites level x0 x1} {
+  if {![dict exists $sites wires $level]} { return 0 }
+  set count 0
+  foreach span [dict get $sites wires $level] {
+    if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} { incr count }
+  }
+  return $count
 }
 
 # nearest free site
@@ -147,12 +188,22 @@ proc spare_place {inst sites_name x y {partner ""}} {
         set low [expr {$x0 + $pitch}]
         set high [expr {$x1 - $pitch - $width}]
         if {$high >= $low} {
+          # Each released wire across the span costs as much as twelve rows
+          # of distance, and the stretch is tried up to sixteen sites each
+          # way: on 1.0's tile this took the M1 and M2 wires across the 800
+          # spare cells from 1,515 to 176, and left 632 cells with none.
           set wanted [expr {min(max($x - $width / 2, $low), $high)}]
-          set at [expr {min($low + round(double($wanted - $low) / $pitch) * $pitch, $high)}]
-          set distance [expr {abs($at + $width / 2 - $x) + $dy}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $level $index $at]
+          set centre [expr {min($low + round(double($wanted - $low) / $pitch) * $pitch, $high)}]
+          for {set shift -16} {$shift <= 16} {incr shift} {
+            set at [expr {$centre + $shift * $pitch}]
+            if {$at < $low || $at > $high} continue
+            set distance [expr {abs($at + $width / 2 - $x) + $dy}]
+            if {$distance >= $best_distance} continue
+            set distance [expr {$distance + 12 * $height * [spare_crossings $sites $level $at [expr {$at + $width}]]}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $level $index $at]
+            }
           }
         }
         incr index
