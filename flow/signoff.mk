@@ -79,7 +79,8 @@ signoff-top:
 # hand-off and the checks follow (flow/release_run.sh, which records each
 # step's time and peak memory in build/release_1.1/schedule.txt). The target
 # fails if any step or check does.
-RELEASE_CHECKS = signoff-top flat-timing scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top fourstate release-vt-mix
+RELEASE_CHECKS = signoff-top flat-timing scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top fourstate release-vt-mix \
+  release-spares tile-eco-timing srq_top-release-timing
 SIGNOFF_JOBS ?= 3
 
 signoff:

@@ -152,6 +152,21 @@ srq_top-release-timing: $(SRQ_TOP_STAMP)/release-eco
 	  grep "^timing\|^llr ports" build/scripts/eco_timing_top_1.1_$$corner.txt | sed "s/^/1.1: /"; \
 	done
 
+# spare gates of each level's final database: count and the farthest logic
+# cell from a spare of each type; at the top over the spine, the region that
+# the ECO's patch session printed with its spares
+.PHONY: release-spares
+release-spares:
+	@mkdir -p $(RELEASE_DIR)
+	taskset -c $(TILE_ECO_CPUS) openroad -exit -no_init -python scripts/spare_cells.py \
+	  --odb $(TILE_ECO_RESULTS)/6_final.odb > $(RELEASE_DIR)/spares_srq_tile.txt || { cat $(RELEASE_DIR)/spares_srq_tile.txt; exit 1; }
+	cat $(RELEASE_DIR)/spares_srq_tile.txt
+	region=$$(sed -n 's/^spare cells:.*of the region (\([-0-9. ]*\) um).*/\1/p' $(TOP_ECO_LOGS)/6_eco_patch.log | tail -n 1); \
+	test -n "$$region" || { echo "no spare region in $(TOP_ECO_LOGS)/6_eco_patch.log"; exit 1; }; \
+	taskset -c $(TILE_ECO_CPUS) openroad -exit -no_init -python scripts/spare_cells.py \
+	  --odb $(TOP_ECO_RESULTS)/6_final.odb --region $$region > $(RELEASE_DIR)/spares_srq_top.txt || { cat $(RELEASE_DIR)/spares_srq_top.txt; exit 1; }
+	cat $(RELEASE_DIR)/spares_srq_top.txt
+
 # Vt mix and TT leakage of each level, released (1.0) against 1.1
 RELEASE_VT = $(RELEASE_DIR)/vt
 .PHONY: release-vt-mix

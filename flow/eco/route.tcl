@@ -110,13 +110,15 @@ utl::info FLW 973 "ECO route: [llength $routed] nets to route; [llength $held] r
  as fixed special wiring ($shapes shapes)"
 
 # With the released wires held, what the router cannot mend in its first
-# passes stays (probe tile_eco_2: 17 violations from the third iteration on),
-# so a try ends after eight iterations and hands the held nets beside them to
-# the next. The route of every signal net runs the flow's full count.
+# passes stays (probe tile_eco_2: 17 violations from the third iteration on;
+# on the tile, 55, 7, 3, 3, 2, 2 and 2 in iterations 0 to 6, the later ones
+# 1 to 2 minutes each), so a try ends after iteration 3 and hands the held
+# nets beside what is left to the next. The route of every signal net runs
+# the flow's full count.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
 } else {
-  set end_iteration 8
+  set end_iteration 3
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $end_iteration -verbose 1
