@@ -381,3 +381,8 @@ byte) and ``srq_top_route_8.png`` its routed layouts.
 (``tile_eco_1.rst``), on the tile of a 1.0 base rebuilt in the same build
 folder. The bench results of the 1.1 sources are in
 ``release_1.1_bench.rst``.
+
+``tile_eco_2`` (``tile_eco_2.rst``) found why the ECO's router rerouted the
+whole tile and gave the stage its held route. ``top_route_9``
+(``top_route_9.rst``) is the top's 1.0 base rebuilt in this build folder as
+the start of its 1.1 ECO; it did not repeat ``top_route_8``.

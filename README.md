@@ -86,34 +86,40 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 | coverage, tile / top | lines 100% and 98.9%, branches 100% and 96.8% |
 | `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit 74ea0c4, with an empty HOME (24 minutes, beside an ECO route) |
 | tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
-| tile ECO route | not finished: the first try stopped with DRT-1231 on an untouched scan input after 77 minutes on 3 threads, with 480 violations left after its second iteration; the retry was running when this commit was made |
+| tile ECO route | the router now reroutes only the patch's and the spares' nets: every released net is held as fixed special wiring during the route and gets its own wire back after it. In `make tile-eco` of 391337c's scripts, try 1 read 55 violations after iteration 0, 3 after iteration 3, beside 3 released nets; try 2, which routed those three as well, ended with 0 after iteration 1 (about 20 minutes a try on 3 threads; `runs/tile_eco_2.rst`) |
+| top base | the 1.0 stages of the top rebuilt here did not repeat release 1.0: they part from top_route_8 from placement on, and 1.0's ECO stage on them leaves setup at -29.27 ps where 1.0 had -0.36 ps (`runs/top_route_9.rst`); the cause is not found |
 
-Not done: the release run (`make signoff` of 1.1), the top's ECO on a
-database, the 1.1 views, hand-off and sign-off at both levels, the frozen
-check, gate-level simulation of the new benches, the measurement of the
-spare gates on a final database, and the new hand-off GDS check on 1.0's own
-top GDS (it refuses the doubled cells of a merge on small layouts in CI and
-on a two-tile merge of 1.0's real tile GDS). The tile's `[frozen]` table excepts the
-ECO's `eco_*` and `spare_*` cells, the fill and the ten inverters that probe
-tile_eco_1 swept; the top's excepts the first three only, and the cells that
-its patch sweeps, which the stage writes to `eco_cells.txt`, still have to
-be listed.
+Not done: the release run (`make signoff` of 1.1); the top's 1.1 ECO, which
+would start from a base that does not match release 1.0; the 1.1 views,
+hand-off and sign-off at both levels, and with them the frozen check,
+gate-level simulation of the new benches on the final netlists, the before
+and after timing of fix 2, and the measurement of the spare gates on a final
+database. The tile's ECO stage was being run again from the start when this
+commit was made, after a session of it had read its own script while that
+was edited and stopped on the edit. The new hand-off GDS check has not run
+on 1.0's own top GDS (it refuses the doubled cells of a merge on small
+layouts in CI and on a two-tile merge of 1.0's real tile GDS). The tile's
+`[frozen]` table excepts the ECO's `eco_*` and `spare_*` cells, the fill and
+the ten inverters that the patch sweeps; the top's excepts the first three
+only, and the cells that its patch sweeps, which the stage writes to
+`eco_cells.txt`, still have to be listed.
 
 Known for 1.1:
 
-- The tile's ECO route met DRT-1231 as the top's had in 1.0; the retry that
-  destroys the named net's wires as well got past the pin access. The
-  router's first pass leaves 653 violations. A probe without spares and one
-  with a site clear beside each new cell gave as many, and the router run
-  over 1.0's final tile unchanged read 431, all M1 and M2 spacing, so most
-  are in the router's view of 1.0's own wires, which the deck passed
-  (`runs/tile_eco_1.rst`). Until that is mended, the tile's ECO route takes
-  over an hour on three threads, which the release run's schedule does not
-  allow for.
-- The 1.0 tile base took 133 minutes here, with other jobs on CPUs 8 to
-  14, while 1.0's record has the top's synthesis ending 71 minutes after
-  the start of its run, so the 7-hour budget of the release run has to be
-  measured again.
+- The released databases keep every net's global route, so a plain
+  detailed route after the patch rerouted the whole tile (431 spacing
+  violations in released wires on 1.0's unchanged tile, `runs/tile_eco_1.rst`).
+  Holding the released nets as special wiring mends that, but the router
+  then cannot move them, and spare gates whose pins lie under released M2
+  wires were unreachable; the spares are now placed where few released M1
+  and M2 wires cross them, each with its own tie cell, and a try that ends
+  with violations beside held nets hands them to the next try. The
+  router's access-point write-back crashed on held pins until their stored
+  preferred access points were cleared (`runs/tile_eco_2.rst`).
+- The 7-hour budget of the release run is not met on this machine as
+  measured: the top's detailed route alone took 112 minutes here against
+  59.6 in top_route_8, with the tile's ECO beside it, and the tile's ECO
+  route has to wait for memory while the top's 36.2 GB route runs.
 - Hold at FF of 1.0 (+0.07 ps after its swaps, set to keep 5 ps): after
   the 1.0 ECO route and its setup swaps the path read -4.0 ps, the hold
   swaps could only slow cells that have a slower twin, and the setup swaps
@@ -216,7 +222,8 @@ committed.
 | `make release-tile-synth`, `release-top-synth` | each level's 1.1 RTL synthesized alone with its 1.0 settings (`files.synth` of the 1.1 sign-off) |
 | `make tile-eco tile-eco-views` | the 1.1 ECO on the tile's released final database (`flow/eco`), as the `release_1.1` variant, and its views |
 | `make srq_top-release-eco srq_top-release-views` | the same on the top's released database (1.0's ECO result), with the 1.1 tile's views and GDS |
-| `make tile-eco-timing`, `release-vt-mix` | hold at SS, TT and FF, endpoints under 5 ps and LLR port slack before and after the tile's ECO; Vt mix and TT leakage of both levels, 1.0 against 1.1 |
+| `make tile-eco-timing`, `srq_top-release-timing`, `release-vt-mix` | hold at SS, TT and FF, endpoints under 5 ps and LLR port slack before and after each level's ECO, one session a corner; Vt mix and TT leakage of both levels, 1.0 against 1.1 |
+| `make release-spares` | count of each level's spare gates and the farthest logic cell from a spare of each type, on the final databases (`scripts/spare_cells.py`; at the top over the spine), failing on a spare that is not tied, dont_touch, RVT or placed |
 | `make handoff` | each level's GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and one stand-alone SDC a mode under `build/handoff/` (release 1.1's files), checked by `scripts/check_handoff.py`, which also refuses a GDS with a cell defined or drawn twice |
 | `make tile-vt-mix` | the tile's Vt mix and TT leakage before and after recovery, held to the limits |
 
