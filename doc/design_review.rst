@@ -351,7 +351,10 @@ Faults and fixes
        keeps its wires as fixed special wiring during the route and gives it
        its wire back after, and a try that ends with violations beside held
        nets names them for the next try as well. Spare gates are placed
-       where few released M1 and M2 wires cross them.
+       where few released M1 and M2 wires cross them. Open: the router did
+       not keep its new wires clear of the held special wiring, and
+       sign-off found 2 shorts and 57 spacing faults between them (probe
+       tile_eco_3).
      - the ECO route's log (tries, nets rerouted, time) in the run records
    * - ECO-4
      - The frozen exception list left out the cells that the ECO removes and

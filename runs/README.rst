@@ -386,3 +386,6 @@ folder. The bench results of the 1.1 sources are in
 whole tile and gave the stage its held route. ``top_route_9``
 (``top_route_9.rst``) is the top's 1.0 base rebuilt in this build folder as
 the start of its 1.1 ECO; it did not repeat ``top_route_8``.
+``tile_eco_3`` (``tile_eco_3.rst``) is the tile's ECO stage run to GDS and
+views with that route, and a sign-off of its results, which failed on two
+shorts between the new wires and the held ones.

@@ -10,13 +10,13 @@ gds = "build/srq_tile/results/asap7/srq_tile/release_1.1/6_final.gds"
 
 # The ECO keeps 1.0's outline, pins, pin order, clock tree and placement.
 # The cells that it adds, removes, resizes or moves are written by name to
-# runs/eco_srq_tile_cells.txt by the ECO stage, and are listed here.
+# eco_cells.txt beside the ECO's database; the placement check counts only
+# start cells that move or are removed, which are listed here.
 [frozen]
 start = "build/srq_tile/results/asap7/srq_tile/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["eco_*", "spare_*", "FILLER_*",
-          "_55919_", "_55920_", "_55953_", "_55954_", "_55955_", "_59587_", "_59588_", "_61885_", "_62200_", "_62201_"]
-reason = "eco_* are the patch's gates and the repair buffers of its paths and spare_* the spare gates, all in free sites; fill is taken out and placed again around them; the ten inverters that fed the old LLR and clock-gate enable nets are swept by the patch (probe tile_eco_1)"
+except = ["_55919_", "_55920_", "_55953_", "_55954_", "_55955_", "_59587_", "_59588_", "_61885_", "_62200_", "_62201_"]
+reason = "the ten inverters that fed the old LLR and clock-gate enable nets, which the patch sweeps (eco_cells.txt of the ECO stage); added cells, the patch's, its repair buffers and the spares, move no start cell and need no entry"
 
 [[mode]]
 name = "func"

@@ -21,12 +21,12 @@ gds = "build/srq_top/results/asap7/srq_top/release_1.1/6_final.gds"
 # Release 1.1: the ECO on release 1.0's final top (flow/eco). It keeps 1.0's
 # outline, pins, pin order, clock tree and placement but for the cells that
 # it adds, removes, resizes or moves, which the ECO stage writes by name to
-# runs/eco_srq_top_cells.txt.
+# eco_cells.txt beside its database.
 [frozen]
 start = "build/srq_top/results/asap7/srq_top/eco/6_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["eco_*", "spare_*", "FILLER_*"]
-reason = "eco_* are the patch's gates and the repair buffers of its paths and spare_* the spare gates, all in free sites; fill is taken out and placed again around them; the gates that the patch sweeps are still to be listed from the ECO's eco_cells.txt"
+except = ["eco_*"]
+reason = "placeholder until the top's ECO has run: the gates that its patch sweeps are to be listed by name from its eco_cells.txt (the tile's check fails an entry that matches no change, so added cells get none)"
 
 # The scan ports carry data only in shift. In func the chain inputs get a
 # tenth of their chain's period outside, the chain outputs a fiftieth, since

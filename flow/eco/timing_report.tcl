@@ -26,9 +26,14 @@ set llr [get_ports llr_*]
 puts "timing $corner: setup [ps [sta::format_time [sta::worst_slack_cmd max] 3]] ps,\
  hold [ps [sta::format_time [sta::worst_slack_cmd min] 3]] ps,\
  hold endpoints under 5 ps $under"
-set setup_path [lindex [find_timing_paths -path_delay max -to $llr] 0]
-set hold_path [lindex [find_timing_paths -path_delay min -to $llr] 0]
-puts "llr ports $corner: setup [ps [get_property $setup_path slack]] ps at\
- [get_full_name [get_property $setup_path endpoint]], hold [ps [get_property $hold_path slack]] ps at\
- [get_full_name [get_property $hold_path endpoint]]"
+# A search frees the path ends of the one before it, so each path's figures
+# are read before the next search.
+proc llr_worst {ports delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $ports] 0]
+  if {$path eq ""} { return "none" }
+  return "[ps [get_property $path slack]] ps at [get_full_name [get_property $path endpoint]]"
+}
+set setup_text [llr_worst $llr max]
+set hold_text [llr_worst $llr min]
+puts "llr ports $corner: setup $setup_text, hold $hold_text"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end

@@ -86,23 +86,22 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 | coverage, tile / top | lines 100% and 98.9%, branches 100% and 96.8% |
 | `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit 74ea0c4, with an empty HOME (24 minutes, beside an ECO route) |
 | tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
-| tile ECO route | the router now reroutes only the patch's and the spares' nets: every released net is held as fixed special wiring during the route and gets its own wire back after it. In `make tile-eco` of 391337c's scripts, try 1 read 55 violations after iteration 0, 3 after iteration 3, beside 3 released nets; try 2, which routed those three as well, ended with 0 after iteration 1 (about 20 minutes a try on 3 threads; `runs/tile_eco_2.rst`) |
+| tile ECO route | the router reroutes only the patch's and the spares' nets: every released net is held as fixed special wiring during the route and gets its own wire back after it. `make tile-eco tile-eco-views` (probe tile_eco_3, scripts of 391337c) ran in 53 minutes on 3 threads: try 1 left 3 violations beside 3 released nets, try 2 routed those too and ended with none; setup +14.69 ps and hold +12.69 ps after 9 cells were made faster (`runs/tile_eco_2.rst`, `runs/tile_eco_3.rst`) |
+| tile sign-off (probe) | **fails**: `lvs` finds 2 M2 shorts between spare tie nets and released nets, and sign-off's routing check 57 spacing faults of the same kind, all where the router laid new wires against the held special wiring without keeping them clear; `frozen` failed on exception patterns that match no change, since corrected. Placement, size, design, equivalence and RTL comparison with the 1.1 RTL, the bench, parasitics, electrical and slack at every corner pass (`runs/tile_eco_3.rst`) |
 | top base | the 1.0 stages of the top rebuilt here did not repeat release 1.0: they part from top_route_8 from placement on, and 1.0's ECO stage on them leaves setup at -29.27 ps where 1.0 had -0.36 ps (`runs/top_route_9.rst`); the cause is not found |
 
 Not done: the release run (`make signoff` of 1.1); the top's 1.1 ECO, which
-would start from a base that does not match release 1.0; the 1.1 views,
-hand-off and sign-off at both levels, and with them the frozen check,
-gate-level simulation of the new benches on the final netlists, the before
-and after timing of fix 2, and the measurement of the spare gates on a final
-database. The tile's ECO stage was being run again from the start when this
-commit was made, after a session of it had read its own script while that
-was edited and stopped on the edit. The new hand-off GDS check has not run
+would start from a base that does not match release 1.0; a tile route that
+sign-off accepts (the held route needs its new wires checked against the
+released ones as regular wires); the top's views, hand-off and sign-off,
+and with them the top's frozen check and flat timing on the 1.1 tile; the
+before and after timing of fix 2 at the top; the measurement of the spare
+gates on a final database. The new hand-off GDS check has not run
 on 1.0's own top GDS (it refuses the doubled cells of a merge on small
 layouts in CI and on a two-tile merge of 1.0's real tile GDS). The tile's
-`[frozen]` table excepts the ECO's `eco_*` and `spare_*` cells, the fill and
-the ten inverters that the patch sweeps; the top's excepts the first three
-only, and the cells that its patch sweeps, which the stage writes to
-`eco_cells.txt`, still have to be listed.
+`[frozen]` table excepts the ten inverters that the patch sweeps, the only
+start cells that leave; the top's holds a placeholder until its ECO has
+run and written the cells that it sweeps to `eco_cells.txt`.
 
 Known for 1.1:
 
@@ -110,8 +109,9 @@ Known for 1.1:
   detailed route after the patch rerouted the whole tile (431 spacing
   violations in released wires on 1.0's unchanged tile, `runs/tile_eco_1.rst`).
   Holding the released nets as special wiring mends that, but the router
-  then cannot move them, and spare gates whose pins lie under released M2
-  wires were unreachable; the spares are now placed where few released M1
+  then cannot move them and, as sign-off showed, does not keep its new
+  wires clear of them either (tile_eco_3); spare gates whose pins lie under
+  released M2 wires were unreachable; the spares are now placed where few released M1
   and M2 wires cross them, each with its own tie cell, and a try that ends
   with violations beside held nets hands them to the next try. The
   router's access-point write-back crashed on held pins until their stored
