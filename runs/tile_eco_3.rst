@@ -29,6 +29,9 @@ swaps, fill            1 min            every signal net routed, no router viola
 report, GDS, views     13 min           views at WC, TC and BC, one session each
 =====================  ===============  ==================================================
 
+``srq_tile_eco_3.png`` is the routed 1.1 tile (``flow/lib/save_image.tcl``
+on its ``6_final.odb``).
+
 An earlier run of the same stage stopped after try 2 had routed: its
 route script was edited while its session read it line by line, and the
 session met the edit (``extra characters after close-quote``). This run
@@ -75,3 +78,38 @@ violation. Holding the released nets as special wiring is therefore not a
 sound route for the ECO as it stands: its result must be checked with the
 released nets regular again, or the new nets routed against the released
 ones as regular wires.
+
+Timing before and after
+-----------------------
+
+``make tile-eco-timing``: 1.0's final tile with its own SPEF against the
+1.1 ECO's with the route's, one session a corner, functional mode (flow's
+OpenSTA, not sign-off)::
+
+  base: timing WC: setup 14.96 ps, hold 33.24 ps, hold endpoints under 5 ps 0
+  release_1.1: timing WC: setup 14.69 ps, hold 32.38 ps, hold endpoints under 5 ps 0
+  base: timing TC: setup 149.48 ps, hold 23.17 ps, hold endpoints under 5 ps 0
+  release_1.1: timing TC: setup 153.01 ps, hold 23.83 ps, hold endpoints under 5 ps 0
+  base: timing BC: setup 227.89 ps, hold 12.62 ps, hold endpoints under 5 ps 0
+  release_1.1: timing BC: setup 229.86 ps, hold 12.69 ps, hold endpoints under 5 ps 0
+  base: llr ports WC: setup 92.99 ps at llr_excited[1], hold 226.23 ps at llr_excited[3]
+  release_1.1: llr ports WC: setup 92.14 ps at llr_excited[1], hold 226.91 ps at llr_excited[3]
+
+No endpoint is under 5 ps of hold at any corner before or after. The worst
+hold at SS fell by 0.86 ps (to 32.38 ps); at TT and FF it rose. Only the
+worst path of each corner is compared here, not every path. The LLR ports'
+setup slack at SS moved from 92.99 to 92.14 ps, so the stage-13 change
+left the ports' output paths as they were (ECO-1). The first run of the
+target crashed in OpenSTA reading a path after the next search had freed
+it; ``flow/eco/timing_report.tcl`` now reads each path's figures first.
+
+A check inside the stage
+------------------------
+
+``drt::check_drc`` over the whole routed ECO database, as read from the
+stage's ``6_eco_routed.odb`` (397 s on 3 threads), named the same 2 shorts
+but 374 violations in all, 241 of them end-of-line keep-out and most in
+released wires alone, where sign-off's routing check, which reads the wires
+back from DEF and checks the die in tiles, named 59. A check in the ECO
+stage that retries on what it finds would have to check as sign-off does;
+it is not written yet.
