@@ -29,6 +29,8 @@ ECO: swaps                                126 + 1 cells faster, 3 back;       20
 ECO: clock-pin step                       setup -29.27 ps                     setup -0.36 ps
 ECO: slew and hold repair to 15 ps        1,086 hold buffers; setup           281 hold buffers; hold +15.00 ps
                                           -29.27 ps, hold -7.00 ps
+ECO route and swaps after it              501 + 15 cells faster, 16 back;     147 + 3 cells faster, 1 back;
+                                          setup -25.93 ps, hold +0.45 ps      setup +7.34 ps, hold +0.07 ps
 ========================================  ==================================  ==============================
 
 The clock-tree stage repeats itself here: its stopped first run and the
