@@ -40,7 +40,10 @@ started again from the patch.
 Sign-off
 --------
 
-``signoff run signoff/srq_tile.toml`` on these results (excerpt)::
+``signoff run signoff/srq_tile.toml`` on these results ended with
+``SIGNOFF FAIL srq_tile (not signed off): 26 passed; failed: frozen,
+routing, drc, lvs`` (whole output in ``signoff_srq_tile_eco_3.txt``).
+Excerpt::
 
   PASS  placement    4 of 4 items passed, 45 s
   PASS  size         2 of 2 items passed, 99 s
@@ -54,6 +57,16 @@ Sign-off
           fail shorts: 2 shorts: _00817_ to spare_low_38, _02310_ to spare_low_388
   PASS  bench        11 of 11 items passed, 467 s
   PASS  rtl          5 of 5 items passed, 468 s
+
+The routing check found 9 corner-spacing faults on M2, 7 on M3 and the 2
+M2 shorts, each between a released net and a net that the ECO routed
+(spare tie nets, ``eco_net_1``, ``eco_net_8``, the port net ``net4``), and
+the kit's deck 2 M2 and 3 M3 corner-to-corner spacing faults in the
+windows that it drew. Gate-level simulation of the 1.1 benches on the
+synthesized and the final netlist (16 of 16), the mutant check (2 of 2),
+IR drop, power, clocks and the constraint checks pass. The figures line
+reads setup +14.69 ps and hold +12.69 ps (sign-off), 34,940 cells
+synthesized, 8,930.2 um2 of die.
 
 The frozen check's placement item counts only start cells that move or are
 removed, and fails an exception that matches no change: the patterns for

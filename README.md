@@ -87,7 +87,8 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 | `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit 74ea0c4, with an empty HOME (24 minutes, beside an ECO route) |
 | tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
 | tile ECO route | the router reroutes only the patch's and the spares' nets: every released net is held as fixed special wiring during the route and gets its own wire back after it. `make tile-eco tile-eco-views` (probe tile_eco_3, scripts of 391337c) ran in 53 minutes on 3 threads: try 1 left 3 violations beside 3 released nets, try 2 routed those too and ended with none; setup +14.69 ps and hold +12.69 ps after 9 cells were made faster (`runs/tile_eco_2.rst`, `runs/tile_eco_3.rst`) |
-| tile sign-off (probe) | **fails**: `lvs` finds 2 M2 shorts between spare tie nets and released nets, and sign-off's routing check 57 spacing faults of the same kind, all where the router laid new wires against the held special wiring without keeping them clear; `frozen` failed on exception patterns that match no change, since corrected. Placement, size, design, equivalence and RTL comparison with the 1.1 RTL, the bench, parasitics, electrical and slack at every corner pass (`runs/tile_eco_3.rst`) |
+| tile sign-off (probe) | **`SIGNOFF FAIL srq_tile`: 26 passed; failed: frozen, routing, drc, lvs** (`runs/signoff_srq_tile_eco_3.txt`). `lvs` finds 2 M2 shorts between spare tie nets and released nets, the routing check those and 16 corner-spacing faults, and the deck 5 corner-to-corner faults, all where the router laid new wires against the held special wiring without keeping them clear; `frozen` failed on exception patterns that match no change, since corrected. Equivalence and the RTL comparison with the 1.1 RTL, the 1.1 bench, gate-level simulation of it on both netlists, mutants, slack at every corner (setup +14.69 ps, hold +12.69 ps), IR drop and power pass (`runs/tile_eco_3.rst`) |
+| tile timing before and after the ECO (flow) | hold at SS 33.24 to 32.38 ps, TT 23.17 to 23.83 ps, FF 12.62 to 12.69 ps, no endpoint under 5 ps before or after; LLR ports' setup at SS 92.99 to 92.14 ps (`make tile-eco-timing`, `runs/tile_eco_3.rst`) |
 | top base | the 1.0 stages of the top rebuilt here did not repeat release 1.0: they part from top_route_8 from placement on, and 1.0's ECO stage on them leaves setup at -29.27 ps where 1.0 had -0.36 ps (`runs/top_route_9.rst`); the cause is not found |
 
 Not done: the release run (`make signoff` of 1.1); the top's 1.1 ECO, which
