@@ -89,7 +89,7 @@ What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
 | tile ECO route | the router reroutes only the patch's and the spares' nets: every released net is held as fixed special wiring during the route and gets its own wire back after it. `make tile-eco tile-eco-views` (probe tile_eco_3, scripts of 391337c) ran in 53 minutes on 3 threads: try 1 left 3 violations beside 3 released nets, try 2 routed those too and ended with none; setup +14.69 ps and hold +12.69 ps after 9 cells were made faster (`runs/tile_eco_2.rst`, `runs/tile_eco_3.rst`) |
 | tile sign-off (probe) | **`SIGNOFF FAIL srq_tile`: 26 passed; failed: frozen, routing, drc, lvs** (`runs/signoff_srq_tile_eco_3.txt`). `lvs` finds 2 M2 shorts between spare tie nets and released nets, the routing check those and 16 corner-spacing faults, and the deck 5 corner-to-corner faults, all where the router laid new wires against the held special wiring without keeping them clear; `frozen` failed on exception patterns that match no change, since corrected. Equivalence and the RTL comparison with the 1.1 RTL, the 1.1 bench, gate-level simulation of it on both netlists, mutants, slack at every corner (setup +14.69 ps, hold +12.69 ps), IR drop and power pass (`runs/tile_eco_3.rst`) |
 | tile timing before and after the ECO (flow) | hold at SS 33.24 to 32.38 ps, TT 23.17 to 23.83 ps, FF 12.62 to 12.69 ps, no endpoint under 5 ps before or after; LLR ports' setup at SS 92.99 to 92.14 ps (`make tile-eco-timing`, `runs/tile_eco_3.rst`) |
-| top base | the 1.0 stages of the top rebuilt here did not repeat release 1.0: they part from top_route_8 from placement on, and 1.0's ECO stage on them leaves setup at -29.27 ps where 1.0 had -0.36 ps (`runs/top_route_9.rst`); the cause is not found |
+| top base | the 1.0 stages of the top rebuilt here did not repeat release 1.0: they part from top_route_8 from placement on, and 1.0's ECO stage on them ends with setup at -25.93 ps where top_route_8 had +7.34 ps (`runs/top_route_9.rst`); the cause is not found |
 
 Not done: the release run (`make signoff` of 1.1); the top's 1.1 ECO, which
 would start from a base that does not match release 1.0; a tile route that
@@ -117,16 +117,17 @@ Known for 1.1:
   with violations beside held nets hands them to the next try. The
   router's access-point write-back crashed on held pins until their stored
   preferred access points were cleared (`runs/tile_eco_2.rst`).
-- The 7-hour budget of the release run is not met on this machine as
-  measured: the top's detailed route alone took 112 minutes here against
-  59.6 in top_route_8, with the tile's ECO beside it, and the tile's ECO
-  route has to wait for memory while the top's 36.2 GB route runs.
+- The 7-hour budget of the release run is not shown: the run has not been
+  made, and the top's detailed route alone took 112 minutes here against
+  59.6 in top_route_8, with the tile's ECO beside it; the tile's ECO route
+  (10 GB) and the top's route (36.2 GB) together left under 2 GB free.
 - Hold at FF of 1.0 (+0.07 ps after its swaps, set to keep 5 ps): after
   the 1.0 ECO route and its setup swaps the path read -4.0 ps, the hold
   swaps could only slow cells that have a slower twin, and the setup swaps
   checked hold only at the swapped cell's own pins, so a faster cell or
   clock buffer that shortened another path was not seen. This is read from the 1.0 stage's code and top_route_8's
-  record, not from its log, since the top's 1.0 base was not rebuilt here.
+  record, not from its log: the 1.0 base rebuilt here (top_route_9) does
+  not repeat 1.0, so its log is not 1.0's.
   The 1.1 swaps (`flow/eco/swap.tcl`) skip the clock network and check
   every hold endpoint under 5 ps after each round.
 - One top mutant still survives (`srq_shot_buffer.sv`, the seen bit stuck
