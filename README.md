@@ -120,7 +120,7 @@ Known for 1.1:
 - The 7-hour budget of the release run is not shown: the run has not been
   made, and the top's detailed route alone took 112 minutes here against
   59.6 in top_route_8, with the tile's ECO beside it; the tile's ECO route
-  (10 GB) and the top's route (36.2 GB) together left under 2 GB free.
+  (10 GB) beside the top's ECO route left about 3 GB of memory available.
 - Hold at FF of 1.0 (+0.07 ps after its swaps, set to keep 5 ps): after
   the 1.0 ECO route and its setup swaps the path read -4.0 ps, the hold
   swaps could only slow cells that have a slower twin, and the setup swaps
