@@ -206,5 +206,3 @@ include flow/vt.mk
 -include flow/srq_top/top.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
-include flow/release.mk
-include flow/eco/eco.mk

@@ -2,7 +2,7 @@
   "top": "srq_top",
   "files": ["rtl/srq_pkg.sv", "rtl/srq_top_pkg.sv", "rtl/srq_mstep_tables.sv", "rtl/srq_clock_gate.sv",
             "rtl/srq_param_file.sv", "rtl/srq_qf_eval.sv", "rtl/srq_lse.sv", "rtl/srq_quantizer.sv",
-            "rtl/srq_shot_buffer.sv", "rtl/srq_tile.sv",
+            "rtl/srq_shot_buffer.sv", "rtl/srq_tile.sv", "rtl/srq_tie_cell.sv",
             "rtl/srq_sync.sv", "rtl/srq_reset_sync.sv", "rtl/srq_sram_sp_128x64.sv", "rtl/srq_sram_1r1w_128x64.sv",
             "rtl/srq_spine_stage.sv", "rtl/srq_booth_multiplier.sv", "rtl/srq_stats_update.sv", "rtl/srq_mstep.sv",
             "rtl/srq_update_seq.sv", "rtl/srq_core_regs.sv", "rtl/srq_ahb_slave.sv", "rtl/srq_top.sv"],

@@ -8,37 +8,33 @@ SRAM_MODELS = tb/macros/fakeram7_128x64.sv tb/macros/fakeregfile_128x64.sv
 
 .PHONY: model-test fourstate fourstate-tile fourstate-top function-tile function-top early-top ci-all
 
-# The checks below judge release 1.1, whose RTL, model and benches are
-# patched copies (flow/release.mk).
-model-test: release-sources
-	$(PYTHON) $(RELEASE_SRC)/model/test_model.py
+model-test:
+	$(PYTHON) model/test_model.py
 
 fourstate: fourstate-tile fourstate-top
 
 # the clock gate's kit model comes from the platform, as in synthesis
-fourstate-tile: release-sources
+fourstate-tile:
 	@mkdir -p build/fourstate
 	iverilog -g2012 -o build/fourstate/tile.vvp -s srq_tile_fourstate_tb \
-	  $(call json_files,designs/srq_tile_eco.json) $(CELL_MODELS) $(RELEASE_SRC)/tests/fourstate/srq_tile_fourstate_tb.sv
+	  $(call json_files,designs/srq_tile.json) $(CELL_MODELS) tests/fourstate/srq_tile_fourstate_tb.sv
 	vvp -n build/fourstate/tile.vvp | tee build/fourstate/tile.log
 	grep -q "^FOURSTATE PASS" build/fourstate/tile.log
 
-fourstate-top: release-sources
+fourstate-top:
 	@mkdir -p build/fourstate
 	iverilog -g2012 -gsupported-assertions -o build/fourstate/top.vvp -s srq_top_fourstate_tb \
-	  $(call json_files,designs/srq_top_eco.json) $(SRAM_MODELS) $(CELL_MODELS) $(TIE_MODELS) \
-	  $(RELEASE_SRC)/tests/fourstate/srq_top_fourstate_tb.sv
+	  $(call json_files,designs/srq_top.json) $(SRAM_MODELS) $(CELL_MODELS) $(TIE_MODELS) \
+	  tests/fourstate/srq_top_fourstate_tb.sv
 	vvp -n build/fourstate/top.vvp | tee build/fourstate/top.log
 	grep -q "^FOURSTATE PASS" build/fourstate/top.log
 
-# The sign-off configurations judge release 1.1, whose sources are patched
-# copies (flow/release.mk).
-function-tile: release-sources
+function-tile:
 	signoff run signoff/srq_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_tile
 
-function-top: release-sources
+function-top:
 	signoff run signoff/srq_top.toml --only lock,design,bench,mutants,coverage --out build/ci/srq_top
 
 # the top's early check reads its synthesized netlist, with the tiles and SRAMs by their views
-early-top: srq_top-synth release-sources
+early-top: srq_top-synth
 	signoff run signoff/srq_top.toml --early build/srq_top/results/asap7/srq_top/base/1_2_yosys.v --out build/signoff_early/srq_top

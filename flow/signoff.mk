@@ -4,12 +4,8 @@ CHECK_OUT = build/scripts
 CHECK_JOBS ?= 3
 # about 10 GB a session at the top
 FLAT_TIMING_JOBS ?= 1
-# release 1.1: the ECO's results at both levels
-SRQ_TOP_SIGNED ?= build/srq_top/results/asap7/srq_top/release_1.1
-SRQ_TILE_SIGNED ?= $(TILE_BUILD)/results/asap7/srq_tile/release_1.1
-SRQ_TILE_VIEWS ?= build/srq_tile/results/asap7/srq_tile/release_1.1
-HANDOFF_TILE_FROM ?= $(SRQ_TILE_SIGNED)
-HANDOFF_TOP_FROM ?= $(CURDIR)/$(SRQ_TOP_SIGNED)
+SRQ_TOP_SIGNED ?= build/srq_top/results/asap7/srq_top/eco
+SRQ_TILE_VIEWS ?= build/srq_tile/results/asap7/srq_tile/base
 SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # Each check writes its log under build/scripts, prints it, and fails the
@@ -22,12 +18,12 @@ check_logged = mkdir -p $(CHECK_OUT) && { $(2) > $(CHECK_OUT)/$(1).txt 2>&1; sta
 # The tile runs in Icarus with the kit's Verilog models. The top, with
 # sixteen tiles, runs in Verilator with models from the kit's Liberty.
 scan-shift-tile:
-	@$(call check_logged,scan_shift_tile,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TILE_SIGNED)/6_final.v \
+	@$(call check_logged,scan_shift_tile,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(TILE_RESULTS)/6_final.v \
 	  --work $(CHECK_OUT)/scan_shift_tile)
 
 scan-shift-top:
 	@$(call check_logged,scan_shift_top,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TOP_SIGNED)/6_final.v \
-	  --block $(SRQ_TILE_SIGNED)/6_final.v --simulator verilator --work $(CHECK_OUT)/scan_shift_top)
+	  --block $(TILE_RESULTS)/6_final.v --simulator verilator --work $(CHECK_OUT)/scan_shift_top)
 
 # flat timing of the top with every tile's netlist and parasitics, and the
 # tile's views held to it at every tile pin, all as delivered (make handoff)
@@ -46,7 +42,7 @@ flat-timing:
 # no target of its own, so only the library's and the SDC's limits apply.
 clock-tree-tile:
 	@$(call check_logged,clock_tree_tile,$(CHECK_RUN) $(PYTHON) scripts/clock_tree.py --design srq_tile \
-	  --odb $(SRQ_TILE_SIGNED)/6_final.odb --spef $(SRQ_TILE_SIGNED)/6_final.spef \
+	  --odb $(TILE_RESULTS)/6_final.odb --spef $(TILE_RESULTS)/6_final.spef \
 	  --sdc func constraints/srq_tile.func.sdc --sdc shift constraints/srq_tile.shift.sdc --shift-mode shift \
 	  --corner WC WC_NLDM_LIB_FILES --corner TC TC_NLDM_LIB_FILES --corner BC BC_NLDM_LIB_FILES \
 	  --config flow/srq_tile/config.mk --limit TC 60 --jobs $(CHECK_JOBS) --out $(CHECK_OUT)/clock_tree_tile)
@@ -74,14 +70,22 @@ signoff-top:
 	@$(CHECK_RUN) signoff run signoff/srq_top.toml --record --out build/signoff/srq_top > $(CHECK_OUT)/signoff_srq_top.txt 2>&1; \
 	  cat $(CHECK_OUT)/signoff_srq_top.txt; tail -n 1 $(CHECK_OUT)/signoff_srq_top.txt | grep -q "^SIGNOFF PASS"
 
-# Release 1.1: the 1.0 base of both levels is rebuilt, the tile's ECO, views
-# and sign-off run beside the top's base flow, and the top's ECO, the
-# hand-off and the checks follow (flow/release_run.sh, which records each
-# step's time and peak memory in build/release_1.1/schedule.txt). The target
-# fails if any step or check does.
-RELEASE_CHECKS = signoff-top flat-timing scan-shift-tile scan-shift-top clock-tree-tile clock-tree-top fourstate release-vt-mix \
-  release-spares tile-eco-timing srq_top-release-timing
+# Both levels are built to GDS and views first, the tile before the top,
+# which reads its views, and then gathered into their hand-off folders. The
+# checks then run three at a time (about 10 GB each at most), and the target
+# fails if any of them does. The tile's sign-off runs in the first batch and
+# the top's in the second, since the top's check of its levels reads the
+# tile's own report: started together in make signoff 6, the top's found none
+# ("no run of its own has judged this GDS"), and passed when run again alone
+# on the same results.
+SIGNOFF_CHECKS_FIRST = signoff-tile fourstate scan-shift-tile
+SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-top clock-tree-tile clock-tree-top tile-vt-mix
 SIGNOFF_JOBS ?= 3
 
 signoff:
-	RELEASE_CHECKS="$(RELEASE_CHECKS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/release_run.sh
+	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views
+	$(MAKE) --no-print-directory srq_top-synth srq_top-floorplan srq_top-place srq_top-cts srq_top-grt srq_top-route \
+	  srq_top-final srq_top-eco srq_top-views
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS_FIRST); first=$$?; \
+	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS) && [ $$first -eq 0 ]

@@ -282,7 +282,8 @@ class TileModel:
             if data is None:
                 shot_mask &= ~((1 << SHOT_DATA_BITS) - 1)
             shot_data = pack_shot(ShotRecord(*(data or (0, 0, 0, 0, 0)), index, seen))
-        return TileOutputs(self.started, out.valid, out.qubit,
+        # release 1.1: the LLR slices are zero in every cycle without llr_valid
+        return TileOutputs(self.started, out.valid, out.qubit if out.valid else 0,
                            out.result.excited if llr_known else 0, out.result.leakage if llr_known else 0,
                            bool(llr_known), shot_valid, shot_data, shot_mask)
 

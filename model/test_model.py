@@ -419,6 +419,16 @@ def tile_latency_is_thirteen():
 
 
 @test
+def tile_llr_slices_zero_without_valid():
+    tile = loaded_tile([WORDS] * m.QUBITS_PER_TILE)
+    stimulus = [m.TileInputs(iq_valid=int(n % 3 == 0), iq_qubit=5, iq_i=40 + n) for n in range(30)]
+    outputs = [tile.step(inputs) for inputs in stimulus]
+    idle = [out for out in outputs if out.known and not out.llr_valid]
+    assert idle and all((out.llr_qubit, out.llr_excited, out.llr_leakage) == (0, 0, 0) for out in idle)
+    assert any(out.llr_valid and out.llr_qubit == 5 for out in outputs)
+
+
+@test
 def tile_commit_rule():
     tile = loaded_tile([WORDS] * m.QUBITS_PER_TILE)
     new = [WORDS[1], WORDS[0], WORDS[2]]

@@ -54,6 +54,17 @@ module srq_ahb_slave
   logic [KEY_BITS-1:0] transfer_key;
   logic                transfer_okay;
 
+  // release number, one tie cell a bit
+  logic [15:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_revision
+    srq_tie_cell #(
+      .VALUE (REVISION_VALUE[bit_index])
+    ) tie (
+      .tie (revision[bit_index])
+    );
+  end
+
   // other side of the crossing
   logic ack_seen;
   logic core_seen_n;
@@ -78,6 +89,7 @@ module srq_ahb_slave
   logic                        well_formed;
   logic                        is_register;
   logic                        is_id;
+  logic                        is_revision;
   logic                        is_read_only;
   logic                        is_param;
   logic                        is_stats;
@@ -88,6 +100,7 @@ module srq_ahb_slave
   logic                        kept_hit;
   logic                        bad;
   logic                        serve_id;
+  logic                        serve_revision;
   logic                        serve_stage;
   logic                        serve_kept;
   logic                        crossing;
@@ -101,6 +114,7 @@ module srq_ahb_slave
 
   assign is_register = word[11:3] == 9'd0;
   assign is_id = is_register & (word[2:0] == REG_ID);
+  assign is_revision = word == REG_REVISION;
   assign is_read_only = is_register & ((word[2:0] == REG_ID) | (word[2:0] == REG_STATUS) | (word[2:0] == REG_REFRESHES));
   assign is_param = (word[11:10] == 2'b01) & (word[9:8] != 2'b11);
   assign is_stats = word[11] & ~(word[10] & word[9]);
@@ -113,13 +127,14 @@ module srq_ahb_slave
   assign param_write = well_formed & is_param & ahb_hwrite;
 
   assign bad = ~well_formed
-             | ~(is_register | is_param | is_stats | is_scale)
-             | (ahb_hwrite & (is_read_only | is_stats))
+             | ~(is_register | is_revision | is_param | is_stats | is_scale)
+             | (ahb_hwrite & (is_read_only | is_revision | is_stats))
              | (param_write & is_high & ~stage_hit);
   assign serve_id = ~ahb_hwrite & is_id;
+  assign serve_revision = ~ahb_hwrite & is_revision;
   assign serve_stage = ahb_hwrite & is_param & ~is_high;
   assign serve_kept = ~ahb_hwrite & is_wide & is_high & kept_hit;
-  assign crossing = ~bad & ~serve_id & ~serve_stage & ~serve_kept;
+  assign crossing = ~bad & ~serve_id & ~serve_revision & ~serve_stage & ~serve_kept;
 
   // transfer sequence and response
   always_ff @(posedge fabric_clk) begin
@@ -145,6 +160,8 @@ module srq_ahb_slave
               ahb_hreadyout <= 1'b0;
             end else if (serve_id) begin
               ahb_hrdata <= ID_VALUE;
+            end else if (serve_revision) begin
+              ahb_hrdata <= {16'h0000, revision};
             end else if (serve_kept) begin
               ahb_hrdata <= kept_data;
             end

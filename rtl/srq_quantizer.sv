@@ -4,6 +4,8 @@ module srq_quantizer
   input  logic                               core_clk,
   input  logic                               scan_en,
   input  logic [12:10]                       stage_valid,
+  input  logic                               output_enable,
+  input  logic                               output_load,
   input  logic signed [RATIO_BITS-1:0]       ratio_excited,
   input  logic signed [RATIO_BITS-1:0]       ratio_leakage,
   input  logic [SCALE_BITS-1:0]              scale,
@@ -20,9 +22,17 @@ module srq_quantizer
   logic [12:10] stage_clk;
 
   for (genvar stage = 10; stage <= 12; stage++) begin : g_gate
+    logic enable;
+
+    if (stage == 12) begin : g_output
+      assign enable = output_enable;
+    end else begin : g_inner
+      assign enable = stage_valid[stage];
+    end
+
     srq_clock_gate gate (
       .clk       (core_clk),
-      .enable    (stage_valid[stage]),
+      .enable    (enable),
       .scan_en   (scan_en),
       .gated_clk (stage_clk[stage])
     );
@@ -62,10 +72,10 @@ module srq_quantizer
     leakage_r12 <= LLR_LEAKAGE_BITS'(quantize(scaled_leakage_r11, LEVEL_BITS'(LEAKAGE_LIMIT)));
   end
 
-  // R13 output register
+  // R13 output register, cleared without a valid point
   always_ff @(posedge stage_clk[12]) begin
-    llr_excited <= excited_r12;
-    llr_leakage <= leakage_r12;
+    llr_excited <= output_load ? excited_r12 : '0;
+    llr_leakage <= output_load ? leakage_r12 : '0;
   end
 
 endmodule

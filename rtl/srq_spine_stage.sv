@@ -99,6 +99,13 @@ module srq_spine_stage
     shot_data_out <= shot_data_in | (tile_shot_data & {SHOT_BITS{tile_shot_valid}});
   end
 
+  // A tile's record is zero without its shot_valid, and one that is not seen
+  // carries its qubit index alone. The chain masks the first and the E-step
+  // ignores the second, so no port of the top would show either.
+  tile_record_zero: assert property (@(posedge core_clk) disable iff (!tile_rst_n)
+    tile_shot_valid ? (tile_shot_data[SHOT_SEEN_BIT] || tile_shot_data[SHOT_QUBIT_LSB-1:0] == '0)
+                    : tile_shot_data == '0);
+
   if (REQUEST_DEPTH < 1) begin : g_check_row
     $error("spine stage row outside the column");
   end

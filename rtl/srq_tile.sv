@@ -113,6 +113,15 @@ module srq_tile
     .read_scale (read_scale)
   );
 
+  // The R13 registers load zero unless R12 holds a valid point, and their
+  // gates also open in the cycle after a valid point and in reset, so that
+  // the LLR slices are zero whenever llr_valid is.
+  logic llr_enable;
+  logic llr_load;
+
+  assign llr_enable = stage_valid[12] | stage_valid[13] | ~core_rst_n;
+  assign llr_load = stage_valid[12] & core_rst_n;
+
   // fields carried beside the point
   logic [QUBIT_BITS-1:0]  qubit_carry [1:13];
   logic [SAMPLE_BITS-1:0] sample_i_carry [1:10];
@@ -125,19 +134,30 @@ module srq_tile
   assign scale_carry[1] = read_scale;
 
   for (genvar stage = 2; stage <= 13; stage++) begin : g_carry
+    logic                  carry_enable;
     logic                  carry_clk;
     logic [QUBIT_BITS-1:0] qubit;
 
+    if (stage == 13) begin : g_output
+      assign carry_enable = llr_enable;
+
+      always_ff @(posedge carry_clk) begin
+        qubit <= llr_load ? qubit_carry[stage-1] : '0;
+      end
+    end else begin : g_inner
+      assign carry_enable = stage_valid[stage-1];
+
+      always_ff @(posedge carry_clk) begin
+        qubit <= qubit_carry[stage-1];
+      end
+    end
+
     srq_clock_gate gate (
       .clk       (core_clk),
-      .enable    (stage_valid[stage-1]),
+      .enable    (carry_enable),
       .scan_en   (scan_en),
       .gated_clk (carry_clk)
     );
-
-    always_ff @(posedge carry_clk) begin
-      qubit <= qubit_carry[stage-1];
-    end
 
     assign qubit_carry[stage] = qubit;
 
@@ -199,6 +219,8 @@ module srq_tile
     .core_clk      (core_clk),
     .scan_en       (scan_en),
     .stage_valid   (stage_valid[12:10]),
+    .output_enable (llr_enable),
+    .output_load   (llr_load),
     .ratio_excited (ratio_excited),
     .ratio_leakage (ratio_leakage),
     .scale         (scale_carry[10]),

@@ -16,6 +16,10 @@ package srq_top_pkg;
   localparam logic [2:0] REG_REFRESHES = 3'd5;
   localparam logic [2:0] REG_WFLOOR = 3'd6;
   localparam logic [2:0] REG_VFLOOR = 3'd7;
+  localparam logic [MAP_ADDRESS_BITS-1:0] REG_REVISION = 12'h008;
+
+  // release number read at REVISION, major then minor
+  localparam logic [15:0] REVISION_VALUE = 16'h0101;
 
   // register reset values
   localparam logic       SUSPEND_RESET = 1'b1;

@@ -1,22 +1,10 @@
 include = "signoff/srq_tile.limits.toml"
-design = "designs/srq_tile_eco.json"
+design = "designs/srq_tile.json"
 
-# Release 1.1: the ECO on release 1.0's final tile (flow/eco), judged
-# against the 1.1 RTL synthesized alone.
 [files]
-synth = "build/release_1.1/srq_tile/results/asap7/srq_tile/base/1_2_yosys.v"
-odb = "build/srq_tile/results/asap7/srq_tile/release_1.1/6_final.odb"
-gds = "build/srq_tile/results/asap7/srq_tile/release_1.1/6_final.gds"
-
-# The ECO keeps 1.0's outline, pins, pin order, clock tree and placement.
-# The cells that it adds, removes, resizes or moves are written by name to
-# eco_cells.txt beside the ECO's database; the placement check counts only
-# start cells that move or are removed, which are listed here.
-[frozen]
-start = "build/srq_tile/results/asap7/srq_tile/base/6_final.odb"
-keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["_55919_", "_55920_", "_55953_", "_55954_", "_55955_", "_59587_", "_59588_", "_61885_", "_62200_", "_62201_"]
-reason = "the ten inverters that fed the old LLR and clock-gate enable nets, which the patch sweeps (eco_cells.txt of the ECO stage); added cells, the patch's, its repair buffers and the spares, move no start cell and need no entry"
+synth = "build/srq_tile/results/asap7/srq_tile/base/1_2_yosys.v"
+odb = "build/srq_tile/results/asap7/srq_tile/base/6_final.odb"
+gds = "build/srq_tile/results/asap7/srq_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

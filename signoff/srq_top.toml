@@ -1,11 +1,11 @@
 include = "signoff/srq_top.limits.toml"
-design = "designs/srq_top_eco.json"
+design = "designs/srq_top.json"
 patience = 3
 
 # The tile's views come from its own build. For an early run before the tile
 # is hardened, point these at the top's provisional abstract with -D.
 [vars]
-tile_views = "build/srq_tile/results/asap7/srq_tile/release_1.1"
+tile_views = "build/srq_tile/results/asap7/srq_tile/base"
 tile_slow = "srq_tile_WC.lib"
 tile_typical = "srq_tile_TC.lib"
 tile_fast = "srq_tile_BC.lib"
@@ -14,19 +14,9 @@ tile_fast = "srq_tile_BC.lib"
 # writes the final netlist and extracts the parasitics itself; the flow's
 # 6_final.v and 6_final.spef beside the database go to the chip with the views.
 [files]
-synth = "build/release_1.1/srq_top/results/asap7/srq_top/base/1_2_yosys.v"
-odb = "build/srq_top/results/asap7/srq_top/release_1.1/6_final.odb"
-gds = "build/srq_top/results/asap7/srq_top/release_1.1/6_final.gds"
-
-# Release 1.1: the ECO on release 1.0's final top (flow/eco). It keeps 1.0's
-# outline, pins, pin order, clock tree and placement but for the cells that
-# it adds, removes, resizes or moves, which the ECO stage writes by name to
-# eco_cells.txt beside its database.
-[frozen]
-start = "build/srq_top/results/asap7/srq_top/eco/6_final.odb"
-keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["eco_*"]
-reason = "placeholder until the top's ECO has run: the gates that its patch sweeps are to be listed by name from its eco_cells.txt (the tile's check fails an entry that matches no change, so added cells get none)"
+synth = "build/srq_top/results/asap7/srq_top/base/1_2_yosys.v"
+odb = "build/srq_top/results/asap7/srq_top/eco/6_final.odb"
+gds = "build/srq_top/results/asap7/srq_top/eco/6_final.gds"
 
 # The scan ports carry data only in shift. In func the chain inputs get a
 # tenth of their chain's period outside, the chain outputs a fiftieth, since

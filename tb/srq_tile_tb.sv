@@ -87,6 +87,14 @@ module srq_tile_tb;
   int errors = 0;
   int llr_count = 0;
   int shot_count = 0;
+  int clear_count = 0;
+
+  // The slices are defined from the first edge that samples the reset low.
+  bit reset_sampled = 1'b0;
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b0)
+      reset_sampled <= 1'b1;
 
   // port figures of the workload
   int point_cycles [$];
@@ -132,6 +140,35 @@ module srq_tile_tb;
     if (line[EXP_SHOT_VALID])
       shot_count++;
   endtask
+
+  // LLR slices are zero in every cycle without llr_valid
+  task automatic check_clear(input int cycle);
+    if (!reset_sampled || llr_valid === 1'b1)
+      return;
+    if ({llr_qubit, llr_excited, llr_leakage} !== '0) begin
+      errors++;
+      if (errors <= REPORT_LIMIT)
+        $display("cycle %0d: LLR slices without llr_valid: llr_qubit %0h, llr_excited %0h, llr_leakage %0h", cycle,
+                 llr_qubit, llr_excited, llr_leakage);
+    end
+    clear_count++;
+  endtask
+
+  // The cases are read beside this file's tree rather than from the working folder, so that a patched copy of the
+  // sources reads its own.
+  function automatic string case_folder();
+    string path;
+    int slashes;
+    path = `__FILE__;
+    slashes = 0;
+    for (int n = path.len() - 1; n >= 0; n--)
+      if (path[n] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {path.substr(0, n), "tests/cases/"};
+      end
+    return "tests/cases/";
+  endfunction
 
   task automatic drive(input logic [LINE_BITS-1:0] line);
     core_rst_n = line[CORE_RST_N];
@@ -180,7 +217,7 @@ module srq_tile_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     drive('0);
-    $readmemh({"tests/cases/tile_", test_name, ".hex"}, lines);
+    $readmemh({case_folder(), "tile_", test_name, ".hex"}, lines);
     if ($isunknown(lines[0]) || lines[0][CORE_RST_N] !== 1'b0) begin
       $display("no case file for test %s", test_name);
       $display("BENCH FAIL");
@@ -209,6 +246,7 @@ module srq_tile_tb;
         break;
       end
       check(cycle, line);
+      check_clear(cycle);
       measure(cycle, line);
       drive(line);
       if (line[IQ_VALID] && line[CORE_RST_N])
@@ -222,8 +260,8 @@ module srq_tile_tb;
       $display("%0d points gave no LLR", point_cycles.size());
       errors++;
     end
-    $display("%s: %0d cycles, %0d LLRs and %0d shot records compared, %0d mismatches", test_name, cycle + 1,
-             llr_count, shot_count, errors);
+    $display("%s: %0d cycles, %0d LLRs and %0d shot records compared, %0d cycles of cleared slices, %0d mismatches",
+             test_name, cycle + 1, llr_count, shot_count, clear_count, errors);
     if (test_name == "workload") begin
       $display("FIGURE points_per_cycle %0.3f", real'(window_llrs) / real'(last_llr - first_llr + 1));
       $display("FIGURE latency_cycles %0d", latency_max);

@@ -86,10 +86,12 @@ module srq_top_tb;
   localparam logic [15:0] A_REFRESHES = 16'h0014;
   localparam logic [15:0] A_WFLOOR = 16'h0018;
   localparam logic [15:0] A_VFLOOR = 16'h001c;
+  localparam logic [15:0] A_REVISION = 16'h0020;
   localparam logic [15:0] A_PARAMS = 16'h1000;
   localparam logic [15:0] A_STATS = 16'h2000;
   localparam logic [15:0] A_SCALES = 16'h3800;
   localparam logic [31:0] ID_VALUE = {16'h5352, 8'(TILE_COUNT), 8'(QUBITS_PER_TILE)};
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
 
   localparam int LSE_TABLE [17] = '{20, 17, 14, 11, 9, 7, 6, 5, 4, 3, 2, 2, 1, 1, 1, 1, 0};
   localparam int THETA [15] = '{-109, -74, -57, -47, -39, -32, -27, -22, -18, -15, -11, -9, -6, -3, -1};
@@ -184,6 +186,22 @@ module srq_top_tb;
   int skipped_reads = 0;
   int transfers = 0;
 
+  // The cases are read beside this file's tree rather than from the working folder, so that a patched copy of the
+  // sources reads its own.
+  function automatic string case_folder();
+    string path;
+    int slashes;
+    path = `__FILE__;
+    slashes = 0;
+    for (int n = path.len() - 1; n >= 0; n--)
+      if (path[n] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {path.substr(0, n), "tests/cases/"};
+      end
+    return "tests/cases/";
+  endfunction
+
   function automatic int epoch_word(int epoch, int qubit, int word);
     return CENTER_WORDS + (epoch * QUBITS + qubit) * 4 + word;
   endfunction
@@ -211,8 +229,8 @@ module srq_top_tb;
       return;
     finished = 1'b1;
     report_figures();
-    $display("%0d LLRs, %0d AHB transfers, %0d read-backs skipped past their deadline, %0d errors", llr_count,
-             transfers, skipped_reads, errors);
+    $display("%0d LLRs, %0d tile cycles of cleared LLR slices, %0d AHB transfers, %0d read-backs skipped past their deadline, %0d errors",
+             llr_count, slices_checked, transfers, skipped_reads, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -441,7 +459,7 @@ module srq_top_tb;
     int count;
     logic [6:0] got;
     count = 0;
-    $readmemh("tests/cases/top_llr_vectors.hex", vector_mem);
+    $readmemh({case_folder(), "top_llr_vectors.hex"}, vector_mem);
     for (int n = 0; n < VECTORS; n++) begin
       if (vector_mem[n][255])
         break;
@@ -544,6 +562,41 @@ module srq_top_tb;
         history[n][t] = '0;
     end
 
+  // A tile takes the port's core reset on the fifth edge that samples it low, four cycles later, and its LLR slices
+  // are zero without llr_valid from then on.
+  localparam int TILE_RESET_EDGES = 5;
+
+  int reset_edges = 0;
+  bit slices_defined = 1'b0;
+  longint slices_checked = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n) begin
+      reset_edges <= 0;
+    end else begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges + 1 >= TILE_RESET_EDGES)
+        slices_defined <= 1'b1;
+    end
+
+  task automatic check_slices();
+    if (!slices_defined)
+      return;
+    for (int t = 0; t < TILES; t++)
+      if (llr_valid[t] !== 1'b1) begin
+        logic [QB-1:0] qubit;
+        logic [LLR_EXCITED_BITS-1:0] excited;
+        logic [LLR_LEAKAGE_BITS-1:0] leakage;
+        qubit = llr_qubit[t*QB +: QB];
+        excited = llr_excited[t*LLR_EXCITED_BITS +: LLR_EXCITED_BITS];
+        leakage = llr_leakage[t*LLR_LEAKAGE_BITS +: LLR_LEAKAGE_BITS];
+        if ({qubit, excited, leakage} !== '0)
+          fail($sformatf("tile %0d LLR slices without llr_valid: qubit %h, excited %h, leakage %h", t, qubit, excited,
+                         leakage));
+        slices_checked++;
+      end
+  endtask
+
   function automatic bit reset_free(input int from, input int to);
     for (int c = from; c <= to; c++)
       if (c >= 0 && !reset_history[c % HISTORY])
@@ -571,6 +624,7 @@ module srq_top_tb;
       count_to_ns = $realtime;
     if (cycle >= count_from && cycle < count_to)
       counted += $countones(llr_valid);
+    check_slices();
     if (at < 0)
       return;
     // A tile's reset follows the port by four cycles, and a point needs thirteen reset-free cycles. One cycle of
@@ -1614,6 +1668,7 @@ module srq_top_tb;
 
   task automatic check_reset_values();
     read_expect(A_ID, ID_VALUE, "ID");
+    read_expect(A_REVISION, REVISION_VALUE, "REVISION");
     read_expect(A_CTRL, 32'h31, "CTRL after reset");
     read_expect(A_STATUS, 32'h10, "STATUS after reset");
     read_expect(A_OVERRUN, 32'h0, "OVERRUN after reset");
@@ -1653,6 +1708,10 @@ module srq_top_tb;
     expect_okay(x, "ID in the first cycle after the fabric reset");
     if (!x.resp && x.rdata != ID_VALUE)
       fail($sformatf("ID read %h after the resets", x.rdata));
+    ahb_read(A_REVISION, x);
+    expect_okay(x, "REVISION after the fabric reset");
+    if (!x.resp && x.rdata != REVISION_VALUE)
+      fail($sformatf("REVISION read %h after the resets", x.rdata));
     wait_core_reset_over();
     ahb_read(A_CTRL, x);
     if (!x.resp && x.rdata != 32'h31)
@@ -1717,6 +1776,19 @@ module srq_top_tb;
     expect_error(x, "WFLOOR write while the fabric sees the core in reset");
     ahb_write(addr, 32'h600d_f00d, x);
     expect_okay(x, "staged low half during a core reset");
+
+    // served on the fabric side, so the core reset does not reach it
+    ahb_read(A_REVISION, x);
+    expect_okay(x, "REVISION during a core reset");
+    if (!x.resp && !x.aborted && x.rdata !== REVISION_VALUE)
+      fail($sformatf("REVISION read %h during a core reset, expected %h", x.rdata, REVISION_VALUE));
+    if (x.waits > 1)
+      fail($sformatf("REVISION during a core reset took %0d wait states", x.waits));
+    ahb_write(A_REVISION, 32'hfefe_fefe, x);
+    expect_error(x, "REVISION write during a core reset");
+    read_expect(A_REVISION, REVISION_VALUE, "REVISION after a write during a core reset");
+    if (core_rst_n)
+      fail("the REVISION reads ended after the core reset, too late to show that it is served in reset");
     wait_core_reset_over();
     ahb_write(A_WFLOOR, 32'h0055, x);
     if (x.aborted)
@@ -1818,8 +1890,8 @@ module srq_top_tb;
     string ops_file;
     string data_file;
     #0.05;
-    ops_file = $sformatf("tests/cases/top_%s_ops.hex", test_name);
-    data_file = $sformatf("tests/cases/top_%s_data.hex", test_name);
+    ops_file = {case_folder(), "top_", test_name, "_ops.hex"};
+    data_file = {case_folder(), "top_", test_name, "_data.hex"};
     for (int n = 0; n < MAX_OPS; n++)
       op_mem[n] = '0;
     $readmemh(ops_file, op_mem);

@@ -43,7 +43,9 @@ RACE_SPAN = 16
 
 A_ID, A_CTRL, A_CMD, A_STATUS = 0x0000, 0x0004, 0x0008, 0x000C
 A_OVERRUN, A_REFRESHES, A_WFLOOR, A_VFLOOR = 0x0010, 0x0014, 0x0018, 0x001C
+A_REVISION = 0x0020
 ID_VALUE = 0x5352 << 16 | TILES << 8 | QPT
+REVISION_VALUE = 0x0101
 
 CORE_WAITS = 2
 REFRESH_LIMIT = 1000
@@ -280,6 +282,9 @@ class Case:
         self.read(A_VFLOOR, self.vfloor, waits=CORE_WAITS)
         if status is not None:
             self.read(A_STATUS, status, waits=CORE_WAITS)
+
+    def check_revision(self):
+        self.read(A_REVISION, REVISION_VALUE, flags=F_FAST)
 
     def core_reset_state(self):
         self.suspend, self.decay, self.wfloor, self.vfloor = 1, 3, 16, 400
@@ -1042,6 +1047,7 @@ def reset_core():
     case.at(2560)
     case.core_reset_state()
     case.check_regs(status=0x10)
+    case.check_revision()
     case.read_params([4, 120])
     case.read_stats([4, 120])
 
@@ -1111,6 +1117,7 @@ def reset_fabric():
     case.write(param_addr(11, 0), 0x12345678)
     case.op(OP_FABRIC_RESET, x=2, y=4)
     case.check_regs(status=0x00)
+    case.check_revision()
     case.write(param_addr(11, 0) + 4, 0x9ABCDEF0, flags=F_ERROR | F_FAST)
     case.read(param_addr(11, 0), word & MASK32, waits=CORE_WAITS)
     case.read(param_addr(11, 0) + 4, word >> 32)
@@ -1181,6 +1188,7 @@ def reset_both():
     case.read_params(range(64, 80))
     case.read_stats(range(0, 16))
     case.check_regs(status=0x00)
+    case.check_revision()
     case.estimate += 1000 + REFRESH_LIMIT
     return case
 
@@ -1194,13 +1202,19 @@ def ahb():
     case.read(A_ID, ID_VALUE, flags=F_FAST)
     case.read(A_ID, 0, mask=0, trans=0)
     case.read(A_ID, 0, mask=0, trans=1)
+    case.check_revision()
+    case.read(A_REVISION, 0, mask=0, trans=0)
+    case.read(A_REVISION, 0, mask=0, trans=1)
     case.write(A_CTRL, 0x60, deselect=1)
     case.write(A_WFLOOR, 0x41, stall=3, waits=CORE_WAITS)
     case.read(A_WFLOOR, 0x41, stall=2, waits=CORE_WAITS)
     case.read(A_CTRL, 0x31, waits=CORE_WAITS)
-    for addr, data in ((A_WFLOOR, 0x52), (A_WFLOOR, None), (A_VFLOOR, 0x133), (A_VFLOOR, None), (A_ID, None)):
+    pipelined = ((A_WFLOOR, 0x52), (A_REVISION, None), (A_WFLOOR, None), (A_VFLOOR, 0x133), (A_VFLOOR, None),
+                 (A_REVISION, None), (A_ID, None), (A_REVISION, None))
+    for addr, data in pipelined:
         if data is None:
-            case.read(addr, {A_WFLOOR: 0x52, A_VFLOOR: 0x133, A_ID: ID_VALUE}[addr], flags=F_PIPE)
+            case.read(addr, {A_WFLOOR: 0x52, A_VFLOOR: 0x133, A_ID: ID_VALUE, A_REVISION: REVISION_VALUE}[addr],
+                      flags=F_PIPE)
         else:
             case.write(addr, data, flags=F_PIPE)
 
@@ -1208,12 +1222,20 @@ def ahb():
     for size in (0, 1, 3):
         case.write(A_CTRL, 0x60, flags=F_ERROR | F_FAST, size=size)
         case.read(A_ID, flags=F_ERROR | F_FAST, size=size)
+        case.read(A_REVISION, flags=F_ERROR | F_FAST, size=size)
     case.write(A_CTRL + 1, 0x60, flags=F_ERROR | F_FAST)
     case.write(A_CTRL + 2, 0x60, flags=F_ERROR | F_FAST)
     case.read(param_addr(3, 0) + 2, flags=F_ERROR | F_FAST)
-    for addr in (0x4000, 0x8000, 0xC000, 0x0020, 0x0FFC, 0x1C00, 0x1FFC, 0x3A00, 0x3FFC, 0x7800):
+    case.read(A_REVISION + 2, flags=F_ERROR | F_FAST)
+    for addr in (0x4000, 0x8000, 0xC000, 0x0024, 0x0028, 0x0040, 0x4020, 0x0FFC, 0x1C00, 0x1FFC, 0x3A00, 0x3FFC, 0x7800):
         case.read(addr, flags=F_ERROR | F_FAST)
-    case.write(0x0020, 1, flags=F_ERROR | F_FAST)
+
+    # writes to REVISION get ERROR and change nothing
+    for data in (1, 0, MASK32, 0x0102):
+        case.write(A_REVISION, data, flags=F_ERROR | F_FAST)
+        case.check_revision()
+    case.read(A_ID, ID_VALUE, flags=F_FAST)
+    case.write(0x0024, 1, flags=F_ERROR | F_FAST)
     case.write(0x3A00, 1, flags=F_ERROR | F_FAST)
     for addr in (A_ID, A_STATUS, A_REFRESHES, stats_addr(2, 0, 0), stats_addr(2, 0, 0) + 4, stats_addr(5, 2, 1)):
         case.write(addr, 0x5A5A5A5A, flags=F_ERROR | F_FAST)
@@ -1222,6 +1244,9 @@ def ahb():
     case.read(A_CMD, 0, waits=CORE_WAITS)
     case.read(A_CTRL, 0x31, waits=CORE_WAITS)
     case.read(A_STATUS, 0x10, waits=CORE_WAITS)
+    case.read(A_OVERRUN, 0, waits=CORE_WAITS)
+    case.read(A_WFLOOR, 0x52, waits=CORE_WAITS)
+    case.read(A_VFLOOR, 0x133, waits=CORE_WAITS)
     case.read_stats([2, 5])
 
     # register fields

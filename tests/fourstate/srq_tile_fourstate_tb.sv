@@ -51,9 +51,12 @@ module srq_tile_fourstate_tb;
     repeat (200) begin
       @(negedge core_clk);
       // a reduction xor is x when any bit is x or z
-      if ((^{llr_valid, shot_valid, shot_data, scan_out}) === 1'bx || (llr_valid !== 1'b0) || (shot_valid !== 1'b0) || (shot_data !== '0)) begin
-        $display("FOURSTATE FAIL srq_tile at %0t: llr_valid %b shot_valid %b shot_data %h scan_out %b",
-                 $time, llr_valid, shot_valid, shot_data, scan_out);
+      // the LLR slices are zero, not unknown, without llr_valid
+      if ((^{llr_valid, llr_qubit, llr_excited, llr_leakage, shot_valid, shot_data, scan_out}) === 1'bx ||
+          (llr_valid !== 1'b0) || ({llr_qubit, llr_excited, llr_leakage} !== '0) || (shot_valid !== 1'b0) ||
+          (shot_data !== '0)) begin
+        $display("FOURSTATE FAIL srq_tile at %0t: llr_valid %b llr_qubit %b llr_excited %b llr_leakage %b shot_valid %b shot_data %h scan_out %b",
+                 $time, llr_valid, llr_qubit, llr_excited, llr_leakage, shot_valid, shot_data, scan_out);
         errors = errors + 1;
       end
     end

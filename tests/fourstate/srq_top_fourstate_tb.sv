@@ -69,10 +69,12 @@ module srq_top_fourstate_tb;
     repeat (400) begin
       @(negedge core_clk);
       // a reduction xor is x when any bit is x or z
-      if ((^{llr_valid, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out}) === 1'bx || (llr_valid !== '0) ||
-          (ahb_hreadyout !== 1'b1) || (ahb_hresp !== 1'b0) || (ahb_hrdata !== '0)) begin
-        $display("FOURSTATE FAIL srq_top at %0t: llr_valid %h hreadyout %b hresp %b hrdata %h scan_out %h",
-                 $time, llr_valid, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out);
+      // the LLR slices are zero, not unknown, without llr_valid
+      if ((^{llr_valid, llr_qubit, llr_excited, llr_leakage, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out}) === 1'bx ||
+          (llr_valid !== '0) || ({llr_qubit, llr_excited, llr_leakage} !== '0) || (ahb_hreadyout !== 1'b1) ||
+          (ahb_hresp !== 1'b0) || (ahb_hrdata !== '0)) begin
+        $display("FOURSTATE FAIL srq_top at %0t: llr_valid %h llr_qubit %h llr_excited %h llr_leakage %h hreadyout %b hresp %b hrdata %h scan_out %h",
+                 $time, llr_valid, llr_qubit, llr_excited, llr_leakage, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out);
         errors = errors + 1;
       end
     end
