@@ -22,7 +22,7 @@ module srq_core_regs
   output logic                                            cmd_push,
   output logic                                            cmd_clear,
   output logic                                            window_busy,
-  input  logic                                            job_busy,
+  input  logic                                            round_accepted,
   input  logic                                            refresh_active,
   input  logic                                            push_active,
   input  logic                                            clear_active,
@@ -118,6 +118,21 @@ module srq_core_regs
   assign word_qubit = held_address[7:1];
   assign scale_qubit = held_address[GLOBAL_QUBIT_BITS-1:0];
 
+  // Each job counts from the cycle in which it is taken: an accepted round
+  // end one cycle before refresh_active, a command pulse one cycle before
+  // push_active or clear_active. A command taken with any of them is refused.
+  logic refresh_status;
+  logic push_status;
+  logic clear_status;
+  logic job_busy;
+  logic job_running;
+
+  assign refresh_status = refresh_active | round_accepted;
+  assign push_status = push_active | cmd_push;
+  assign clear_status = clear_active | cmd_clear;
+  assign job_busy = refresh_status | push_status | clear_status;
+  assign job_running = refresh_active | push_status | clear_status;
+
   assign push_bit = held_wdata[0];
   assign clear_bit = held_wdata[1];
   assign command_error = (push_bit & clear_bit) | ((push_bit | clear_bit) & job_busy);
@@ -127,7 +142,10 @@ module srq_core_regs
   // handshake, core side, an access is carried out only while req is seen high
   assign accept = (state == IDLE) & req_seen & fabric_seen_n;
   assign live = (state == PEND) & req_seen & fabric_seen_n;
-  assign window_issue = live & ~is_register & ~job_busy;
+  // A round end accepted in this cycle does not hold a window access back:
+  // the refresh touches no memory before its collection starts, and that
+  // start waits for the access.
+  assign window_issue = live & ~is_register & ~job_running;
   assign respond = (live & is_register) | (window_issue & held_write) | ((state == READ) & read_done);
 
   always_ff @(posedge core_clk) begin
@@ -261,7 +279,7 @@ module srq_core_regs
   always_comb begin
     case (register_index)
       REG_CTRL: register_value = {25'd0, decay, 3'd0, suspend};
-      REG_STATUS: register_value = {27'd0, suspend, clear_active, push_active, refresh_active, job_busy};
+      REG_STATUS: register_value = {27'd0, suspend, clear_status, push_status, refresh_status, job_busy};
       REG_OVERRUN: register_value = {16'd0, overrun};
       REG_REFRESHES: register_value = {16'd0, refreshes};
       REG_WFLOOR: register_value = {16'd0, wfloor};

@@ -110,7 +110,7 @@ module srq_top
   logic                                     cmd_push;
   logic                                     cmd_clear;
   logic                                     window_busy;
-  logic                                     job_busy;
+  logic                                     round_accepted;
   logic                                     refresh_active;
   logic                                     push_active;
   logic                                     clear_active;
@@ -160,7 +160,7 @@ module srq_top
     .cmd_push                (cmd_push),
     .cmd_clear               (cmd_clear),
     .window_busy             (window_busy),
-    .job_busy                (job_busy),
+    .round_accepted          (round_accepted),
     .refresh_active          (refresh_active),
     .push_active             (push_active),
     .clear_active            (clear_active),
@@ -245,7 +245,7 @@ module srq_top
     .cmd_push                (cmd_push),
     .cmd_clear               (cmd_clear),
     .window_busy             (window_busy),
-    .job_busy                (job_busy),
+    .round_accepted          (round_accepted),
     .refresh_active          (refresh_active),
     .push_active             (push_active),
     .clear_active            (clear_active),

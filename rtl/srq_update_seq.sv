@@ -17,7 +17,7 @@ module srq_update_seq
   input  logic                                     cmd_push,
   input  logic                                     cmd_clear,
   input  logic                                     window_busy,
-  output logic                                     job_busy,
+  output logic                                     round_accepted,
   output logic                                     refresh_active,
   output logic                                     push_active,
   output logic                                     clear_active,
@@ -162,10 +162,8 @@ module srq_update_seq
     end
   end
 
-  // an accepted round end makes the jobs busy in its own cycle, so that a
-  // command taken with it is refused
   assign refresh_active = refresh_state != REFRESH_IDLE;
-  assign job_busy = running | accepted;
+  assign round_accepted = accepted;
 
   // shot requests, one tile every Q cycles
   always_ff @(posedge core_clk) begin
