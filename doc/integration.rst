@@ -312,8 +312,8 @@ Clock           Func    Shift   Uncertainty, setup      Mean arrival, SS  Mean a
 The mean arrival is the clock's mean latency at the registers, from the port,
 read on top_route_3's database with sign-off's extraction (top_correlation_1).
 The port budgets count from it. The block is timed with 5% derates on cells
-and nets early and late, and 10% on the SRAMs. Hold is met at SS and FF in
-the tile. The top's hold misses are open items.
+and nets early and late, and 10% on the SRAMs. Hold is met at SS and FF at
+both levels.
 
 The constraints give both clocks a 50% duty cycle. No run has reported a
 minimum high or low time for either clock, and it is given by the final run
@@ -582,80 +582,27 @@ are the flow's. Run handoff_1 built the folders from top_route_4's results, and 
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with two late functional changes, carried into
-1.0's routed databases by ECO (``flow/eco``), and spare gates at both
-levels. Neither level is placed or clocked again, and the outlines, pins,
-pin order, obstructions and clock trees are 1.0's. The changes at the ports
-and registers are these:
+Release 1.1 is built again from its RTL at both levels, so chip integration
+takes every hand-off file of both levels again. The changes at the ports and
+registers are these:
 
 - ``llr_qubit``, ``llr_excited`` and ``llr_leakage`` are 0 in every cycle
   in which ``llr_valid`` is 0, from the first core clock edge of the first
   core reset onward, so that the decoder can OR or compare LLR slices
-  without qualifying them. The LLR pins are driven by the same registers
-  through the same port buffers as in 1.0, and the LLR output budget of
-  470 ps is unchanged.
+  without qualifying them.
 - ``REVISION`` at 0x0020 reads 0x0101 ([15:8] major, [7:0] minor) with
   OKAY, from the fabric side, also while the core is in reset. A write gets
   ERROR. Release 1.0 answers ERROR at 0x0020, which tells the two apart.
   Each bit of the number comes from a tie cell of its own
-  (``eco_ahb_slave.g_revision[N].tie.g_high.tie_high`` or
-  ``...g_low.tie_low`` in the top's netlist), so that a metal-only change
-  can give a later release its number by moving the net of a bit to a tie
-  cell of the other value.
+  (``ahb_slave.g_revision[N].tie.g_high.tie_high`` or ``...g_low.tie_low``
+  in the top's netlist), so that a metal-only change can give a later
+  release its number by moving the net of a bit to a tie cell of the other
+  value.
+- A window access that waits for a job is answered when that job ends, also
+  when a round end is accepted in the same cycle, and ``STATUS.busy`` is the
+  OR of the job bits in every cycle.
 
-Chip integration takes again the tile's Liberty views and GDS, and the
-top's GDS, netlist, SPEF and Liberty views. The LEF of both levels and
-every pin are unchanged, which the ECO stage checks for the tile's LEF
-before the top reads it.
-
-Spare gates
-~~~~~~~~~~~
-
-Each level holds spare gates in free sites, so that later fixes can be made
-in metal alone. The ECO stage adds them after its patch (``add_spare_cells``
-in ``flow/eco/spares.tcl``) on an even grid over the level's logic: the
-whole core of the tile, and at the top the spine between the two tile
-columns, as high as the top's own cells in it reach, clear of the SRAMs. A
-third of the spine's cells stand west of the SRAM column's east edge, so the
-spine is used whole. Each grid point takes one gate of each type, and each
-gate a ``TIELOx1_ASAP7_75t_R`` of its own that abuts it in the same free
-stretch and holds all its inputs low; every output is unconnected. Gates
-are named ``spare_TYPE_N``, tie cells ``spare_tie_N`` and their nets
-``spare_low_N``. Cells and tie nets are dont_touch, each pair is locked one
-site clear of any other cell, no cell of the released database moves, and no
-spare is a flip-flop. Each level gets one gate of each type per thousand
-logic cells of its region. The kit has no 2-to-1 multiplexer, so the AO22
-serves as one, with the group's spare inverter giving the complement of the
-select. To use a spare, clear dont_touch on the cell and its tie net and
-rename it, since ``scripts/spare_cells.py`` fails any ``spare_*`` cell whose
-inputs are not tied.
-
-======  ========================  =====  ==========================
-Type    Master                    Tile   Farthest logic cell, tile
-======  ========================  =====  ==========================
-inv     ``INVx1_ASAP7_75t_R``       40   15.36 um
-buf     ``BUFx2_ASAP7_75t_R``       40   15.53 um
-nand2   ``NAND2x1_ASAP7_75t_R``     40   15.66 um
-nor2    ``NOR2x1_ASAP7_75t_R``      40   15.93 um
-and2    ``AND2x2_ASAP7_75t_R``      40   15.74 um
-or2     ``OR2x2_ASAP7_75t_R``       40   15.77 um
-aoi22   ``AOI22x1_ASAP7_75t_R``     40   16.74 um
-oai22   ``OAI22x1_ASAP7_75t_R``     40   16.58 um
-xor2    ``XOR2x1_ASAP7_75t_R``      40   17.23 um
-ao22    ``AO22x1_ASAP7_75t_R``      40   16.39 um
-tie     ``TIELOx1_ASAP7_75t_R``     80
-======  ========================  =====  ==========================
-
-Distances are Manhattan, from cell centre to cell centre, as
-``scripts/spare_cells.py`` measured them on a copy of release 1.0's final
-tile database with the spares added and the fill placed again: 400 gates and
-80 tie cells, 46.1 um2, 0.54% of the core (utilization 64.4% to 64.9%),
-``check_placement -verbose`` clean and none of 41,105 cells moved. That is
-not the ECO's final database, which no run has finished yet. On the top's
-placed database the same rule gives 59 gates of each type and 118 tie cells,
-with the farthest spine cell 29 to 31 um from a spare of each type. The
-top's 624 port buffers in the edge strips and its 1,272 cells in the
-channels between tiles are farther, up to about 130 um, and get no spares.
+The ports, their budgets and the clocks are those of release 1.0.
 
 Open items
 ----------

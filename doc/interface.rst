@@ -127,10 +127,13 @@ Reset values: ``CTRL`` 0x31 (suspended, decay 3), ``OVERRUN`` 0,
 ``REFRESHES`` 0, ``WFLOOR`` 16 (about one point), ``VFLOOR`` 400. Register bits
 not listed read 0 and ignore writes. A write of 7 to the decay shift stores 6.
 ``STATUS.busy`` is 1 while any job runs, and each other status bit is 1
-while its job runs. Only one job runs at a time. ``OVERRUN`` saturates at 0xFFFF, and a write to it in the cycle of an
+while its job runs. A job counts as running from the core cycle in which it
+is taken (the round end accepted, or the command written), so busy is the OR
+of bits 1 to 3 in every cycle. Only one job runs at a time. ``OVERRUN`` saturates at 0xFFFF, and a write to it in the cycle of an
 overrun wins. A class steadily given a share p of the points settles at
 W >> 10 of about 15 x p x 2^s, so ``WFLOOR`` must stay below that for the
-class to be refitted.
+class to be refitted. The reset values of ``WFLOOR`` and the decay shift are
+no calibration. Software chooses both for the class shares it expects.
 
 The parameter, statistics and scale memories, the SRAMs and the scale file
 have no reset. Their contents after power-up are unknown, so software clears
@@ -156,13 +159,18 @@ effect, when any of these hold:
   same word;
 - it reaches the core side while the core is in reset, as the fabric sees it.
 
-``ID``, ``REVISION`` and most ERROR responses are served on the fabric side,
-so they are answered while the core is in reset as well. Every other
-access crosses to the core side and holds ``ahb_hreadyout`` low until it is
-done. The core side decides the busy check on ``CMD`` and returns an error
-flag with ``ack``. ``ahb_hrdata`` is zero outside the last cycle of a read's
-data phase. A write that gets ERROR has no effect, with one exception: a
-high-half write with no matching staged low half also clears the staging.
+``ID``, ``REVISION``, low-half parameter writes, reads of the kept high half
+and most ERROR responses are served on the fabric side, so they are answered
+while the core is in reset as well. Every other access crosses to the core
+side and holds ``ahb_hreadyout`` low until it is done. The core side decides
+the busy check on ``CMD`` and returns an error flag with ``ack``.
+``ahb_hrdata`` is zero outside the last cycle of a read's data phase.
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle outside a data
+phase of this slave.
+
+A write that gets ERROR has no effect, except on the staging of a low half
+(64-bit words below). A core-side write pending when the fabric sees a core
+reset gets ERROR and may have been carried out, whole.
 
 64-bit words
 ~~~~~~~~~~~~
@@ -173,13 +181,15 @@ and high half at offset 4.
 - A write of a low half is staged on the fabric side and gets OKAY. A later
   low-half write replaces it.
 - A write of the high half of the staged word writes the whole 64-bit word in
-  one SRAM write and clears the staging. A high-half write with nothing staged,
-  or with another word staged, gets ERROR and clears the staging.
+  one SRAM write and clears the staging. A well-formed high-half write to the
+  parameter window with nothing staged, or with another word staged, gets
+  ERROR and clears the staging. Every other write that gets ERROR leaves the
+  staging.
 - A read of a low half reads the whole word, returns the low half and keeps
-  the high half with its address. A following read of that high half returns
-  the kept half without reading the SRAM, so the two halves are always from
-  one read. Any other high-half read reads the SRAM. Every write that gets
-  OKAY clears the kept half.
+  the high half with its address. The kept half answers every later read of
+  that high half without reading the SRAM, also after a job has changed the
+  word, until a write gets OKAY or another low half is read. Any other
+  high-half read reads the SRAM.
 
 Reads and writes between a staged low half and its high half are served
 normally and do not disturb the staging.
@@ -195,7 +205,7 @@ stable. The fabric side sees ``ack`` through a two-flop synchronizer, ends
 the AHB transfer and lowers ``req``, and the core side then lowers ``ack``.
 A new request waits until the fabric sees ``ack`` low. A transfer completes
 only when ``ack`` rises while ``req`` is high. Reset leaves both levels low.
-An access to a register takes about four fabric cycles.
+An access to a register takes at most five wait states at the rated clocks.
 
 Three rules keep a reset on either side from completing the wrong transfer.
 
@@ -213,16 +223,17 @@ Where requests meet
 ====================================================  ==========================================================
 Case                                                  Outcome
 ====================================================  ==========================================================
-AHB access to a window while a job runs               waits with ``ahb_hreadyout`` low until the job ends
-Round end in the cycle in which the core side         the round end is accepted and the access waits for the
-takes a window access                                 refresh; the order is otherwise free
+AHB access to a window while a job runs               waits with ``ahb_hreadyout`` low until the job ends,
+                                                      so it waits for one job at most
+Round end in the cycle in which the core side         the round end is accepted and the access is carried out;
+takes a window access                                 the refresh's shot collection waits for the access
 Push or clear command while ``STATUS.busy`` is 1      ERROR, no effect
 Round end while a refresh, push or clear runs         overrun: counted, sent with discard, no accumulation
 Round end while ``CTRL.suspend`` is 1                 sent with discard, not counted
 Round end in the cycle in which a push or clear       the round end is accepted; the command gets ERROR.
 command reaches the core side                         A command in the cycle before makes it an overrun
-Round end in the cycle in which a refresh's last      the refresh still runs, so the round end is an overrun
-update beat leaves the sequencer
+Round end up to S + 945 after the round end at S     the refresh still runs, so the round end is an overrun;
+that started a refresh                                one at S + 946 or later is accepted
 ``CTRL.suspend`` write in the cycle of a round end    the round end sees the value before the write
 Update commit and a point reading the record          the point in R1 in the commit cycle sees the old record
 Marker while the send set is full or a send runs      the tile clears its live buffer only
@@ -289,6 +300,8 @@ After core reset
 ~~~~~~~~~~~~~~~~
 
 The tiles take points again from the fourth cycle after ``core_rst_n`` rises
-at the port. A core-side access that starts within 3 core and 3 fabric cycles
+at the port. The top takes round ends again from the third cycle after
+``core_rst_n`` rises at the port. A strobe that rises earlier is not a round
+end. A core-side access that starts within 3 core and 3 fabric cycles
 after that rise gets ERROR or is carried out completely with OKAY. A later
 one is carried out.

@@ -352,7 +352,7 @@ The steps for one record, with W_tot = W_0 + W_1 + W_2:
    a x c <= b^2, keep P.
 9. E = a x c - b^2. K = (2 x (LN64(W_k) - LN64(W_tot)) + LN64(E) + 2) >>> 2.
    K always fits its field: LN64(E) is at most 887 and LN64(W_tot) at most
-   957, so K lies in [-478, 222].
+   958, so K lies in [-479, 222].
 10. Otherwise the new record is (mu_i, mu_q, a, b, c, K).
 
 The variance floor in step 5 bounds the inverse terms for a class whose
@@ -477,7 +477,8 @@ words three cycles after the read, from its adders without a register. The
 M-step's first read follows the E-step's last read by one cycle. The first
 shot request leaves the sequencer eight cycles after the port strobe. With
 these depths a refresh takes at most 955 cycles at the ports (top testbench,
-runs workload and rounds).
+runs workload and rounds). The refresh ends at S + 945, so a round end at
+S + 946 or later is accepted.
 
 The shot collection requests the tiles one after another, Q cycles apart.
 Every tile has the same number of registers from ``shot_req`` to its records'
@@ -535,7 +536,8 @@ Clock           Source port     Period    Domain
 ``fabric_clk``  ``fabric_clk``  4.0 ns    AHB-Lite slave, asynchronous to core
 ==============  ==============  ========  ========================================
 
-In scan shift mode (``scan_en`` = 1) both clocks run at 5.0 ns. Uncertainty is
+``fabric_clk`` may run at any period from 4.0 ns to 10 ns. In scan shift
+mode (``scan_en`` = 1) both clocks run at 5.0 ns. Uncertainty is
 28 ps for setup and 8 ps for hold in both modes. Derates are 5% early and late
 on cells and nets, and 10% on the SRAM macros, whose only timing view is
 typical. Hold is met at SS and FF.
@@ -693,9 +695,8 @@ review finding or a failing test, and its commit message names it.
 Revisions
 ---------
 
-Release 1.0 (commit 5ebb5fd) is the base of every later release. Release 1.1
-changes the function at two points and is carried into 1.0's routed
-databases by ECO, with neither level placed or clocked again.
+Release 1.0 (commit 5ebb5fd) is the first release. Release 1.1 is built
+again from its RTL at both levels, placed, clocked and routed anew.
 
 =======  =========  ====================================================  ==========================================================
 Release  Level      Change                                                Reason
@@ -705,20 +706,18 @@ Release  Level      Change                                                Reason
                     included
 1.1      srq_top    read-only ``REVISION`` register at 0x0020, 0x0101     software tells a 1.1 block from a 1.0 block, which
                                                                           answers ERROR at 0x0020
-1.1      both       spare gates in free sites                             later fixes can be made in metal alone
+1.1      srq_top    a round end accepted in the cycle in which the core   with round ends every 946 cycles, or at any period that
+                    side takes a waiting window access no longer holds    divides 946, such an access was never answered
+                    the access back
+1.1      srq_top    ``STATUS`` bits 1 to 3 count a job from the cycle     busy could read 1 with no job bit set
+                    in which it is taken, as busy does
 =======  =========  ====================================================  ==========================================================
 
 In the tile the R13 registers of the LLR slices load zero unless R12 holds a
 valid point and the core reset is high, and their two clock gates (the
 quantizer's R13 gate and the carried qubit index's) also open in the cycle
-after a valid point and while the core reset is low. The pins stay driven by
-the same registers through the same port buffers, so the LLR output paths
-and their budget are those of 1.0, and the latency stays 13 cycles. At the
-top the revision number is decoded on the fabric side like ``ID``, from
-sixteen tie cells. No register, scan chain, port or pin is added or removed
-at either level.
-
-The 1.1 RTL is release 1.0's with the patches in ``eco/`` applied, which
-``make release-sources`` does in a copy under ``build/``. The ECO, its checks
-and its figures are described in *Ilkeston-SRQ integration notes*.
-
+after a valid point and while the core reset is low. The latency stays 13
+cycles. At the top the revision number is decoded on the fabric side like
+``ID``, from sixteen tie cells that synthesis keeps, so that a metal-only
+change can give a later release its number. No scan chain, port or pin is
+added or removed at either level.
