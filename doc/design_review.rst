@@ -10,7 +10,9 @@ from a second review of it, DR-20 to DR-32 from the review of this
 specification, and DR-33 onward from the review of the change that made the
 M-step take a record every second cycle. ECO-1 to ECO-6 come from the review
 of the release 1.1 plan, which was read against the statement of work and
-the released design. Test names are bench runs (``tile:NAME`` is
+the released design. Release 1.1 is now built as a new layout of both
+levels, so ECO-2 to ECO-5 bear only on the ECO stage, which runs at commit
+58e5205 and is not part of the build. Test names are bench runs (``tile:NAME`` is
 ``+test=NAME`` of the tile testbench, ``top:NAME`` of the top testbench,
 ``model`` is ``model/test_model.py``).
 
@@ -324,8 +326,7 @@ Faults and fixes
        same port buffers.
      - tile and top bench assertions that the slices are zero without
        ``llr_valid``, seen to fail on the 1.0 RTL
-       (``runs/release_1.1_bench.rst``); LLR port slack before and after the
-       ECO (``make tile-eco-timing``, ``runs/tile_eco_1.rst``)
+       (``runs/release_1.1_bench.rst``); the LLR output budgets in sign-off
    * - ECO-2
      - The 1.0 ECO steps would change the frozen clock tree (clock-pin
        buffers for port registers over 20 ps from the mean and for endpoints
@@ -336,7 +337,7 @@ Faults and fixes
        nets held dont_touch meanwhile, swaps after the route that skip the
        clock network and keep every hold endpoint at 5 ps or at its own
        slack, and a check that every net is routed.
-     - sign-off's frozen check (clock tree), routing and LVS at both levels
+     - not run: the ECO stage was not completed (probe tile_eco_3)
    * - ECO-3
      - Routing only the changed nets stopped the top's router three times
        with DRT-1231, on scan-enable pins of ``core_regs.g_scale`` flops that
@@ -355,7 +356,7 @@ Faults and fixes
        not keep its new wires clear of the held special wiring, and
        sign-off found 2 shorts and 57 spacing faults between them (probe
        tile_eco_3).
-     - the ECO route's log (tries, nets rerouted, time) in the run records
+     - the ECO route's log in ``runs/tile_eco_3.rst``; open
    * - ECO-4
      - The frozen exception list left out the cells that the ECO removes and
        moves: the swept decode gates, a cone that would drive a pin without
@@ -365,7 +366,7 @@ Faults and fixes
        ``eco_rewire_port``). The ECO writes every added, removed, resized and
        moved cell by name (``eco_cells.txt``), and the sign-off
        configurations list them with a reason.
-     - sign-off's frozen check at both levels
+     - not run: the ECO stage was not completed
    * - ECO-5
      - The run-time and memory budget left out the 1.1 top synthesis, and
        the tile's sign-off beside the top's 36 GB detailed route leaves about
@@ -375,7 +376,7 @@ Faults and fixes
        sign-off on CPUs 12 to 14 beside the top's base flow, and holds the
        top's detailed route until they are done. Each step's time and peak
        memory go to ``build/release_1.1/schedule.txt``.
-     - the release run's schedule in ``runs/release_1.1.rst``
+     - not run: release 1.1 is built by ``make signoff`` without an ECO
    * - ECO-6
      - The top mutant that survives in 1.0 (``shot_seen`` stuck at 1 in
        ``srq_shot_buffer.sv``) changes only fields of unseen records, which

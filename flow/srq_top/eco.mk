@@ -10,7 +10,9 @@
 # slower flavours (recover.tcl), keeping the database before it as
 # 6_1_fill_unrecovered. The final stage runs on the result as the eco
 # variant, whose files are the hand-off; the GDS's own via cells then get
-# the top's name, as the tile's have the tile's (gds_unique_vias.py).
+# the top's name, as the tile's have the tile's (gds_unique_vias.py), and
+# the standard cells that the merge read twice, from the kit and from the
+# tile, are left once (gds_single_cells.py).
 SRQ_TOP_ECO_RESULTS = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
 SRQ_TOP_ECO_REPORTS = $(SRQ_TOP_WORK)/reports/asap7/srq_top/eco
 # The ECO's buffers and delay cells repair hold to 15 ps, since its route
@@ -28,7 +30,7 @@ srq_top-eco: $(SRQ_TOP_STAMP)/eco
 
 $(SRQ_TOP_KEY)/eco: $(SRQ_TOP_STAMP)/final FORCE
 	@$(SRQ_TOP_KEYGEN) $@ --files flow/srq_top/eco.mk flow/srq_top/eco.tcl flow/srq_top/eco_clocks.tcl flow/srq_top/tree.tcl flow/srq_top/port_clocks.tcl flow/srq_top/eco_route.tcl flow/srq_top/eco_swap.tcl flow/srq_top/vt_swap.tcl flow/lib/report.tcl flow/srq_top/scan_enable.tcl flow/srq_top/set_rc.tcl \
-	  flow/srq_top/recover.tcl flow/lib/vt_mix.tcl scripts/vt_mix.py scripts/gds_unique_vias.py flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
+	  flow/srq_top/recover.tcl flow/lib/vt_mix.tcl scripts/vt_mix.py scripts/gds_unique_vias.py scripts/gds_single_cells.py flow/srq_top/final.tcl --after $(SRQ_TOP_KEY)/final
 
 $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
 	mkdir -p $(SRQ_TOP_ECO_RESULTS)
@@ -43,6 +45,9 @@ $(SRQ_TOP_STAMP)/eco: $(SRQ_TOP_KEY)/eco
 	  $(SRQ_TOP_ECO_MARGINS)
 	$(SRQ_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_unique_vias.py --top srq_top --prefix srq_top \
+	  $(SRQ_TOP_ECO_RESULTS)/6_final.gds $(SRQ_TOP_ECO_RESULTS)/6_1_merged.gds
+	$(KLAYOUT_PYTHON) scripts/gds_single_cells.py --top srq_top \
+	  $(foreach vt,R L SL,--library $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  $(SRQ_TOP_ECO_RESULTS)/6_final.gds $(SRQ_TOP_ECO_RESULTS)/6_1_merged.gds
 	$(SRQ_TOP_VT_MIX) RUN_LOG_NAME_STEM=vt_mix_unrecovered VT_MIX_ODB=$(CURDIR)/$(SRQ_TOP_ECO_RESULTS)/6_1_fill_unrecovered.odb \
 	  VT_MIX_REPORT=$(CURDIR)/$(SRQ_TOP_ECO_REPORTS)/vt_mix_unrecovered.txt

@@ -22,12 +22,7 @@ ports on the die edges beside each tile.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 5ebb5fd | signed off at both levels; the table below is its |
-| 1.1 | main, after 5ebb5fd | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020 and spare gates, by ECO on 1.0's routed databases; RTL and benches written and passing, ECO stage written; **not signed off**, its release run not made (see Release 1.1) |
-
-The 1.0 RTL, flow and benches stay as they were, because 1.0's databases are
-the ECO's start. The 1.1 RTL and bench changes are the patches in `eco/`,
-which `make release-sources` applies to a copy under `build/`, and the
-sign-off configurations judge that copy.
+| 1.1 | main, after 5ebb5fd | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020, and two mends at the top (a window access that waited for ever behind round ends at the refresh length plus one, and `STATUS.busy` without its job bit); both levels laid out again from this RTL; **not signed off** (see Release 1.1) |
 
 ## Targets and results of release 1.0
 
@@ -75,70 +70,28 @@ tile, 31 for the top).
 
 ## Release 1.1
 
-What is done, on the 1.1 sources (`runs/release_1.1_bench.rst`):
+Release 1.1 is built from its own RTL as a new layout of both levels by
+`make signoff`, with the release 1.0 flow. The earlier plan, an ECO on 1.0's
+routed databases, was not completed (`runs/tile_eco_3.rst`,
+`runs/top_route_9.rst`); its patches and stage stay in `eco/` and
+`flow/eco/`, outside the build, and run at commit 58e5205.
 
 | Item | Result |
 |---|---|
-| tile bench, 8 runs | pass on 1.1; LLR slices checked zero without `llr_valid` in every cycle; every run fails on the 1.0 RTL |
-| top bench, 10 runs | pass on 1.1; every tile slice of the LLR ports checked, `REVISION` reads 0x0101 (also in core reset), writes get ERROR; 9 of 10 runs fail on 1.0 |
-| four-state, both levels | FOURSTATE PASS on 1.1, FAIL on 1.0 (unknown LLR slices) |
-| mutants, tile / top | tile 30 of 30 and 20 of 20 in control logic; top 29 of 30 and 20 of 20 (CI run of 74ea0c4) |
-| coverage, tile / top | lines 100% and 98.9%, branches 100% and 96.8% |
-| `make ci` on a clean clone | `ci: 11 passed, 0 failed` on commit 74ea0c4, with an empty HOME (24 minutes, beside an ECO route) |
-| tile ECO patch | 17 cells added and 10 swept; random simulation of both netlists changes exactly the 12 listed endpoints (`runs/tile_eco_1.rst`) |
-| tile ECO route | the router reroutes only the patch's and the spares' nets: every released net is held as fixed special wiring during the route and gets its own wire back after it. `make tile-eco tile-eco-views` (probe tile_eco_3, scripts of 391337c) ran in 53 minutes on 3 threads: try 1 left 3 violations beside 3 released nets, try 2 routed those too and ended with none; setup +14.69 ps and hold +12.69 ps after 9 cells were made faster (`runs/tile_eco_2.rst`, `runs/tile_eco_3.rst`) |
-| tile sign-off (probe) | **`SIGNOFF FAIL srq_tile`: 26 passed; failed: frozen, routing, drc, lvs** (`runs/signoff_srq_tile_eco_3.txt`). `lvs` finds 2 M2 shorts between spare tie nets and released nets, the routing check those and 16 corner-spacing faults, and the deck 5 corner-to-corner faults, all where the router laid new wires against the held special wiring without keeping them clear; `frozen` failed on exception patterns that match no change, since corrected. Equivalence and the RTL comparison with the 1.1 RTL, the 1.1 bench, gate-level simulation of it on both netlists, mutants, slack at every corner (setup +14.69 ps, hold +12.69 ps), IR drop and power pass (`runs/tile_eco_3.rst`) |
-| tile timing before and after the ECO (flow) | hold at SS 33.24 to 32.38 ps, TT 23.17 to 23.83 ps, FF 12.62 to 12.69 ps, no endpoint under 5 ps before or after; LLR ports' setup at SS 92.99 to 92.14 ps (`make tile-eco-timing`, `runs/tile_eco_3.rst`) |
-| top base | the 1.0 stages of the top rebuilt here did not repeat release 1.0: they part from top_route_8 from placement on, and 1.0's ECO stage on them ends with setup at -25.93 ps where top_route_8 had +7.34 ps (`runs/top_route_9.rst`); the cause is not found |
+| tile and top benches on the 1.1 RTL | the LLR slices are checked zero without `llr_valid` in every cycle at the tile's pins and the top's ports, `REVISION` reads 0x0101 (also in core reset) and a write to it gets ERROR; these runs fail on the 1.0 RTL (`runs/release_1.1_bench.rst`) |
+| four-state, model | FOURSTATE PASS at both levels and the model's 36 tests pass on the 1.1 RTL (run here, not in a sign-off run) |
 
-Not done: the release run (`make signoff` of 1.1); the top's 1.1 ECO, which
-would start from a base that does not match release 1.0; a tile route that
-sign-off accepts (the held route needs its new wires checked against the
-released ones as regular wires); the top's views, hand-off and sign-off,
-and with them the top's frozen check and flat timing on the 1.1 tile; the
-before and after timing of fix 2 at the top; the measurement of the spare
-gates on a final database. The new hand-off GDS check has not run
-on 1.0's own top GDS (it refuses the doubled cells of a merge on small
-layouts in CI and on a two-tile merge of 1.0's real tile GDS). The tile's
-`[frozen]` table excepts the ten inverters that the patch sweeps, the only
-start cells that leave; the top's holds a placeholder until its ECO has
-run and written the cells that it sweeps to `eco_cells.txt`.
+Open:
 
-Known for 1.1:
-
-- The released databases keep every net's global route, so a plain
-  detailed route after the patch rerouted the whole tile (431 spacing
-  violations in released wires on 1.0's unchanged tile, `runs/tile_eco_1.rst`).
-  Holding the released nets as special wiring mends that, but the router
-  then cannot move them and, as sign-off showed, does not keep its new
-  wires clear of them either (tile_eco_3); spare gates whose pins lie under
-  released M2 wires were unreachable; the spares are now placed where few released M1
-  and M2 wires cross them, each with its own tie cell, and a try that ends
-  with violations beside held nets hands them to the next try. The
-  router's access-point write-back crashed on held pins until their stored
-  preferred access points were cleared (`runs/tile_eco_2.rst`).
-- The 7-hour budget of the release run is not shown: the run has not been
-  made, and the top's detailed route alone took 112 minutes here against
-  59.6 in top_route_8, with the tile's ECO beside it; the tile's ECO route
-  (10 GB) beside the top's ECO route left about 3 GB of memory available.
-- Hold at FF of 1.0 (+0.07 ps after its swaps, set to keep 5 ps): after
-  the 1.0 ECO route and its setup swaps the path read -4.0 ps, the hold
-  swaps could only slow cells that have a slower twin, and the setup swaps
-  checked hold only at the swapped cell's own pins, so a faster cell or
-  clock buffer that shortened another path was not seen. This is read from the 1.0 stage's code and top_route_8's
-  record, not from its log: the 1.0 base rebuilt here (top_route_9) does
-  not repeat 1.0, so its log is not 1.0's.
-  The 1.1 swaps (`flow/eco/swap.tcl`) skip the clock network and check
-  every hold endpoint under 5 ps after each round.
-- One top mutant still survives (`srq_shot_buffer.sv`, the seen bit stuck
-  at 1). The spine stage now asserts the tile's shot record where it enters
-  the chain, which catches the change in the bench's own runs, but the
-  mutant check reads the RTL without assertions. Keeping the spine stage
-  whole in that check would kill it at the price of the spine stage's own
-  mutants, and was not taken. The tile bench kills it.
-- The tile's draw now holds `srq_quantizer.sv` bit 17 of the magnitude
-  stuck at 0, which the mutant check proves equivalent (the magnitude is at
-  most 129,024, below 2^17) and replaces.
+- The layout of both levels, their sign-off and every project check of
+  `make signoff`: not yet run on this RTL.
+- The top bench's tests of the two mends.
+- The top's Liberty views are `write_timing_model`'s own output and are
+  not held to flat timing.
+- `scan_en` is not timed into the scan flops' SE pins: flat timing sets
+  case analysis on them in the shift session, and sign-off holds `scan_en`
+  constant.
+- Spare gates are not part of the new layout.
 
 ## Status of release 1.0
 
@@ -198,8 +151,7 @@ planted report that it must refuse, and the test of the GDS via renaming
 (`tests/test_gds_unique_vias.py`), which first reproduces the merge fault
 that the renaming prevents, and the test of the single-copy standard cells
 (`tests/test_gds_single_cells.py`), which first reproduces the doubled cells
-of the merge. The model, four-state, bench, mutant and coverage checks run
-on the 1.1 sources.
+of the merge.
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command, which judges every level), OpenROAD with OpenROAD-flow-scripts in
@@ -219,13 +171,7 @@ committed.
 | `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
-| `make signoff` | the release 1.1 run (`flow/release_run.sh`): rebuilds the 1.0 base of both levels, runs the 1.1 synthesis, the tile's ECO, views and sign-off beside the top's base flow on `SIDE_CPUS` (12-14), holds the top's detailed route until they are done, then the top's ECO, views, hand-off and every check, and fails unless all pass; each step's time and peak memory go to `build/release_1.1/schedule.txt`. `NUM_CORES` and `FLOW_CPUS` set the tile base's threads and CPUs, `SRQ_TOP_THREADS` and `SRQ_TOP_CPUS` the top's (release 1.0: 8 on 0-7 and 12 on 0-11). Release 1.0's run (commit 5ebb5fd) took 5 h 58 min |
-| `make release-sources` | the 1.1 RTL, model, benches and cases: `rtl`, `tb`, `model` and `tests` copied to `build/release_1.1/src` and patched with `eco/release_1.1_*.patch` |
-| `make release-tile-synth`, `release-top-synth` | each level's 1.1 RTL synthesized alone with its 1.0 settings (`files.synth` of the 1.1 sign-off) |
-| `make tile-eco tile-eco-views` | the 1.1 ECO on the tile's released final database (`flow/eco`), as the `release_1.1` variant, and its views |
-| `make srq_top-release-eco srq_top-release-views` | the same on the top's released database (1.0's ECO result), with the 1.1 tile's views and GDS |
-| `make tile-eco-timing`, `srq_top-release-timing`, `release-vt-mix` | hold at SS, TT and FF, endpoints under 5 ps and LLR port slack before and after each level's ECO, one session a corner; Vt mix and TT leakage of both levels, 1.0 against 1.1 |
-| `make release-spares` | count of each level's spare gates and the farthest logic cell from a spare of each type, on the final databases (`scripts/spare_cells.py`; at the top over the spine), failing on a spare that is not tied, dont_touch, RVT or placed |
+| `make signoff` | both levels from synthesis to GDS, views and hand-off, then every check: the tile first (`NUM_CORES` threads on `FLOW_CPUS`), then the top (`SRQ_TOP_THREADS` on `SRQ_TOP_CPUS`), then sign-off of both levels, flat timing, scan shift, clock trees, four-state and Vt mix, three at a time; it fails unless all pass. Release 1.0's run used 8 threads on CPUs 0-7 for the tile and 12 on CPUs 0-11 for the top and took 5 h 58 min |
 | `make handoff` | each level's GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and one stand-alone SDC a mode under `build/handoff/` (release 1.1's files), checked by `scripts/check_handoff.py`, which also refuses a GDS with a cell defined or drawn twice |
 | `make tile-vt-mix` | the tile's Vt mix and TT leakage before and after recovery, held to the limits |
 
@@ -234,7 +180,7 @@ committed.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `eco/` | release 1.1's RTL and bench changes, as patches on release 1.0 |
+| `eco/`, `flow/eco/` | the ECO plan for release 1.1 (patches on release 1.0 and the ECO stage); not part of the build, runnable at commit 58e5205 (`make tile-eco`) |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and its self-test |
 | `tb/` | testbenches and the SRAM models |
