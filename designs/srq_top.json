@@ -15,7 +15,8 @@
             "plusargs": ["+test=workload", "+test=rounds +fabric_ns=2.0", "+test=overrun +fabric_ns=2.0",
                          "+test=overlap +fabric_ns=2.0", "+test=suspend +fabric_ns=2.0",
                          "+test=reset_core +fabric_ns=2.0", "+test=reset_fabric +fabric_ns=2.0",
-                         "+test=reset_both +fabric_ns=2.0", "+test=ahb", "+test=refit +fabric_ns=2.0"]},
+                         "+test=reset_both +fabric_ns=2.0", "+test=ahb", "+test=refit +fabric_ns=2.0",
+                         "+test=window_wait +fabric_ns=2.0", "+test=status_busy +fabric_ns=2.0"]},
   "spec": "doc/specification.rst",
   "model": "model/srq_model.py",
   "macros": ["srq_tile", "fakeram7_128x64", "fakeregfile_128x64"],

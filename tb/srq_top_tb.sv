@@ -67,6 +67,8 @@ module srq_top_tb;
   localparam int CALL_SUSPEND_TRIAL = 9;
   localparam int CALL_REFRESH_END_TRIAL = 10;
   localparam int CALL_RACE_CHECK = 11;
+  localparam int CALL_WINDOW_WAIT = 12;
+  localparam int CALL_STATUS_SWEEP = 13;
 
   // same-cycle races
   localparam int RACE_PUSH = 0;
@@ -185,6 +187,7 @@ module srq_top_tb;
   int refresh_worst = -1;
   int skipped_reads = 0;
   int transfers = 0;
+  int status_reads = 0;
 
   // The cases are read beside this file's tree rather than from the working folder, so that a patched copy of the
   // sources reads its own.
@@ -229,8 +232,8 @@ module srq_top_tb;
       return;
     finished = 1'b1;
     report_figures();
-    $display("%0d LLRs, %0d tile cycles of cleared LLR slices, %0d AHB transfers, %0d read-backs skipped past their deadline, %0d errors",
-             llr_count, slices_checked, transfers, skipped_reads, errors);
+    $display("%0d LLRs, %0d tile cycles of cleared LLR slices, %0d AHB transfers, %0d STATUS reads, %0d read-backs skipped past their deadline, %0d errors",
+             llr_count, slices_checked, transfers, status_reads, skipped_reads, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -775,6 +778,14 @@ module srq_top_tb;
     ahb_hprot = 4'(fabric_cycle);
   endtask
 
+  // busy is the OR of the job bits in every cycle, and only one job runs at a time
+  task automatic check_status(input logic [31:0] value);
+    status_reads++;
+    if (value[31:5] != '0 || value[0] != |value[3:1] || $countones(value[3:1]) > 1)
+      fail($sformatf("STATUS read %h: busy must be the OR of the refresh, push and clear bits, with one at most",
+                     value));
+  endtask
+
   // Runs every transfer in xfers, each address phase in the last data cycle of the one before.
   task automatic ahb_run();
     int next;
@@ -830,6 +841,8 @@ module srq_top_tb;
           xfers[active].resp = ahb_hresp;
           xfers[active].rdata = ahb_hrdata;
           xfers[active].done = 1'b1;
+          if (!xfers[active].write && xfers[active].addr == A_STATUS && !ahb_hresp)
+            check_status(ahb_hrdata);
           error_first = 1'b0;
           active = -1;
         end
@@ -1594,6 +1607,92 @@ module srq_top_tb;
     end
   endtask
 
+  // bound on a transfer in core cycles, watched apart from ahb_run, whose own limit counts fabric cycles
+  int answer_by = -1;
+  string answer_what = "";
+
+  always @(negedge core_clk)
+    if (answer_by >= 0 && cycle > answer_by && !finished) begin
+      fail($sformatf("%s was not answered by core cycle %0d", answer_what, answer_by));
+      finish_run();
+    end
+
+  // A statistics read that starts while a refresh runs, with round ends coming every period cycles behind it. It
+  // waits for that refresh alone, and returns the statistics that the refresh left.
+  task automatic window_wait(input int g, input int n, input int set, input int packed_bounds);
+    logic [15:0] addr;
+    logic [63:0] want;
+    int least;
+    int bound;
+    int start;
+    string what;
+    xfer_t low;
+    xfer_t high;
+    least = packed_bounds >>> 16;
+    bound = packed_bounds & 16'hffff;
+    addr = A_STATS + 16'((n / 2) * 16'h0800 + (n % 2) * 16'h0400 + g * 8);
+    want = data_mem[stats_word(set, g, n)];
+    what = $sformatf("statistics word %s of qubit %0d class %0d", n % 2 ? "B" : "A", g, n / 2);
+
+    start = cycle;
+    answer_what = $sformatf("read %h (%s, started at core cycle %0d during a refresh)", addr, what, start);
+    answer_by = start + bound;
+    ahb_read(addr, low);
+    answer_by = -1;
+    expect_okay(low, {what, " behind a refresh"});
+    if (cycle - start < least)
+      fail($sformatf("read %h (%s) was answered after %0d core cycles, ahead of the refresh it waits for", addr,
+                     what, cycle - start));
+    if (verbose)
+      $display("read %h answered after %0d core cycles", addr, cycle - start);
+
+    start = cycle;
+    answer_what = $sformatf("read %h (kept high half of %s)", addr + 16'd4, what);
+    answer_by = start + bound;
+    ahb_read(addr + 16'd4, high);
+    answer_by = -1;
+    expect_okay(high, {"kept high half of ", what});
+    if (!low.resp && !high.resp && {high.rdata, low.rdata} !== want)
+      fail($sformatf("%s read %h behind a refresh, expected %h (set %0d)", what, {high.rdata, low.rdata}, want, set));
+  endtask
+
+  // A STATUS read moved against a round end one core cycle a trial, each from an aligned fabric edge as in the push
+  // race, so that one trial reads STATUS in the cycle in which the round end is accepted. Reads before it show no
+  // job, reads from it on the refresh.
+  task automatic status_sweep(input int first, input int spacing, input int trials);
+    string outcomes;
+    int last_busy;
+    int first_idle;
+    outcomes = "";
+    last_busy = -1;
+    first_idle = trials;
+    for (int offset = 0; offset < trials; offset++) begin
+      xfer_t x;
+      int strobe_at;
+      wait_cycle(base + first + offset * spacing - 34);
+      aligned_fabric_edge();
+      strobe_at = cycle + 2 + offset;
+      add_pulse(strobes, strobe_at, 1, "round end");
+      ahb_read(A_STATUS, x);
+      expect_okay(x, "STATUS against a round end");
+      outcomes = {outcomes, $sformatf(" %0d:%h", offset, x.rdata)};
+      if (x.rdata == 32'h03)
+        last_busy = offset;
+      else if (x.rdata == 32'h00 && first_idle == trials)
+        first_idle = offset;
+      else if (x.rdata != 32'h00)
+        fail($sformatf("STATUS read %h with a round end %0d cycles after the read started, expected 03 or 00",
+                       x.rdata, offset + 2));
+      wait_cycle(strobe_at + REFRESH_LIMIT);
+      wait_idle("refresh after a STATUS trial");
+    end
+    if (last_busy < 0 || first_idle == trials || first_idle != last_busy + 1)
+      fail($sformatf("STATUS reads against a round end did not pass once from 03 to 00 (offset:value%s)", outcomes));
+    else
+      $display("STATUS against a round end: refresh seen up to offset %0d, idle from offset %0d, reads%s", last_busy,
+               first_idle, outcomes);
+  endtask
+
   // one parameter word, written through its staged low half, with a reset landing in the high-half transfer
   task automatic sweep_word(input logic [15:0] addr, input logic [63:0] previous, input logic [63:0] value,
                             input bit core, input int offset, output bit errored, output bit okayed);
@@ -1850,6 +1949,8 @@ module srq_top_tb;
       CALL_SUSPEND_TRIAL: suspend_trial(x, y & 255, (y >>> 8) - 1, z);
       CALL_REFRESH_END_TRIAL: refresh_end_trial(x, y & 16'hffff, y >>> 16, z);
       CALL_RACE_CHECK: race_check(x, y - 1);
+      CALL_WINDOW_WAIT: window_wait(x & 255, (x >>> 8) & 255, y, z);
+      CALL_STATUS_SWEEP: status_sweep(x, y, z);
       default: fail($sformatf("unknown procedure %0d", id));
     endcase
   endtask

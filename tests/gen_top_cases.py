@@ -38,6 +38,7 @@ F_ERROR, F_EITHER, F_PIPE, F_FAST, F_NOW, F_SCALES = (1 << n for n in range(6))
 CALL_PUSH_RACE, CALL_CORE_SWEEP, CALL_FABRIC_SWEEP, CALL_RESET_BOTH = 1, 2, 3, 4
 CALL_CORE_PENDING, CALL_FABRIC_PENDING, CALL_CORE_FIRST, CALL_FABRIC_EARLY = 5, 6, 7, 8
 CALL_SUSPEND_TRIAL, CALL_REFRESH_END_TRIAL, CALL_RACE_CHECK = 9, 10, 11
+CALL_WINDOW_WAIT, CALL_STATUS_SWEEP = 12, 13
 RACE_PUSH, RACE_SUSPEND_SET, RACE_SUSPEND_CLEAR, RACE_REFRESH_END = range(4)
 RACE_SPAN = 16
 
@@ -67,6 +68,13 @@ RACE_TRIALS = 5
 # The swept round end of the refresh-end race starts this many cycles after the accepted one, a little ahead of
 # the cycle in which the refresh's last update beat leaves.
 REFRESH_END_FROM = 940
+
+# a round end this many cycles after an accepted one is the first that its refresh does not make an overrun
+REFRESH_SPAN = 946
+
+# A window access that waits for a refresh must be answered within this many core cycles of its start, one
+# refresh and a margin.
+ANSWER_BOUND = 2 * REFRESH_LIMIT
 
 
 def param_addr(qubit, klass):
@@ -738,6 +746,50 @@ def refresh_end_race(case, trials, watched=(70, LAST)):
     case.op(OP_CALL, a=CALL_RACE_CHECK, x=RACE_REFRESH_END, y=0)
 
 
+# window accesses behind back-to-back refreshes
+
+def window_train(case, period, watched, count, first):
+    """Round ends every period cycles from an accepted one, and a statistics read started during the first refresh.
+
+    With a period that divides REFRESH_SPAN, each refresh is followed at once by the next accepted round end, so no
+    cycle is without a job. The read waits for the first refresh alone and returns the statistics that it left."""
+    g, klass, word = watched
+    start = first + 200
+    ends = [first + n * period for n in range(count)]
+    case.rebase()
+    case.set_traffic(0, Traffic(tiles=0x0001))
+    stats = case.stats
+    sets = []
+    accepted_at = None
+    for rel in ends:
+        case.op(OP_STROBE, x=rel, y=1)
+        case.advance(rel + 4)
+        if accepted_at is None or rel - accepted_at >= REFRESH_SPAN:
+            stats = kept_refresh(case, stats, case.shots(rel + 4))
+            sets.append(stats)
+            accepted_at = rel
+            case.refreshes += 1
+        else:
+            case.overrun = min(case.overrun + 1, 0xFFFF)
+        case.forget(rel)
+    awaited = sets[0][g][klass][word]
+    assert awaited != 0 and awaited != sets[1][g][klass][word], "the watched word does not tell the refreshes apart"
+
+    case.at(start)
+    least = first + REFRESH_MIN - start
+    case.op(OP_CALL, a=CALL_WINDOW_WAIT, x=g | (2 * klass + word) << 8, y=case.stats_index(sets[0]),
+            z=least << 16 | ANSWER_BOUND)
+    case.stats = stats
+    case.at(ends[-1] + REFRESH_LIMIT)
+    case.wait_idle()
+    case.read(A_OVERRUN, case.overrun, waits=CORE_WAITS)
+    case.read(A_REFRESHES, case.refreshes & 0xFFFF, waits=CORE_WAITS)
+    case.read_stats(range(0, QPT))
+    case.write_reg(A_OVERRUN, 0)
+    case.clear()
+    case.estimate += ends[-1] + 2 * REFRESH_LIMIT
+
+
 # cases
 
 def workload():
@@ -1400,6 +1452,46 @@ def refit():
     return case
 
 
+def window_wait():
+    case = Case("window_wait", 89)
+    case.prologue(qubits=range(0, QPT), decay=3, wfloor=20, vfloor=256)
+    race_setup(case)
+    window_train(case, REFRESH_SPAN, (3, 0, 0), 5, 300)
+    window_train(case, REFRESH_SPAN // 2, (4, 2, 1), 9, 420)
+    case.check_regs(status=0x00)
+    return case
+
+
+def status_busy():
+    case = Case("status_busy", 97)
+    case.prologue(qubits=range(0, QPT), decay=3, wfloor=20, vfloor=256)
+    race_setup(case)
+
+    # a STATUS read in each cycle around a round end's acceptance
+    case.rebase()
+    case.set_traffic(0, Traffic(tiles=0x0001))
+    first = 300
+    spacing = REFRESH_LIMIT + 100
+    case.op(OP_CALL, a=CALL_STATUS_SWEEP, x=first, y=spacing, z=RACE_SPAN)
+    case.estimate += first + RACE_SPAN * spacing
+    case.refreshes += RACE_SPAN
+    case.stats = None
+    case.check_regs(status=0x00)
+
+    # STATUS right behind a push and a clear command, the closest that one master can follow a command
+    case.ctrl(1)
+    case.write(A_CMD, 1, flags=F_PIPE, waits=CORE_WAITS)
+    case.read(A_STATUS, 0x15, flags=F_PIPE, waits=CORE_WAITS)
+    case.wait_idle()
+    case.write(A_CMD, 2, flags=F_PIPE, waits=CORE_WAITS)
+    case.read(A_STATUS, 0x19, flags=F_PIPE, waits=CORE_WAITS)
+    case.wait_idle()
+    case.stats = [[(0, 0)] * CLASSES for _ in range(QUBITS)]
+    case.read_stats([0, 7])
+    case.check_regs(status=0x10)
+    return case
+
+
 def vectors():
     rng = random.Random(5)
     cal = Calibration(rng)
@@ -1433,7 +1525,8 @@ def vectors():
     (CASES / "top_llr_vectors.hex").write_text("\n".join(lines) + "\n")
 
 
-CASE_LIST = [workload, rounds, overrun, overlap, suspend, reset_core, reset_fabric, reset_both, ahb, refit]
+CASE_LIST = [workload, rounds, overrun, overlap, suspend, reset_core, reset_fabric, reset_both, ahb, refit, window_wait,
+             status_busy]
 
 
 def main():
