@@ -1,8 +1,9 @@
 Release 1.1 benches
 ===================
 
-The benches of release 1.1 are release 1.0's with ``eco/release_1.1_bench.patch``
-applied after the RTL patch (``make release-sources``). They check the two
+The benches of release 1.1 were first written as ``eco/release_1.1_bench.patch``
+on release 1.0's, applied after the RTL patch in a copy; since commit d6aa91b
+both patches are folded into the tree. They check the two
 functional changes of 1.1 from the specification, and the shot record rule
 of the tile, at these places:
 
@@ -135,6 +136,49 @@ the whole spine stage would take its own logic out of the mutants' draw to
 kill a mutant of another module, so the configuration keeps no module, and
 the survivor stays listed as one that no port of the top shows, caught by
 the assertion in the bench's own runs and by the tile bench.
+
+Mends of the top: window access and STATUS
+------------------------------------------
+
+Two top runs check the mends of commit 5bf7bfc, from the interface's rules
+(``+test=window_wait`` and ``+test=status_busy``, ``+fabric_ns=2.0``):
+
+- window_wait: tile 0 loaded, ``WFLOOR`` at 0xFFFF so that every refresh
+  keeps its records, statistics cleared, suspend off. Round ends come at S
+  and every 946 cycles after it (five), and a statistics read starts at
+  S + 200. The read must be answered within 2,000 core cycles, not before
+  S + 900, and both halves must equal the model's statistics after the
+  first refresh (the generator asserts that they differ from the second's).
+  The same follows at a period of 473 cycles. ``OVERRUN`` and
+  ``REFRESHES`` are checked against the model after each train.
+- status_busy: a ``STATUS`` read against a round end, moved one core cycle
+  a trial over 16 trials from an aligned fabric edge, must read 0x03 up to
+  some offset and 0x00 after it, with one change. Every ``STATUS`` read of
+  every top run now checks that busy is the OR of bits 1 to 3, that at most
+  one of them is set and that bits 31 to 5 are 0. The reads right behind a
+  push and a clear command (suspended) must give 0x15 and 0x19.
+
+Both fail on the RTL before 5bf7bfc and pass after it (Verilator, as the
+sign-off bench builds it)::
+
+  before  window_wait   ERROR at core cycle 4125: read 2018 (statistics word A of qubit 3 class 0, started at core cycle 2124 during a refresh) was not answered by core cycle 4124
+  before  status_busy   ERROR at core cycle 7420: STATUS read 00000001: busy must be the OR of the refresh, push and clear bits, with one at most
+  after   window_wait   BENCH PASS (the read answered after 757 core cycles in both trains)
+  after   status_busy   BENCH PASS: refresh seen up to offset 5, idle from offset 6
+
+The read was also run at single periods in a scratch copy: the RTL before
+the mend hangs at 473, 43 and 2 cycles and answers at 945 and 947, and the
+mended RTL answers at all of them. ``signoff run signoff/srq_top.toml
+--only bench`` on the mended RTL passed all twelve runs (44.5 s in all).
+The ten earlier runs pass on both RTLs, so only the new runs catch these
+faults.
+
+Not covered: a single AHB master cannot place a ``STATUS`` read in the
+cycle right after its own command is taken, so the push and clear reads
+pass on both RTLs and only the round end's acceptance cycle is tested.
+window_wait sends points to tile 0 alone and keeps every record, so refits
+during back-to-back refreshes are not exercised there. The top bench
+builds in Verilator only.
 
 Not run
 -------
