@@ -10,7 +10,7 @@ NUM_CORES ?= 8
 FLOW_CPUS ?= 4-11
 
 CI_STEPS = model-test fourstate-tile fourstate-top function-tile function-top tile-check tile-early early-top vt-fault-slvt gds-vias-test \
-  gds-cells-test
+  gds-cells-test view-arcs-fault
 
 ci: $(CI_STEPS)
 
@@ -22,12 +22,21 @@ ci-steps:
 gds-vias-test:
 	$(KLAYOUT_PYTHON) tests/test_gds_unique_vias.py
 
+# The view check on a two-tile stand-in's view and flat port-arcs log, both
+# written by write_views.tcl and flat_timing.tcl, must pass as written and
+# fail on the copy whose hold check of iq[0] was made 20 ps better.
+view-arcs-fault:
+	$(PYTHON) scripts/view_arcs.py --view tests/cases/view_arcs_BC.lib --flat tests/cases/view_arcs_FF.log
+	@out=$$($(PYTHON) scripts/view_arcs.py --view tests/cases/view_arcs_hold_better_BC.lib \
+	  --flat tests/cases/view_arcs_FF.log 2>&1); status=$$?; echo "$$out" | tail -n 3; \
+	  test $$status -eq 1 && echo "$$out" | grep -q "^VIEW ARCS FAIL"
+
 # the merge's doubled standard cells reproduced, then left once
 # (tests/test_gds_single_cells.py)
 gds-cells-test:
 	$(KLAYOUT_PYTHON) tests/test_gds_single_cells.py
 
-.PHONY: gds-vias-test gds-cells-test ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
+.PHONY: gds-vias-test gds-cells-test view-arcs-fault ci ci-steps tile-synth tile-floorplan tile-place tile-check tile-ci tile-early tile-report tile-image tile-fault-pin-side tile-fault-pin-order clean-tile \
   tile-cts tile-grt tile-route tile-final tile-views tile-report-cts tile-report-final tile-image-route
 FORCE:
 

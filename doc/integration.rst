@@ -563,12 +563,17 @@ the tile's port wire. The default maximum transition is 320 ps. Views from
 this writer read at most 1.37 ps better than flat timing at the tile pins of
 top_route_3.
 
-The top's timing views are ``write_timing_model``'s own output
-(``flow/srq_top/views.tcl``), one corner a session, with propagated clocks
-and the functional constraints without port drivers. They do not get the
-tile's rewritten arcs. Note that ``write_timing_model``'s checks leave out
-the derates and take the port slew as 0, and its outputs carry only the
-latest path. No run has held the top's views to flat timing.
+The top's timing views are written by the same script
+(``flow/srq_top/views.tcl`` sources it) with the arcs of both clocks, each
+clock's read from its own launches into its own captures. The AHB
+crossing, the fabric reset into the core side and ``scan_en`` across the
+two clocks' budgets have no arc in a view. The arc of ``fabric_rst_n`` into
+the core side's reset synchronizer is left out and named in the writer's
+log. Flat timing holds the top's views to the flat design at every port arc,
+at SS, TT and FF, on four points of the views' grid (clock slew 20 and
+40 ps, data slew 20 and 80 ps, loads 2.88 and 11.52 fF), and fails when a
+view reads an arc more than 1.0 ps better than flat timing
+(``scripts/view_arcs.py``).
 
 The SDC of each mode stands alone, with every budget written as a number.
 It is written by ``write_sdc`` from the final database with the SPEF read

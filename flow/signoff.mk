@@ -27,7 +27,10 @@ scan-shift-top:
 
 # flat timing of the top with every tile's netlist and parasitics, and the
 # tile's views held to it at every tile pin, all as delivered (make handoff)
-# A name in the delivered SDC that the netlist lacks fails the session.
+# A name in the delivered SDC that the netlist lacks fails the session. The
+# shift sessions time scan_en into every scan flop's SE pin. The top's views
+# are held to flat timing at every port, at each corner, measured from the
+# constraints that views.tcl wrote them from.
 flat-timing:
 	@$(call check_logged,flat_timing,$(CHECK_RUN) $(PYTHON) scripts/flat_timing.py --top srq_top \
 	  --netlist $(HANDOFF_DIR)/srq_top/srq_top.v --spef $(HANDOFF_DIR)/srq_top/srq_top.spef \
@@ -35,6 +38,9 @@ flat-timing:
 	  --view srq_tile SS $(HANDOFF_DIR)/srq_tile/srq_tile_WC.lib --view srq_tile FF $(HANDOFF_DIR)/srq_tile/srq_tile_BC.lib \
 	  --sdc func $(HANDOFF_DIR)/srq_top/srq_top.func.sdc --sdc shift $(HANDOFF_DIR)/srq_top/srq_top.shift.sdc --shift-mode shift \
 	  --corner SS WC_NLDM_LIB_FILES --corner FF BC_NLDM_LIB_FILES --config flow/srq_top/config.mk \
+	  --top-view SS WC_NLDM_LIB_FILES $(HANDOFF_DIR)/srq_top/srq_top_WC.lib \
+	  --top-view TT TC_NLDM_LIB_FILES $(HANDOFF_DIR)/srq_top/srq_top_TC.lib \
+	  --top-view FF BC_NLDM_LIB_FILES $(HANDOFF_DIR)/srq_top/srq_top_BC.lib --top-view-sdc constraints/srq_top.func.sdc \
 	  $(addprefix --lib ,$(SRAM_LIBS)) --jobs $(FLAT_TIMING_JOBS) --out $(CHECK_OUT)/flat_timing)
 
 # clock trees

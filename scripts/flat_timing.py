@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+import view_arcs
+
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 
 # kit noise that every session prints while it reads the Liberty files
@@ -27,8 +29,8 @@ def flow_libraries(config, variable, work):
     return match.group(1).split()
 
 
-def session(args, corner, libraries, mode, sdc, views=None):
-    name = f"{corner}_{mode}" + ("_views" if views else "")
+def session(args, corner, libraries, mode, sdc, views=None, port_arcs=False):
+    name = f"{corner}_{mode}" + ("_views" if views else "") + ("_arcs" if port_arcs else "")
     log_path = os.path.join(args.out, f"{name}.log")
     environment = dict(os.environ)
     environment.update({
@@ -43,6 +45,7 @@ def session(args, corner, libraries, mode, sdc, views=None):
         "FLAT_SDC": sdc,
         "FLAT_PATHS": str(args.paths),
         "FLAT_SCAN_ENABLE": args.scan_enable if mode in args.shift_modes else "none",
+        "FLAT_PORT_ARCS": "1" if port_arcs else "none",
     })
     started = time.time()
     with open(log_path, "w") as log:
@@ -62,12 +65,13 @@ def number(text):
         return None
 
 
-def judge(status, log_path):
+def judge(status, log_path, port_arcs=False):
     text = open(log_path, errors="replace").read()
     figures = {}
     problems = []
-    for key, pattern in (("setup_ws", r"^worst slack max (\S+)"), ("setup_tns", r"^tns max (\S+)"),
-                         ("hold_ws", r"^worst slack min (\S+)"), ("hold_tns", r"^tns min (\S+)")):
+    slacks = (("setup_ws", r"^worst slack max (\S+)"), ("setup_tns", r"^tns max (\S+)"),
+              ("hold_ws", r"^worst slack min (\S+)"), ("hold_tns", r"^tns min (\S+)"))
+    for key, pattern in () if port_arcs else slacks:
         match = re.search(pattern, text, re.M)
         figures[key] = number(match.group(1)) if match else None
         if figures[key] is None:
@@ -105,6 +109,34 @@ def judge(status, log_path):
             problems.append(f"{key.replace('_ws', ' slack').replace('_tns', ' TNS')} {figures[key]:.2f} ps")
     warnings = [line for line in text.splitlines() if line.startswith("Warning") and not line.startswith(QUIET_WARNINGS)]
     return figures, problems, warnings, text
+
+
+def scan_enable(text, scopes, port):
+    """Worst slack at the scan flops' SE pins of each scope, {(scope, check): (pins, timed, worst, pin, startpoint)},
+    and the problems: a scope or check missing, an SE pin untimed, a worst path from elsewhere, a negative slack."""
+    found = {}
+    for match in re.finditer(r"^flat_timing scan_enable (\S+) (setup|hold) pins (\d+) timed (\d+) worst (\S+) at (\S+) from (\S+)$",
+                             text, re.M):
+        scope, check, pins, timed, worst, pin, start = match.groups()
+        found[(scope, check)] = (int(pins), int(timed), number(worst), pin, start)
+    problems = []
+    for scope in scopes:
+        for check in ("setup", "hold"):
+            if (scope, check) not in found:
+                problems.append(f"no {check} at the {scope} scan flops' SE pins in the log")
+                continue
+            pins, timed, worst, pin, start = found[(scope, check)]
+            if pins == 0:
+                problems.append(f"no scan flop SE pin found in the {scope} scope")
+            elif timed < pins:
+                problems.append(f"{pins - timed} of {pins} SE pins of the {scope} scope have no {check} check")
+            elif worst is None:
+                problems.append(f"no {check} slack read at the {scope} SE pins")
+            elif start != port:
+                problems.append(f"the worst {check} path into {pin} starts at {start}, not at {port}")
+            elif worst < 0:
+                problems.append(f"{check} at the {scope} SE pins {worst:.2f} ps, at {pin}")
+    return found, problems
 
 
 def section(text, start, end):
@@ -177,9 +209,15 @@ def main():
                         help="a block's Liberty view at a corner, timed in a session of its own against flat timing")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="ps by which a view may read a block pin's slack better than flat timing")
-    parser.add_argument("--scan-enable", default="scan_en", help="port that the shift modes hold at 1")
+    parser.add_argument("--top-view", nargs=3, action="append", default=[], metavar=("CORNER", "VARIABLE", "LIB"),
+                        help="the top's own Liberty view at a corner, with the flow variable of that corner's"
+                             " Liberty files, held to flat timing at every port in a port-arcs session")
+    parser.add_argument("--top-view-sdc", help="constraints that the top's views were written from")
+    parser.add_argument("--top-tolerance", type=float, default=1.0,
+                        help="ps by which the top's view may read a port arc better than flat timing (scripts/view_arcs.py)")
+    parser.add_argument("--scan-enable", default="scan_en", help="port that the shift modes leave free")
     parser.add_argument("--shift-mode", dest="shift_modes", action="append", default=[],
-                        help="mode in which the scan enable is held at the flops rather than at the port")
+                        help="mode whose sessions time scan_en into every scan flop's SE pin")
     parser.add_argument("--out", default="build/scripts/flat_timing")
     parser.add_argument("--paths", type=int, default=20, help="worst endpoints listed per check")
     parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
@@ -189,7 +227,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     errors = [f"{path} is missing" for path in [args.netlist, args.spef, *args.lib, *[sdc for _, sdc in args.sdc]]
               + [path for block in args.block for path in block[1:]]
-              + [view[2] for view in args.view] if not os.path.isfile(path)]
+              + [view[2] for view in args.view] + [view[2] for view in args.top_view]
+              + ([args.top_view_sdc] if args.top_view_sdc else []) if not os.path.isfile(path)]
+    if args.top_view and not args.top_view_sdc:
+        errors.append("--top-view needs --top-view-sdc")
     cells = [block[0] for block in args.block]
     corner_names = [corner for corner, _ in args.corner]
     views = {}
@@ -206,6 +247,8 @@ def main():
         return 1
     try:
         corners = [(corner, flow_libraries(args.config, variable, args.out) + args.lib) for corner, variable in args.corner]
+        arcs_corners = [(corner, flow_libraries(args.config, variable, args.out) + args.lib, lib)
+                        for corner, variable, lib in args.top_view]
     except RuntimeError as error:
         print(f"error: {error}")
         print("FLAT TIMING FAIL")
@@ -218,19 +261,33 @@ def main():
                    for corner, libraries in corners for mode, sdc in args.sdc]
         views_futures = [pool.submit(session, args, corner, libraries, mode, sdc, views[corner])
                          for corner, libraries in corners if corner in views for mode, sdc in args.sdc]
+        arcs_futures = [pool.submit(session, args, corner, libraries, "func", args.top_view_sdc, port_arcs=True)
+                        for corner, libraries, _ in arcs_corners]
         for future in futures:
             runs.append(future.result())
         for future in views_futures:
             result = future.result()
             views_runs[(result[1], result[2])] = result
+        arcs_runs = [future.result() for future in arcs_futures]
 
     ok = True
     table = [f"{'corner':6s} {'mode':6s} {'setup WS':>10s} {'setup TNS':>12s} {'hold WS':>10s} {'hold TNS':>12s}"
              f" {'unannotated':>11s} {'time':>6s}  result"]
     details = []
     failures = []
+    scan_lines = []
+    scopes = [("top", "the top's own flops")] + ([("blocks", "the blocks' flops")] if args.block else [])
     for name, corner, mode, status, seconds, log_path in runs:
         figures, problems, warnings, text = judge(status, log_path)
+        if mode in args.shift_modes:
+            found, scan_problems = scan_enable(text, [scope for scope, _ in scopes], args.scan_enable)
+            problems += scan_problems
+            for scope, label in scopes:
+                setup = found.get((scope, "setup"), (0, 0, None, "-", "-"))
+                hold = found.get((scope, "hold"), (0, 0, None, "-", "-"))
+                scan_lines.append(f"{corner} {mode} {args.scan_enable} into the SE pins of {label}:"
+                                  f" setup {shown(setup[2])} ps at {setup[3]}, hold {shown(hold[2])} ps at {hold[3]},"
+                                  f" {min(setup[1], hold[1])} of {setup[0]} pins timed")
         ok = ok and not problems
         failures += [f"{corner} {mode}: {problem}" for problem in problems]
         table.append(f"{corner:6s} {mode:6s} {shown(figures['setup_ws']):>10s} {shown(figures['setup_tns']):>12s}"
@@ -288,11 +345,43 @@ def main():
                             in rows[:args.paths]]
         comparison += worst_lists
 
+    top_views = []
+    if arcs_runs:
+        top_views = [f"\n{args.top}'s views against flat timing: each port's arcs at points of the views' grid,"
+                     f" views better by, worst first (failing above {args.top_tolerance:.1f} ps)",
+                     f"{'corner':6s} {'arcs':>6s} {'ports':>5s} {'worst arc':60s} {'better':>8s}  result"]
+        worst_lists = []
+        for (name, corner, mode, status, seconds, log_path), (_, _, lib) in zip(arcs_runs, arcs_corners):
+            _, session_problems, _, _ = judge(status, log_path, port_arcs=True)
+            problems = [f"port-arcs session: {problem}" for problem in session_problems]
+            rows = []
+            try:
+                rows, compare_problems = view_arcs.compare(view_arcs.read_view(lib), view_arcs.read_flat(log_path),
+                                                           args.top_tolerance)
+                problems += compare_problems
+            except view_arcs.ReadError as error:
+                problems.append(str(error))
+            ok = ok and not problems
+            failures += [f"{corner} {args.top} views: {problem}" for problem in problems[:10]]
+            if len(problems) > 10:
+                failures.append(f"{corner} {args.top} views: and {len(problems) - 10} more")
+            if rows:
+                better, pin, clock, kind, rf = rows[0][:5]
+                top_views.append(f"{corner:6s} {len(rows):6d} {len({row[1] for row in rows}):5d}"
+                                 f" {f'{pin} {kind} {rf} of {clock}':60s} {shown(better):>8s}  {'FAIL' if problems else 'PASS'}")
+            else:
+                top_views.append(f"{corner:6s} {0:6d} {0:5d} {'-':60s} {'-':>8s}  FAIL")
+            worst_lists.append(f"\n{corner} {args.top} views ({lib} against {log_path})")
+            worst_lists += [f"  problem: {problem}" for problem in problems[:20]]
+            worst_lists += ["  " + view_arcs.HEADER] + ["  " + view_arcs.row_text(row) for row in rows[:args.paths]]
+        top_views += worst_lists
+
     verdict = f"FLAT TIMING {'PASS' if ok else 'FAIL'} {args.top}"
-    report = "\n".join(table + comparison + details + ["", verdict, ""])
+    scan_lines = [f"\n{args.scan_enable} into the scan flops' SE pins, worst slack"] + scan_lines if scan_lines else []
+    report = "\n".join(table + scan_lines + comparison + top_views + details + ["", verdict, ""])
     with open(os.path.join(args.out, "report.txt"), "w") as handle:
         handle.write(report)
-    print("\n".join(table + comparison[:len(runs) + 2] + failures))
+    print("\n".join(table + scan_lines + comparison[:len(runs) + 2] + top_views[:len(arcs_runs) + 2] + failures))
     print(f"report: {os.path.join(args.out, 'report.txt')}")
     print(verdict)
     return 0 if ok else 1

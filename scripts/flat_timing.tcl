@@ -37,16 +37,19 @@ foreach cell [setting FLAT_BLOCKS none] {
 }
 
 # parasitics
-read_spef [setting FLAT_TOP_SPEF]
-set block_count 0
-foreach {cell spef} [setting FLAT_BLOCK_SPEFS none] {
-  if {$cell eq "none"} break
-  foreach copy [get_cells -hierarchical -filter "ref_name == $cell"] {
-    read_spef -path [get_full_name $copy] $spef
-    incr block_count
+proc read_parasitics {} {
+  read_spef [setting FLAT_TOP_SPEF]
+  set count 0
+  foreach {cell spef} [setting FLAT_BLOCK_SPEFS none] {
+    if {$cell eq "none"} break
+    foreach copy [get_cells -hierarchical -filter "ref_name == $cell"] {
+      read_spef -path [get_full_name $copy] $spef
+      incr count
+    }
   }
+  return $count
 }
-puts "flat_timing block_spefs $block_count"
+puts "flat_timing block_spefs [read_parasitics]"
 
 # annotation
 # A driver whose output reaches no load (the tree's dummy loads, spare tie
@@ -118,10 +121,16 @@ proc ::sta::all_registers {args} {
   }
   return $kept
 }
-# In shift the enable is left free as in the flow, so that the SDC's own
-# exceptions for its transition apply, and held at the scan flops below.
+# In shift the enable is left free, so that the SDC's own exceptions for
+# its transition apply. A port-arcs session reads the constraints as the
+# view writer does (flow/lib/write_views.tcl): no port drivers, scan_en free.
 set scan_enable [setting FLAT_SCAN_ENABLE none]
 if {$scan_enable ne "none"} {
+  set ::env(SRQ_SCAN_EN_FREE) 1
+}
+set port_arcs [expr {[setting FLAT_PORT_ARCS none] ne "none"}]
+if {$port_arcs} {
+  set ::env(SRQ_VIEWS) 1
   set ::env(SRQ_SCAN_EN_FREE) 1
 }
 puts "flat_timing constraints"
@@ -135,15 +144,10 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "flat_timing budget_reference $key [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# which leaves every gated register untimed in shift. The case goes on the
-# scan flops' SE pins alone, so that the gates stay free and the enable's
-# transition into them is timed.
-if {$scan_enable ne "none"} {
-  set enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  set_case_analysis 1 $enable_pins
-  puts "flat_timing scan_enable held at [llength $enable_pins] flops"
-}
+# No case analysis in shift: scan_en reaches only the scan flops' SE pins
+# and the clock gates' test enables, and is timed into both. The gates need
+# it free in any case, since OpenSTA passes no rising edge through a gate
+# whose SE is held at 1, which would leave every gated register untimed.
 
 # registers that no clock edge reaches
 set unclocked {}
@@ -154,6 +158,133 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "flat_timing unclocked [llength $unclocked] [lindex $unclocked 0]"
+
+# port arcs
+# Each port's arcs are measured as the view writer measures them, at points
+# of its grid, with the blocks' netlists in place of their views, for
+# scripts/view_arcs.py to hold the view to.
+proc clock_values {report pin} {
+  sta::redirect_string_begin
+  $report -digits 6 $pin
+  set lines [split [sta::redirect_string_end] "\n"]
+  set values {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^r \S+:\S+ f \S+:\S+$} $line]} continue
+    if {![regexp {^\((\S+) [\^v]\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock rise_min rise_max fall_min fall_max]} {
+      error "$report [get_full_name $pin] gives an unread line: $line"
+    }
+    foreach key {min_rise max_rise min_fall max_fall} value [list $rise_min $rise_max $fall_min $fall_max] {
+      if {![string is double -strict $value] || abs($value) >= 1e20} continue
+      if {[dict exists $values $clock $key]} {
+        set known [dict get $values $clock $key]
+        if {$report eq "report_arrival" && [string match max_* $key]} {
+          set value [expr {max($known, $value)}]
+        } else {
+          set value [expr {min($known, $value)}]
+        }
+      }
+      dict set values $clock $key $value
+    }
+  }
+  return $values
+}
+
+if {$port_arcs} {
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    dict set clock_pins [get_property $clock name] [get_full_name [lindex [get_property $clock sources] 0]]
+  }
+  set clock_ports [get_ports [dict values $clock_pins]]
+  set data_inputs [all_inputs -no_clocks]
+
+  # The writer's own exception: paths between the clocks are cut while the
+  # arcs are read, since a view can carry neither the bounds of the AHB
+  # crossing and the fabric reset nor scan_en's budget of the other clock.
+  if {[dict size $clock_pins] > 1} {
+    set_clock_groups -asynchronous -name view_clocks {*}[concat {*}[lmap clock [all_clocks] {list -group $clock}]]
+  }
+
+  set setup_offsets {}
+  set hold_uncertainties {}
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    foreach path [find_timing_paths -from $data_inputs -to $clock -path_delay max] {
+      if {([$path is_check] || [$path is_gated_clock]) && ![dict exists $setup_offsets $name]} {
+        dict set setup_offsets $name [sta::time_sta_ui [expr {[$path data_required_time] - [$path target_clk_delay] + [$path margin]}]]
+      }
+    }
+    foreach path [find_timing_paths -from $data_inputs -to $clock -path_delay min] {
+      if {([$path is_check] || [$path is_gated_clock]) && ![dict exists $hold_uncertainties $name]} {
+        dict set hold_uncertainties $name [sta::time_sta_ui [expr {[$path data_required_time] - [$path target_clk_delay] - [$path margin]}]]
+      }
+    }
+  }
+
+  # checks at the inputs, derated
+  # An input's arrival follows its budget's reference pin only once timing
+  # is updated in full, so each change is followed by one.
+  set clock_slews {20 40}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach data_slew {20 80} {
+      set_input_transition $data_slew $data_inputs
+      sta::worst_slack_cmd max
+      foreach port $data_inputs {
+        set pin [sta::get_port_pin_error port $port]
+        set slacks_by_clock [clock_values report_slack $pin]
+        set arrivals [clock_values report_arrival $pin]
+        dict for {clock slacks} $slacks_by_clock {
+          foreach rf {rise fall} {
+            if {[dict exists $slacks max_$rf]} {
+              set check [expr {[dict get $setup_offsets $clock] - [dict get $slacks max_$rf] - [dict get $arrivals $clock max_$rf]}]
+              puts [format "flat_timing port_check %s %s setup %s %s %s %.4f" [get_full_name $port] \
+                [dict get $clock_pins $clock] $rf $clock_slew $data_slew $check]
+            }
+            if {[dict exists $slacks min_$rf]} {
+              set check [expr {[dict get $arrivals $clock min_$rf] - [dict get $hold_uncertainties $clock] - [dict get $slacks min_$rf]}]
+              puts [format "flat_timing port_check %s %s hold %s %s %s %.4f" [get_full_name $port] \
+                [dict get $clock_pins $clock] $rf $clock_slew $data_slew $check]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # clock to output, not derated
+  # The load goes beyond the port, and the parasitics are read again at each
+  # load, since OpenSTA keeps a net's reduction with the load it was made for.
+  foreach scope {-cell_delay -net_delay} {
+    foreach side {-early -late} {
+      set_timing_derate $side 1.0 $scope
+    }
+  }
+  foreach load {2.88 11.52} {
+    set_load $load [all_outputs]
+    read_parasitics
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_ports
+      sta::worst_slack_cmd max
+      foreach port [all_outputs] {
+        set pin [sta::get_port_pin_error port $port]
+        dict for {clock arrivals} [clock_values report_arrival $pin] {
+          foreach side {max min} {
+            foreach rf {rise fall} {
+              if {[dict exists $arrivals ${side}_$rf]} {
+                puts [format "flat_timing port_output %s %s %s %s %s %s %.4f" [get_full_name $port] \
+                  [dict get $clock_pins $clock] $side $rf $clock_slew $load [dict get $arrivals ${side}_$rf]]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "flat_timing port_arcs_done"
+  puts "flat_timing done"
+  exit
+}
 
 # slack
 report_worst_slack -max -digits 2
@@ -170,6 +301,55 @@ puts "flat_timing setup_path"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 2
 puts "flat_timing hold_path"
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 2
+
+# scan_en into the scan flops' SE pins
+# Every SE pin of each scope is timed from scan_en, for setup against the
+# next shift edge and for hold, apart for the top's own flops and the blocks'.
+if {$scan_enable ne "none"} {
+  set scopes [dict create top {} blocks {}]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"] {
+    set name [get_full_name $pin]
+    set scope top
+    foreach prefix $block_prefixes {
+      if {[string equal -length [string length $prefix] $prefix $name]} {
+        set scope blocks
+        break
+      }
+    }
+    dict lappend scopes $scope $pin
+  }
+  dict for {scope pins} $scopes {
+    if {$scope eq "blocks" && [llength $blocks] == 0} continue
+    foreach check {setup hold} side {max min} {
+      set timed 0
+      set worst none
+      set worst_pin -
+      foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {abs($slack) < 1e20} {
+          incr timed
+          if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+            set worst_pin $pin
+          }
+        }
+      }
+      set start -
+      if {$worst ne "none"} {
+        set start_slack ""
+        foreach path [find_timing_paths -to $worst_pin -path_delay $side] {
+          if {$start_slack eq "" || [$path slack] < $start_slack} {
+            set start_slack [$path slack]
+            set start [get_full_name [[[$path path] start_path] pin]]
+          }
+        }
+        set worst [format %.2f $worst]
+        set worst_pin [get_full_name $worst_pin]
+      }
+      puts "flat_timing scan_enable $scope $check pins [llength $pins] timed $timed worst $worst at $worst_pin from $start"
+    }
+  }
+}
 
 # slack at the blocks' pins
 # A views session reads it at the view's pin. In flat timing the pin is

@@ -114,8 +114,9 @@ $(SRQ_TOP_STAMP)/final: $(SRQ_TOP_KEY)/final
 
 # Hand-off views beside the final database of the ECO stage (eco.mk):
 # srq_top.lef, with M7 obstructed but for the bands, and srq_top_WC.lib,
-# srq_top_TC.lib and srq_top_BC.lib, one session a corner. The netlist and
-# SPEF are 6_final.v and 6_final.spef.
+# srq_top_TC.lib and srq_top_BC.lib, one session a corner, written as the
+# tile's are (flow/lib/write_views.tcl) with the arcs of both clocks. The
+# netlist and SPEF are 6_final.v and 6_final.spef.
 SRQ_TOP_HANDOFF = $(SRQ_TOP_WORK)/results/asap7/srq_top/eco
 srq_top-views: $(SRQ_TOP_STAMP)/eco
 	for corner in WC TC BC; do \

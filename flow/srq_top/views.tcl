@@ -1,26 +1,6 @@
-# One corner a session. With several corners loaded, every view got the slow
-# corner's clock-to-output, which hides hold misses at the chip.
-set corner $::env(VIEW_CORNER)
-foreach lib $::env(${corner}_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(VIEW_ODB)
-set block [ord::get_db_block]
-set design [$block getName]
-
-# parasitics before the constraints
-# The port budgets take their reference register from the clock arrivals
-# when the SDC is read, so the SPEF must be in by then.
-read_spef $::env(VIEW_SPEF)
-
-# constraints without the port drivers, after the tree
-set ::env(SRQ_VIEWS) 1
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-
-file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+# the config's libraries, which add the tile's views and the SRAMs
+set ::env(VIEW_LIBRARY_LIST) LIB_FILES
+source $::env(SRQ_TOP_FLOW)/../lib/write_views.tcl
 if {$corner ne "WC"} exit
 
 # abstract
@@ -28,8 +8,7 @@ if {$corner ne "WC"} exit
 # syndrome bands free. Its obstruction is written again as the spans between
 # the bands, which are the M7 routing obstructions of the floorplan.
 set lef_file $::env(VIEW_DIR)/$design.lef
-write_abstract_lef -bloat_occupied_layers $lef_file
-
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set bands {}
