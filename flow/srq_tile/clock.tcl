@@ -10,8 +10,11 @@ set_propagated_clock [all_clocks]
 # gated subtrees
 # The builder drives the first level of each gated subtree, up to 16 BUFx12,
 # from one BUFx8, whose loads then see 63 ps of slew at TT. A tree buffer that
-# drives more than eight buffers becomes a BUFx16f.
+# drives more than eight buffers becomes a BUFx16f, and one that drives more
+# than twelve a BUFx24: a BUFx16f left 60.6 ps at TT on the far loads of a
+# record gate's 16 leaf buffers spread over 33 by 30 um (tile_route_10).
 set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set strongest_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
@@ -22,7 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       incr buffers
     }
   }
-  if {$buffers > 8} {
+  if {$buffers > 12} {
+    $inst swapMaster $strongest_buffer
+  } elseif {$buffers > 8} {
     $inst swapMaster $strong_buffer
   }
 }

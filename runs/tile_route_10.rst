@@ -1,0 +1,38 @@
+Tile run tile_route_10: release 1.1's tile from synthesis
+=========================================================
+
+The tile of release 1.1 (commit 5bf7bfc and later: the LLR slices cleared
+without ``llr_valid``) was built from synthesis to views by ``make
+tile-final tile-views`` on eight threads (CPUs 0 to 7) with the flow of
+release 1.0, in 68 min 22 s (largest process 12.6 GB, the detailed route,
+which took 28 min 51 s). The tools are OpenROAD 26Q2, Yosys 0.69+post and
+signoff 1.6d.
+
+=====================================  ===================================
+Reading                                Figure
+=====================================  ===================================
+synthesized cells (sign-off)           34,940 (1.0: 34,391)
+global route, after repair (flow)      setup -0.82 ps, hold +13.74 ps
+after Vt recovery (flow)               setup +15.01 ps, hold +7.57 ps
+sign-off                               ``SIGNOFF PASS srq_tile: 28 passed``
+sign-off figures                       8,930.2 um2, 20.132 mW, setup +15.0 ps, hold +7.9 ps
+``make scan-shift-tile``               SCAN SHIFT PASS, 4 chains
+``make clock-tree-tile``               **CLOCK TREE FAIL**: 60.6 and 60.4 ps at TT
+=====================================  ===================================
+
+The clock-tree check holds every tree pin to 60 ps at TT. Two inputs of
+the record gate's first-level buffers failed::
+
+  TC func: slew over limit 60.6 ps at clkbuf_4_7_0_param_file.g_record\[0\].gate.gated_clk/A
+  TC func: slew over limit 60.4 ps at clkbuf_4_6_0_param_file.g_record\[0\].gate.gated_clk/A
+
+Both hang on ``clknet_0_param_file.g_record[0].gate.gated_clk``, which
+the clock stage's rule had already made a BUFx16f (more than eight buffer
+loads). It drives 16 BUFx12 spread from x = 14.3 to 47.0 um and y = 23.2 to
+52.9 um, and it stands near their centre (31.0, 39.4 um), so the slew is
+the driver's against the net's load and not a poorly placed root. Sign-off
+reads its own clock slew figure at the register clock pins and passed.
+
+Fix: a tree buffer that drives more than twelve buffers becomes a BUFx24
+(``flow/srq_tile/clock.tcl``). The tile runs again from its clock stage
+with it (tile_route_11).
