@@ -36,3 +36,32 @@ reads its own clock slew figure at the register clock pins and passed.
 Fix: a tree buffer that drives more than twelve buffers becomes a BUFx24
 (``flow/srq_tile/clock.tcl``). The tile runs again from its clock stage
 with it (tile_route_11).
+
+tile_route_11
+-------------
+
+The same tile from its clock stage with the BUFx24 rule (commit ff37e29),
+on eight threads (CPUs 7 to 14, shared with the top's run), in a build
+folder of its own. The record gate's first-level buffers are now behind a
+BUFx24, and ``make clock-tree-tile`` passes::
+
+  TC func  6287 pins  worst slew 43.9 ps (limit 60)  insertion 204.9 to 251.1 ps  PASS
+  TC func: worst slew 43.9 ps at clkbuf_4_10_0_param_file.g_record\[6\].gate.gated_clk/A
+
+=====================================  ===================  ===================
+Reading                                tile_route_10        tile_route_11
+=====================================  ===================  ===================
+global route, after repair (flow)      -0.82 / +13.74 ps    -2.53 / +15.25 ps
+after Vt recovery, setup (flow)        +15.01 ps            +15.7 ps
+sign-off setup, hold                   +15.0 / +7.9 ps      +15.0 / +7.4 ps
+sign-off power, cell area              20.132 mW, 5,513.2   20.155 mW, 5,510.7
+clock tree, worst slew at TT           60.6 ps (FAIL)       43.9 ps (PASS)
+=====================================  ===================  ===================
+
+Sign-off ran on it from a copy of ``signoff/srq_tile.toml`` with the
+files pointed at that folder: every check of the design passed (27,
+routing, DRC, LVS, equivalence, slack, IR, bench, gate-level simulation,
+mutants and coverage among them). Two failed on the copy itself and not on
+the tile: ``faults``, whose fault builds write into ``build/srq_tile`` while
+the copy read the other folder, and ``record``, which found no row for the
+copy's name. This is a probe, not the release's sign-off.
