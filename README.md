@@ -80,16 +80,19 @@ routed databases, was not completed (`runs/tile_eco_3.rst`,
 |---|---|
 | tile and top benches on the 1.1 RTL | the LLR slices are checked zero without `llr_valid` in every cycle at the tile's pins and the top's ports, `REVISION` reads 0x0101 (also in core reset) and a write to it gets ERROR; these runs fail on the 1.0 RTL (`runs/release_1.1_bench.rst`) |
 | four-state, model | FOURSTATE PASS at both levels and the model's 36 tests pass on the 1.1 RTL (run here, not in a sign-off run) |
+| mends at the top | top runs `window_wait` (a statistics read behind a refresh with round ends every 946 and 473 cycles, answered within 2,000 core cycles with the right data) and `status_busy` (STATUS swept over a round end's acceptance cycle; busy is the OR of bits 1 to 3 in every STATUS read of every run) fail on the RTL before 5bf7bfc and pass after it; all twelve top runs pass (`runs/release_1.1_bench.rst`) |
+| tile layout (tile_route_10, 11) | built from synthesis with the 1.0 flow in 68 min on 8 threads; sign-off passed its 28 checks (setup +15.0 ps, hold +7.9 ps, 34,940 cells, 8,930.2 um2) but `make clock-tree-tile` failed at 60.6 ps against 60 ps at TT on one gate's first-level buffers; with a BUFx24 for tree buffers that drive more than twelve buffers (tile_route_11) the worst is 43.9 ps and every check of the design passes in sign-off (setup +15.0 ps, hold +7.4 ps), from a copy of the configuration (`runs/tile_route_10.rst`) |
+| `make ci` | `ci: 11 passed, 0 failed` on a clean clone of 5f90afa with an empty HOME (before `view-arcs-fault` was added) |
 
 Open:
 
 - The layout of both levels, their sign-off and every project check of
   `make signoff`: not yet run on this RTL.
-- The top bench's tests of the two mends.
-- The top's Liberty views are `write_timing_model`'s own output and are
-  not held to flat timing.
-- `scan_en` is not timed into the scan flops' SE pins: flat timing sets
-  case analysis on them in the shift session, and sign-off holds `scan_en`
+- The top's views are now written as the tile's, for both clocks, and
+  `make flat-timing` holds them to flat timing at every port arc (1.0 ps)
+  and times `scan_en` into every SE pin of both levels in its shift
+  sessions. The writer and the check ran on the tile and on a two-tile
+  stand-in only, not yet on the top. Sign-off itself holds `scan_en`
   constant.
 - Spare gates are not part of the new layout.
 
