@@ -60,10 +60,18 @@ every ECO step), so this is likely its cause too, but that run's paths were
 not read. Release 1.0 met these ports; what moved since is not known from
 this probe alone (the tile's scan-out arcs of 1.0 are not kept to compare).
 
-Fixes to be judged at placement of the next run, not made here: end each
-tile chain on a flop beside its ``scan_out`` pin, so that the tile's arc
-loses most of its 220 ps after insertion, or end the half-column chains at
-the tile nearest their ports. The LLR ports miss by at most 1.9 ps.
+The geometry makes the leg long: ``g_column[0].g_row[7]`` stands at
+(5.0, 717.1) um, the top of its half-column (rows 4 to 7, joined in row
+order), and ``scan_out[4..7]`` leave at the south edge at x = 148.2 to
+149.3 um, about 860 um away. ``scan_out[15]``, at the end of the other
+column's upper half-column, meets by 0.09 ps only.
+
+Fixes to be judged at placement of the next run, not made here: join each
+upper half-column from row 7 down to row 4, so that its chain ends at the
+tile nearest the ports and the long leg becomes the chain's input, where
+the tile's clock insertion is on the capture side; or end each tile chain
+on a flop beside its ``scan_out`` pin, so that the tile's arc loses most of
+its 220 ps after insertion. The LLR ports miss by at most 1.9 ps.
 
 Times: synthesis 2.0 min, placement 38.7 min, clock tree 18.1 min, global
 route 17.3 min, route 52.6 min, final report 6.5 min. The tile's second
