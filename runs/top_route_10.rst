@@ -76,3 +76,6 @@ its 220 ps after insertion. The LLR ports miss by at most 1.9 ps.
 Times: synthesis 2.0 min, placement 38.7 min, clock tree 18.1 min, global
 route 17.3 min, route 52.6 min, final report 6.5 min. The tile's second
 run and a sign-off of it ran beside it on CPUs 7 to 14.
+
+``runs/srq_top_route_10.png`` is the routed top before the ECO
+(``base/6_final.odb``), drawn by ``flow/srq_top/image.tcl``.
