@@ -357,6 +357,33 @@ cell area without fill.
      - n/a
      - 480 (router, iteration 1)
      - n/r
+   * - tile_route_10
+     - 5bf7bfc
+     - release 1.1's tile from synthesis to views, sign-off
+     - +15.0 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,513.2 (sign-off's cell area)
+   * - tile_route_11
+     - 5bf7bfc
+     - as tile_route_10 from its clock stage, with the BUFx24 rule (ff37e29); sign-off from a copy of its configuration
+     - +15.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,510.7 (sign-off's cell area)
+   * - top_route_10
+     - 5bf7bfc
+     - release 1.1's top from synthesis through its ECO, on tile_route_10's tile; no sign-off
+     - -39.1 (flow, after the ECO's swaps)
+     - n/r
+     - +5.4 (flow)
+     - 0
+     - 0 (router)
+     - n/r
 
 n/r: not read.
 
@@ -389,3 +416,9 @@ the start of its 1.1 ECO; it did not repeat ``top_route_8``.
 ``tile_eco_3`` (``tile_eco_3.rst``) is the tile's ECO stage run to GDS and
 views with that route, and a sign-off of its results, which failed on two
 shorts between the new wires and the held ones.
+
+``tile_route_10``, ``tile_route_11`` and ``top_route_10``
+(``tile_route_10.rst``, ``top_route_10.rst``) build release 1.1 again
+from its RTL with the flow of release 1.0, in place of the ECO. The top's
+ECO ends with setup at -39.1 ps on three scan outputs
+(``srq_top_route_10.png``).
