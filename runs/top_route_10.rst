@@ -77,5 +77,9 @@ Times: synthesis 2.0 min, placement 38.7 min, clock tree 18.1 min, global
 route 17.3 min, route 52.6 min, final report 6.5 min. The tile's second
 run and a sign-off of it ran beside it on CPUs 7 to 14.
 
+The ECO stage ended with exit status 0, 3 h 41 min after the start of
+synthesis. Its Vt recovery swapped 9,113 cells to slower flavours and left
+setup at -39.1 ps and hold at +6.1 ps (flow).
+
 ``runs/srq_top_route_10.png`` is the routed top before the ECO
 (``base/6_final.odb``), drawn by ``flow/srq_top/image.tcl``.
