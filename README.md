@@ -83,7 +83,7 @@ routed databases, was not completed (`runs/tile_eco_3.rst`,
 | mends at the top | top runs `window_wait` (a statistics read behind a refresh with round ends every 946 and 473 cycles, answered within 2,000 core cycles with the right data) and `status_busy` (STATUS swept over a round end's acceptance cycle; busy is the OR of bits 1 to 3 in every STATUS read of every run) fail on the RTL before 5bf7bfc and pass after it; all twelve top runs pass (`runs/release_1.1_bench.rst`) |
 | tile layout (tile_route_10, 11) | built from synthesis with the 1.0 flow in 68 min on 8 threads; sign-off passed its 28 checks (setup +15.0 ps, hold +7.9 ps, 34,940 cells, 8,930.2 um2) but `make clock-tree-tile` failed at 60.6 ps against 60 ps at TT on one gate's first-level buffers; with a BUFx24 for tree buffers that drive more than twelve buffers (tile_route_11) the worst is 43.9 ps and every check of the design passes in sign-off (setup +15.0 ps, hold +7.4 ps), from a copy of the configuration (`runs/tile_route_10.rst`) |
 | top layout (top_route_10, probe) | built from synthesis with the 1.0 flow on 12 threads, on tile_route_10's tile; its ECO ends at setup -39.1 ps and hold +5.4 ps (flow), where release 1.0 ended at +7.34 ps. Every endpoint below zero is an output port: `scan_out[5]`, `[4]` and `[7]` (-39.1 to -4.8 ps), the end of one tile's chains, whose tile arc (527 to 557 ps) and 562 ps of repeaters across the top no swap can shorten, and three LLR ports (at most -1.9 ps); every register meets setup (+7.85 ps). No sign-off ran on the top (`runs/top_route_10.rst`) |
-| `make ci` | `ci: 11 passed, 0 failed` on a clean clone of 5f90afa with an empty HOME (before `view-arcs-fault` was added) |
+| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of 8f77b7a with an empty HOME (the view check's bad-input step included); later commits change records, documents and `signoff/pending` only |
 
 Open (`signoff/pending`):
 
