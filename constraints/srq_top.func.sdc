@@ -26,8 +26,10 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # scan ports
 # They carry data only in shift. In func the chain inputs get a tenth of
 # their chain's period outside and the outputs a fiftieth, since nothing
-# reads them and a north tile's chain runs 800 um to its pin on the south
-# edge after the tile has used half the period inside.
+# reads them. An upper half-column's chain starts at row 7, about 800 um
+# from its input pin on the south edge, and every tile chain ends at row 3
+# or 4, up to 500 um from its output pin, after the tile has used half the
+# period inside.
 set core_tenth [expr {0.1 * $core_period}]
 set fabric_tenth [expr {0.1 * $fabric_period}]
 set core_fiftieth [expr {0.02 * $core_period}]

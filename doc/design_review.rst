@@ -12,7 +12,11 @@ M-step take a record every second cycle. ECO-1 to ECO-6 come from the review
 of the release 1.1 plan, which was read against the statement of work and
 the released design. Release 1.1 is now built as a new layout of both
 levels, so ECO-2 to ECO-5 bear only on the ECO stage, which runs at commit
-58e5205 and is not part of the build. Test names are bench runs (``tile:NAME`` is
+58e5205 and is not part of the build. SC-1 to SC-6 come from the review of
+the release 1.1 change that joins the north half-columns' tile chains from
+row 7 down to row 4, read against the statement of work and the changed
+plan. That review found no problem with chain lengths, clock domains,
+synchronizers, port sides or setup in shift. Test names are bench runs (``tile:NAME`` is
 ``+test=NAME`` of the tile testbench, ``top:NAME`` of the top testbench,
 ``model`` is ``model/test_model.py``).
 
@@ -389,6 +393,57 @@ Faults and fixes
        assertions and still cannot see it; the README lists it with that
        reason.
      - the assertion in every top run; the tile bench; sign-off's mutants
+
+   * - SC-1
+     - The scan ports' budgets in the functional mode are the plan's own,
+       since the ports carry data only in shift. The review proposed timing
+       them in shift alone, with a written exception in func.
+     - medium
+     - Budgets are kept in both modes, so that no port of the block is
+       unconstrained in the chip's timing. The join order meets them by
+       layout and adds no cell.
+     - sign-off's setup at SS in func
+   * - SC-2
+     - The plan claimed a capture credit on the new input leg (the south
+       scan_in port to the row 7 tile) without the reported clock arrivals,
+       and gave no minimum input delay for it.
+     - medium
+     - The minimum input delay of every scan input is 0 (integration notes,
+       Port budgets). The run record gives the leg's setup and hold from the
+       layout.
+     - sign-off's setup at SS and hold at SS and FF
+   * - SC-3
+     - The chain outputs from row 4 (about 505 um from their ports) and the
+       tile-to-tile hops of about 190 um in the north half-columns are
+       estimates until routed.
+     - low
+     - None beyond the layout.
+     - sign-off in func and shift
+   * - SC-4
+     - Each north chain now runs three vertical wires beside the spine
+       along rows 4 to 7, where the update and shot buses already meet.
+       Mirroring the north tiles about x would avoid the hops but changes
+       their orientation and every pin position.
+     - low
+     - The global route's overflow is compared with the run before the
+       change. The tiles keep their orientation.
+     - run record top_route_11
+   * - SC-5
+     - The change is to the RTL of a design that had been routed. Under the
+       freeze rules it would be an ECO patch with its own sign-off.
+     - medium
+     - Release 1.1 is a new layout of both levels from its own RTL, so the
+       join changes in ``srq_top`` itself.
+     - ``make signoff``
+   * - SC-6
+     - Pattern generation needs each chain's tile order, and the shift
+       simulation traces the netlist, so it passes with any order.
+     - medium
+     - The integration notes give each chain's ports, tile order and length.
+       ``scripts/scan_shift.py --order`` compares the traced tile order of
+       every chain with ``tests/cases/scan_order_top.txt``, and ``make
+       scan-order-fault-top`` shows it refusing the order of release 1.0.
+     - ``make scan-shift-top``, ``make scan-order-fault-top``
 
 First synthesis
 ---------------

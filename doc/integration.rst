@@ -360,8 +360,8 @@ of a synchronizer.
      - Clock
    * - 0 to 15
      - ``scan_in[4h+c]``, ``scan_out[4h+c]``
-     - chain c of tiles 4h to 4h + 3 (half-column h), in row order from
-       tile 4h
+     - chain c of tiles 4h to 4h + 3 (half-column h), from tile 4h up to
+       4h + 3 for h = 0 and 2, from tile 4h + 3 down to 4h for h = 1 and 3
      - 4,648 or 4,652
      - ``core_clk``
    * - 16 to 18

@@ -46,7 +46,10 @@ Port                Dir  Width  Clock       Function
 ==================  ===  =====  ==========  ==============================================
 
 Scan chains 0 to 15 run through the tiles: chain 4h + c passes chain c of the
-four tiles of half-column h (tiles 4h to 4h + 3, in row order). Chains 16 to
+four tiles of half-column h (tiles 4h to 4h + 3), from tile 4h up to tile
+4h + 3 in the south half-columns (h = 0, 2) and from tile 4h + 3 down to
+tile 4h in the north ones (h = 1, 3), so that every chain ends in row 3 or
+row 4. Chains 16 to
 18 hold the top's own core flops and chain 19 its fabric flops. In the RTL the
 scan outputs of the top's own chains are tied low and the flow stitches them.
 

@@ -560,7 +560,10 @@ Scan
 Every flop is a scan flop. Chains never mix clock domains and never end on
 the first stage of a synchronizer. The tile has four chains of about 1,000
 flops. At the top, the four tiles of each half-column are joined in row order,
-chain by chain, into sixteen chains of about 4,000 flops. The top's own core
+chain by chain, into sixteen chains of about 4,000 flops. The south
+half-columns run from row 0 up to row 3 and the north ones from row 7 down
+to row 4, so that every chain ends at most about 500 um from its output pin
+on the south edge, and the long leg of a north half-column is its input. The top's own core
 flops form three chains and its fabric flops one. Clock gates are the kit's
 ICG cell behind ``srq_clock_gate``, with the test enable on ``scan_en``, so
 every gated register shifts.

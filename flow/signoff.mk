@@ -12,7 +12,7 @@ SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FLOW_HOM
 # target with the script's own status.
 check_logged = mkdir -p $(CHECK_OUT) && { $(2) > $(CHECK_OUT)/$(1).txt 2>&1; status=$$?; cat $(CHECK_OUT)/$(1).txt; exit $$status; }
 
-.PHONY: signoff signoff-tile signoff-top scan-shift-tile scan-shift-top flat-timing clock-tree-tile clock-tree-top
+.PHONY: signoff signoff-tile signoff-top scan-shift-tile scan-shift-top scan-order-fault-top flat-timing clock-tree-tile clock-tree-top
 
 # scan shift
 # The tile runs in Icarus with the kit's Verilog models. The top, with
@@ -21,9 +21,18 @@ scan-shift-tile:
 	@$(call check_logged,scan_shift_tile,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(TILE_RESULTS)/6_final.v \
 	  --work $(CHECK_OUT)/scan_shift_tile)
 
+# The top's chains must also pass the tiles in the documented order.
 scan-shift-top:
 	@$(call check_logged,scan_shift_top,$(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TOP_SIGNED)/6_final.v \
-	  --block $(TILE_RESULTS)/6_final.v --simulator verilator --work $(CHECK_OUT)/scan_shift_top)
+	  --block $(TILE_RESULTS)/6_final.v --order tests/cases/scan_order_top.txt --simulator verilator \
+	  --work $(CHECK_OUT)/scan_shift_top)
+
+# the same on the order of release 1.0, which must fail on eight chains
+scan-order-fault-top:
+	@out=$$($(CHECK_RUN) $(PYTHON) scripts/scan_shift.py $(SRQ_TOP_SIGNED)/6_final.v --block $(TILE_RESULTS)/6_final.v \
+	  --order tests/cases/scan_order_top_ascending.txt --simulator verilator --work $(CHECK_OUT)/scan_order_fault_top 2>&1); \
+	  status=$$?; echo "$$out" | grep "^error: chain"; echo "$$out" | tail -n 1; \
+	  test $$status -eq 1 && test $$(echo "$$out" | grep -c "^error: chain .* passes") -eq 8
 
 # flat timing of the top with every tile's netlist and parasitics, and the
 # tile's views held to it at every tile pin, all as delivered (make handoff)

@@ -401,17 +401,23 @@ module srq_top
   assign shot_valid = chain_shot_valid[0][0] | chain_shot_valid[1][0];
   assign shot_data = chain_shot_data[0][0] | chain_shot_data[1][0];
 
-  // tile chains, joined by half-column in row order
+  // tile chains, joined by half-column: the lower half-column from row 0 up
+  // to row 3 and the upper from row 7 down to row 4, so that every chain ends
+  // at the tile nearest its port on the south edge
   for (genvar tile = 0; tile < TILE_COUNT; tile++) begin : g_scan
     localparam int HALF = tile / CHAIN_TILES;
+    localparam bit UPPER = (tile % TILE_ROWS) >= CHAIN_TILES;
+    localparam int FIRST = UPPER ? HALF*CHAIN_TILES + CHAIN_TILES - 1 : HALF*CHAIN_TILES;
+    localparam int LAST = UPPER ? HALF*CHAIN_TILES : HALF*CHAIN_TILES + CHAIN_TILES - 1;
+    localparam int PREVIOUS = UPPER ? tile + 1 : tile - 1;
 
-    if (tile % CHAIN_TILES == 0) begin : g_first
+    if (tile == FIRST) begin : g_first
       assign tile_scan_in[tile] = scan_in[HALF*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS];
     end else begin : g_next
-      assign tile_scan_in[tile] = tile_scan_out[tile-1];
+      assign tile_scan_in[tile] = tile_scan_out[PREVIOUS];
     end
 
-    if (tile % CHAIN_TILES == CHAIN_TILES - 1) begin : g_last
+    if (tile == LAST) begin : g_last
       assign scan_out[HALF*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS] = tile_scan_out[tile];
     end
   end

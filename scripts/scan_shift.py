@@ -678,6 +678,21 @@ def bus_bits(module, name):
     return module.bits(name)
 
 
+def read_order(path):
+    order = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if not fields[0].isdigit() or int(fields[0]) in order:
+                raise NetlistError(f"{path}:{number}: unread line: {line.strip()}")
+            order[int(fields[0])] = fields[1:]
+    if not order:
+        raise NetlistError(f"{path} lists no chain")
+    return order
+
+
 def index_of(bit):
     match = re.search(r"\[(\d+)\]$", bit)
     return int(match.group(1)) if match else 0
@@ -700,6 +715,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--clock", action="append", help="clock port, driven in phase with the others (default: inputs named *clk)")
     parser.add_argument("--margin", type=int, default=100, help="cycles shifted beyond the longest chain")
+    parser.add_argument("--order", help="file of lines 'CHAIN INSTANCE ...', the blocks that each chain passes"
+                        " from its scan input to its scan output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift's cone")
     parser.add_argument("--work", default="build/scripts/scan_shift")
@@ -770,6 +787,19 @@ def run(args):
             chains[chain] = segment
         except NetlistError as error:
             errors.append((chain, str(error)))
+
+    # block order against the documented one
+    if args.order:
+        expected = read_order(args.order)
+        for chain in sorted(set(expected) | set(chains)):
+            if chain not in chains:
+                continue
+            passed = [shown(instance) for instance, _, _ in reversed(chains[chain].instances)]
+            if chain not in expected:
+                errors.append((chain, f"chain {chain} is not in {args.order}"))
+            elif passed != expected[chain]:
+                errors.append((chain, f"chain {chain} passes {' '.join(passed) or 'no block'},"
+                                      f" where {args.order} gives {' '.join(expected[chain]) or 'no block'}"))
 
     # every scan flop on a chain, every block chain in the top's
     instantiated = {instance.cell for instance in top.instances if instance.cell in library.blocks}
