@@ -1,19 +1,19 @@
 name,figure,value
 srq_tile,bench_latency_cycles,13
 srq_tile,bench_points_per_cycle,1
-srq_tile,cell_area_um2,5455.12
+srq_tile,cell_area_um2,5510.67
 srq_tile,core_area_um2,8526.68
 srq_tile,die_area_um2,8930.25
 srq_tile,excepted_endpoints,0
 srq_tile,exceptions,1
-srq_tile,hold_slack_ns,0.012815
+srq_tile,hold_slack_ns,0.007425
 srq_tile,period_ns,0.941
-srq_tile,power_mw,20.1243
-srq_tile,setup_slack_ns,0.015
-srq_tile,synth_cells,34391
+srq_tile,power_mw,20.1548
+srq_tile,setup_slack_ns,0.015001
+srq_tile,synth_cells,34940
 srq_tile,tile_points_per_ns,1.0627
 srq_tile,timed_endpoints,18826
-srq_tile,wire_length_um,123204
+srq_tile,wire_length_um,124272
 srq_top,bench_latency_cycles,13
 srq_top,bench_points_per_cycle,16
 srq_top,bench_refresh_cycles,955

@@ -65,3 +65,30 @@ mutants and coverage among them). Two failed on the copy itself and not on
 the tile: ``faults``, whose fault builds write into ``build/srq_tile`` while
 the copy read the other folder, and ``record``, which found no row for the
 copy's name. This is a probe, not the release's sign-off.
+
+Release sign-off
+----------------
+
+tile_route_11 is release 1.1's tile. Its folder became ``build/srq_tile``,
+where every stage key of commit 0ac431b matched its own (the tile's inputs
+are unchanged since ff37e29), and the tile's checks then ran there on CPUs
+12 to 14 beside the top's run (``make signoff-tile scan-shift-tile
+clock-tree-tile tile-vt-mix fourstate``). All passed::
+
+  SIGNOFF PASS srq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+  figures: synth_cells=34940 die_area_um2=8930.2 cell_area_um2=5510.7 power_mw=20.155 setup_slack_ns=0.015001 hold_slack_ns=0.007425
+  SCAN SHIFT PASS srq_tile (22 s)
+  CLOCK TREE PASS srq_tile
+  PASS srq_tile after recovery: SLVT 10.83% (at most 28%), RVT 85.48% (at least 30%)
+  FOURSTATE PASS srq_tile
+  FOURSTATE PASS srq_top
+
+=====================================  ===================================
+Reading (tile_route_11, in build)      Figure
+=====================================  ===================================
+sign-off setup, hold                   +15.0 ps, +7.4 ps
+Vt mix before recovery                 SLVT 13.6%, RVT 79.6%
+Vt mix after recovery                  SLVT 10.8%, RVT 85.5%
+TT leakage before, after recovery      71.56 uW, 60.23 uW
+clock tree, worst slew                 50.8 ps SS, 43.9 ps TT, 42.1 ps FF
+=====================================  ===================================
