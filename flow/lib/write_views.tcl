@@ -53,7 +53,16 @@ foreach clock $clocks {
   dict set clock_pins [get_property $clock name] [get_full_name [lindex $sources 0]]
 }
 set clock_ports [get_ports [dict values $clock_pins]]
-set data_inputs [all_inputs -no_clocks]
+# Inputs that drive nothing inside (a top's unused AHB burst and protection
+# bits) get no arcs. With no load, their slack was read at some slews and not
+# at others.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    lappend data_inputs $port
+  }
+}
 set clock_slews {5 10 20 40 80}
 set data_slews {5 10 20 40 80 160 320 640 1280}
 set loads {0.36 0.72 1.44 2.88 5.76 11.52 23.04 46.08 92.16}
