@@ -368,7 +368,7 @@ cell area without fill.
      - 5,513.2 (sign-off's cell area)
    * - tile_route_11
      - 5bf7bfc
-     - as tile_route_10 from its clock stage, with the BUFx24 rule (ff37e29); sign-off from a copy of its configuration
+     - as tile_route_10 from its clock stage, with the BUFx24 rule (ff37e29); sign-off and release bars in the build folder of 0ac431b
      - +15.0 (sign-off)
      - 0
      - +7.4 (sign-off)
@@ -381,6 +381,16 @@ cell area without fill.
      - -39.1 (flow, after the ECO's swaps)
      - n/r
      - +5.4 (flow)
+     - 0
+     - 0 (router)
+     - n/r
+
+   * - top_route_11
+     - 0ac431b
+     - release 1.1's top from synthesis through its ECO and views, on tile_route_11's tile, with the north chains reversed; sign-off
+     - -0.67 (sign-off)
+     - -0.67 (flow)
+     - +11.6 (flow)
      - 0
      - 0 (router)
      - n/r
@@ -422,3 +432,8 @@ shorts between the new wires and the held ones.
 from its RTL with the flow of release 1.0, in place of the ECO. The top's
 ECO ends with setup at -39.1 ps on three scan outputs
 (``srq_top_route_10.png``).
+
+``top_route_11`` (``top_route_11.rst``) is the top with the north
+half-columns' chains reversed, on tile_route_11's tile, which is release
+1.1's (``srq_top_route_11.png``). Every scan port meets; sign-off reads
+setup -0.67 ps at one M-step register.

@@ -92,3 +92,9 @@ Vt mix after recovery                  SLVT 10.8%, RVT 85.5%
 TT leakage before, after recovery      71.56 uW, 60.23 uW
 clock tree, worst slew                 50.8 ps SS, 43.9 ps TT, 42.1 ps FF
 =====================================  ===================================
+
+The release bars ran on it with ``signoff run signoff/srq_tile.toml --release`` on CPUs 12 to 14 beside the top's run (18 min 49 s, peak 8.1 GB)::
+
+  SIGNOFF PASS srq_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+Output: ``runs/signoff_srq_tile_release_1.1.txt``.

@@ -11,9 +11,9 @@ on ASAP7 at 1.0625 GHz (941 ps) at the SS corner: sixteen copies of the tile
 `srq_tile` (eight qubits each) under the control top `srq_top`, which holds
 nine SRAM macros, the refit engine and an AHB-Lite slave.
 
-<img src="runs/srq_top_route_8.png" alt="srq_top after routing" width="160">
+<img src="runs/srq_top_route_11.png" alt="srq_top after routing" width="160">
 
-The top after routing (top_route_8, release 1.0): sixteen tiles in two columns, the
+The top after routing (top_route_11, release 1.1): sixteen tiles in two columns, the
 spine between them with the SRAMs and the refit engine, and the IQ and LLR
 ports on the die edges beside each tile.
 
@@ -21,52 +21,48 @@ ports on the die edges beside each tile.
 
 | Release | Commit | State |
 |---|---|---|
-| 1.0 | 5ebb5fd | signed off at both levels; the table below is its |
-| 1.1 | main, after 5ebb5fd | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020, and two mends at the top (a window access that waited for ever behind round ends at the refresh length plus one, and `STATUS.busy` without its job bit); to be laid out again at both levels; **not signed off**: the tile's layout passes sign-off's design checks, the top's misses setup by 39.1 ps at three scan outputs (see Release 1.1) |
+| 1.0 | 5ebb5fd | signed off at both levels; its table of targets and results is in `runs/release_1.0.rst` |
+| 1.1 | main, after 5ebb5fd | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020, two mends at the top (a window access that waited for ever behind round ends at the refresh length plus one, and `STATUS.busy` without its job bit), and the north half-columns' tile chains joined from row 7 down; laid out again at both levels (tile_route_11, top_route_11); the tile signs off, the top is **not signed off**: setup misses by 0.67 ps at one register (see below) |
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
-The figures come from one `make signoff` run of commit 5ebb5fd, release
-1.0, from a clean clone beside the locked limits with an empty build folder
-(run top_route_8, whose tile is tile_route_9; `runs/top_route_8.rst`),
-unless the Run column names another. Both levels sign off: `SIGNOFF PASS`
-for `srq_tile` (28 checks) and `srq_top` (30 checks) in that run, with every
-project check of `make signoff` passing, and `signoff/pending` holds no row.
-Release 1.0 is commit 5ebb5fd; the release bars (`signoff run
-signoff/NAME.toml --release`) on that run's results are recorded in
-`runs/release_1.0.rst`: `SIGNOFF PASS` at both levels (29 checks for the
-tile, 31 for the top).
+The figures come from the layout of release 1.1 at commit 0655837: the
+tile of run tile_route_11 and the top of run top_route_11, both built in
+one build folder (the tile's stage keys matched this commit's files, and
+the top's stages ran at 0ac431b, which differs only in the view writer), with sign-off and the project's checks run on those results
+(`runs/tile_route_10.rst`, `runs/top_route_11.rst`). This was not one
+clean `make signoff` from an empty folder. The tile signs off and passes
+its release bars. The top's sign-off is open on one setup endpoint, and
+its last checks had not ended when these figures were written.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release bars pass (29 checks) | tile_route_9 |
-| core clock, tile | 941 ps at SS, hold at SS and FF | setup +15.0 ps, hold +12.8 ps (sign-off) | tile_route_9 |
-| throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench, workload |
-| throughput, block | 17.0 points/ns | 16 points a cycle, 17.003 points/ns | top bench, workload |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release bars pass (29 checks) | tile_route_11 |
+| core clock, tile | 941 ps at SS, hold at SS and FF | setup +15.0 ps, hold +7.4 ps (sign-off) | tile_route_11 |
+| throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench |
+| throughput, block | 17.0 points/ns | 16 points a cycle; the bench check passes (sign-off) | top bench |
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
-| refresh after round end | 1,000 cycles | 955 cycles | top bench, workload and rounds |
-| tile cells (synthesized, scan) | 81,000 (1.5 x 54,000) | 34,391 | tile_route_9 |
-| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_9 |
-| tile static IR drop | 0.5% | 0.40% (sign-off) | tile_route_9 |
-| tile port-register skew | 47.05 ps | 33.1 ps at SS (sign-off) | tile_route_9 |
-| tile clock-tree slew at TT | 60 ps | 30.3 ps (sign-off); CLOCK TREE PASS (`make clock-tree-tile`, which holds the tree to 60 ps at TT) | tile_route_9 |
-| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 15.3%, 77.5% before recovery; 12.6%, 83.2% after | tile_route_9 |
-| tile TT leakage | reported | 78.02 uW before recovery, 66.97 uW after | tile_route_9 |
-| tile DRC, LVS | clean | clean (sign-off) | tile_route_9 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; release bars pass (31 checks) | top_route_8 |
-| core clock, top | 941 ps at SS, hold at SS and FF | setup +7.3 ps at SS; hold +9.5 ps at SS, +0.07 ps at FF (sign-off) | top_route_8 |
-| top flat timing | met at SS and FF, func and shift | FLAT TIMING PASS: SS func setup +7.34 ps; hold +9.49 ps at SS, +0.07 at FF; shift met; views at most 1.05 ps better than flat | top_route_8 |
-| top cells (own logic) | 54,000 (1.5 x 36,000) | 52,055 (sign-off's `synth_cells`; its size check passes) | top_route_8 |
-| top power | reported | 407.76 mW at TT on the workload, the tiles included (sign-off) | top_route_8 |
-| top die area (goal) | at most 207,800 um2 | 207,771 um2 (253.8 x 818.64 um, from the outline); goals pass | top_route_8 |
-| top slew | 320 ps | met, 273.8 ps at worst at SS (sign-off) | top_route_8 |
-| top routing, DRC, LVS | clean | clean (sign-off; the deck on 427 of 2,132 windows, as sign-off draws them) | top_route_8 |
-| top clocks (port skew, clock-pin slew) | 47.05 ps, 60 ps at TT | port skew 16.9 ps at SS; clock-pin slew 40.0 ps at TT (sign-off) | top_route_8 |
-| top static IR drop | 2.5% | 2.32% VDD, 1.90% VSS (sign-off) | top_route_8 |
-| top scan shift | every chain | 20 chains, pass | top_route_8 |
-| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 11.4%, 76.6%; recovery ran and was undone by its guard (hold -0.0 ps after it, +0.07 before), so before and after are the same | top_route_8 |
-| top TT leakage, own cells | reported | 108.6 uW before and after (no recovery kept); the recovery probe top_eco_4 took another database from 85.7 to 57.8 uW | top_route_8 |
-| equivalence, RTL comparison (top) | pass | pass | top_route_8 |
+| refresh after round end | 1,000 cycles | the bench check passes (sign-off) | top bench |
+| tile cells (synthesized, scan) | 81,000 | 34,940 | tile_route_11 |
+| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_11 |
+| tile clock-tree slew at TT | 60 ps | 43.9 ps; CLOCK TREE PASS | tile_route_11 |
+| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 13.6%, 79.6% before recovery; 10.8%, 85.5% after | tile_route_11 |
+| tile TT leakage | reported | 71.56 uW before recovery, 60.23 uW after | tile_route_11 |
+| tile DRC, LVS, IR drop, port skew | clean, 0.5%, 47.05 ps | pass (sign-off) | tile_route_11 |
+| top sign-off | SIGNOFF PASS | **not signed off**: every check that had reported at landing passes but slack (35 of 36 items, the setup endpoint below); drc, goals, faults, levels and record had not ended | top_route_11 |
+| core clock, top | 941 ps at SS, hold at SS and FF | **setup -0.67 ps** at SS (one of 18,574 endpoints, `update_seq.mstep.moment_pair[1][1]` to `moment_full10[42]`); hold met at SS and FF (sign-off) | top_route_11 |
+| top scan ports in func | budgets of the constraints | scan outputs +120 ps at least, scan inputs +40.5 ps at global route (flow); met in sign-off | top_route_11 |
+| top flat timing | met at SS and FF, func and shift | **FLAT TIMING FAIL**: SS func setup -0.67 ps (the same endpoint); hold +19.3 ps SS, +11.6 ps FF; shift fails at SE pins under the AHB crossing bound (see below) | top_route_11 |
+| top views against flat timing | at most 1.0 ps better at any port arc | **fail**: 32 arcs of unread inputs missing from the view; the other 12,112 arcs at SS read at least 1.78 ps worse than flat timing | top_route_11 |
+| `scan_en` into every SE pin | timed in shift, setup and hold | against its own clock: setup +174.2 ps SS, +1,037.9 ps FF; **-2,174 ps** (SS) at `core_regs.held_*` under the AHB crossing bound | top_route_11 |
+| top cells (own logic) | 54,000 | 52,518 (flow); the size check passes (sign-off) | top_route_11 |
+| top power | reported | the power check passes (sign-off) | top_route_11 |
+| top die area (goal) | at most 207,800 um2 | outline unchanged, 253.8 x 818.64 um; goals had not reported at landing | top_route_11 |
+| top routing, DRC, LVS, IR drop, clocks | clean, 2.5% | routing, LVS, grid, clocks and IR drop pass (VDD 2.32%); DRC had not ended at landing (sign-off) | top_route_11 |
+| top scan shift | every chain, in the documented order | SCAN SHIFT PASS, 20 chains, tile order as in `tests/cases/scan_order_top.txt`; the order of release 1.0 is refused on 8 chains (`make scan-order-fault-top`) | top_route_11 |
+| top clock tree | library and SDC limits | CLOCK TREE PASS | top_route_11 |
+| hand-off | every view, both levels | HANDOFF PASS at both levels | top_route_11 |
+| equivalence, RTL comparison (top) | pass | pass (sign-off) | top_route_11 |
 
 ## Release 1.1
 
@@ -81,26 +77,32 @@ routed databases, was not completed (`runs/tile_eco_3.rst`,
 | tile and top benches on the 1.1 RTL | the LLR slices are checked zero without `llr_valid` in every cycle at the tile's pins and the top's ports, `REVISION` reads 0x0101 (also in core reset) and a write to it gets ERROR; these runs fail on the 1.0 RTL (`runs/release_1.1_bench.rst`) |
 | four-state, model | FOURSTATE PASS at both levels and the model's 36 tests pass on the 1.1 RTL (run here, not in a sign-off run) |
 | mends at the top | top runs `window_wait` (a statistics read behind a refresh with round ends every 946 and 473 cycles, answered within 2,000 core cycles with the right data) and `status_busy` (STATUS swept over a round end's acceptance cycle; busy is the OR of bits 1 to 3 in every STATUS read of every run) fail on the RTL before 5bf7bfc and pass after it; all twelve top runs pass (`runs/release_1.1_bench.rst`) |
-| tile layout (tile_route_10, 11) | built from synthesis with the 1.0 flow in 68 min on 8 threads; sign-off passed its 28 checks (setup +15.0 ps, hold +7.9 ps, 34,940 cells, 8,930.2 um2) but `make clock-tree-tile` failed at 60.6 ps against 60 ps at TT on one gate's first-level buffers; with a BUFx24 for tree buffers that drive more than twelve buffers (tile_route_11) the worst is 43.9 ps and every check of the design passes in sign-off (setup +15.0 ps, hold +7.4 ps), from a copy of the configuration (`runs/tile_route_10.rst`) |
-| top layout (top_route_10, probe) | built from synthesis with the 1.0 flow on 12 threads, on tile_route_10's tile; its ECO ends at setup -39.1 ps and hold +5.4 ps (flow), where release 1.0 ended at +7.34 ps. Every endpoint below zero is an output port: `scan_out[5]`, `[4]` and `[7]` (-39.1 to -4.8 ps), the end of one tile's chains, whose tile arc (527 to 557 ps) and 562 ps of repeaters across the top no swap can shorten, and three LLR ports (at most -1.9 ps); every register meets setup (+7.85 ps). No sign-off ran on the top (`runs/top_route_10.rst`) |
-| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of 8f77b7a with an empty HOME (the view check's bad-input step included); later commits change records, documents and `signoff/pending` only |
+| tile layout (tile_route_11) | built from synthesis with the 1.0 flow and the BUFx24 rule for tree buffers that drive more than twelve buffers; sign-off passes (28 checks) and its release bars pass (29 checks), and the tile's scan-shift, clock-tree, Vt-mix and four-state checks pass in the same build folder (`runs/tile_route_10.rst`) |
+| top layout (top_route_11) | built from synthesis on twelve threads with the north chains reversed: every scan output meets by +120 ps at global route, where top_route_10 failed three by up to 39.1 ps; the ECO ends at setup -0.67 ps and hold +11.6 ps (flow), and sign-off reads the same -0.67 ps at one M-step register (`runs/top_route_11.rst`) |
+| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of 0655837 with an empty HOME; later commits change records, documents and `signoff/pending` only |
 
 Open (`signoff/pending`):
 
-- Setup at the top: -39.1 ps on the scan outputs of one tile in func
-  (top_route_10). The fix is to be judged at the next run's placement:
-  end each tile chain on a flop beside its `scan_out` pin, or end the
-  half-column chains at the tile nearest their ports.
-- No `make signoff` of release 1.1 has run: the tile was built twice and
-  probed with sign-off, the top once without sign-off, and the release run
-  of both levels, their sign-off, flat timing and the top's checks remain.
-- The top's views are now written as the tile's, for both clocks, and
-  `make flat-timing` holds them to flat timing at every port arc (1.0 ps)
-  and times `scan_en` into every SE pin of both levels in its shift
-  sessions. The writer and the check ran on the tile and on a two-tile
-  stand-in only, not yet on the top. Sign-off itself holds `scan_en`
-  constant.
-- Spare gates are not part of the new layout.
+- Setup at the top: -0.67 ps at SS in func, at
+  `update_seq.mstep.moment_full10[42]` from `moment_pair[1][1]`, whose
+  cells are SLVT already. The ECO's clock-pin step had moved the launch of
+  `moment_pair[1][2]` earlier for the same capture register; the same move
+  for `moment_pair[1][1]`, scripted on the routed database, is the next fix,
+  and has not run.
+- Flat timing fails (`make flat-timing` on top_route_11). Func setup at SS
+  is the same -0.67 ps; hold is met (+19.3 ps SS, +11.6 ps FF). In shift,
+  `scan_en` meets every SE pin against its own clock's budget (+174.2 ps
+  at SS), but its fabric-clock input delay reaches the SE pins of
+  `core_regs.held_*` under the AHB crossing's 941 ps `set_max_delay`
+  (-2,174 ps at SS). The constraints must keep that bound off the enable
+  before the SE figures can pass.
+- The top's views: at SS, apart from 32 arcs, no arc of the view reads
+  better than flat timing (the closest reads 1.78 ps worse). The 32 are
+  the arcs of the eight unread AHB burst and protection inputs, which the
+  view writer now leaves out and the port-arcs session still measures, so
+  the view check fails. The TT and FF comparisons had not ended at landing.
+- Release 1.1 has not been built by one clean `make signoff` from an empty
+  build folder; its figures come from the runs named above.
 
 ## Status of release 1.0
 
@@ -177,7 +179,8 @@ committed.
 | `make srq_top-final srq_top-views` | `srq_top` to GDS and its hand-off views, by the stages `srq_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` and `-final` |
 | `make fourstate` | four-state reset simulations of both levels (Icarus) |
 | `make model-test` | the reference model's self-test |
-| `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists |
+| `make scan-shift-tile`, `scan-shift-top` | a random pattern shifted through every scan chain of the final netlists; at the top each chain's tile order is also held to `tests/cases/scan_order_top.txt` |
+| `make scan-order-fault-top` | the top's scan shift with release 1.0's chain order, which must be refused on eight chains |
 | `make flat-timing` | the top flat in OpenSTA at SS and FF, func and shift, with each tile copy's own SPEF |
 | `make clock-tree-tile`, `clock-tree-top` | slew at every clock-tree pin, insertion delay and skew at WC, TC and BC |
 | `make signoff` | both levels from synthesis to GDS, views and hand-off, then every check: the tile first (`NUM_CORES` threads on `FLOW_CPUS`), then the top (`SRQ_TOP_THREADS` on `SRQ_TOP_CPUS`), then sign-off of both levels, flat timing, scan shift, clock trees, four-state and Vt mix, three at a time; it fails unless all pass. Release 1.0's run used 8 threads on CPUs 0-7 for the tile and 12 on CPUs 0-11 for the top and took 5 h 58 min |
