@@ -612,8 +612,8 @@ The ports, their budgets and the clocks are those of release 1.0.
 Open items
 ----------
 
-Release 1.1 is not signed off: ``signoff/pending`` lists the top's setup
-at three scan outputs and flat timing, as the README gives them. The
+Release 1.1 is not signed off. Its open items are the rows of
+``signoff/pending``, which the README gives with their figures. The
 figures below are release 1.0's. Both levels sign off in top_route_8
 (release 1.0). Setup at SS is met by 7.3 ps and hold at FF by 0.07 ps only
 (a scan input of the M-step, ``update_seq.mstep.mean_pair[1][20]``, from a
