@@ -3,6 +3,18 @@ set fabric_period 5000
 set scan_en_value 1
 source constraints/srq_top.common.sdc
 
+# With scan_en free (flat timing's shift session), its transition is timed
+# into every SE pin against the budget of the clock that takes it. A
+# transition launched at the fabric clock and taken at core flops, or the
+# reverse, is not one that the budgets allow (common.sdc), so these pairs
+# have no setup check either. Without this, the AHB crossing's bound, which
+# runs from the fabric clock to every pin of the held request registers,
+# held scan_en's 2,500 ps fabric budget into their SE pins to 941 ps.
+if {[info exists ::env(SRQ_SCAN_EN_FREE)]} {
+  set_false_path -setup -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+}
+
 # core ports at half the shift period
 set core_inputs [get_ports {iq_* round_end}]
 set core_outputs [get_ports llr_*]

@@ -576,9 +576,11 @@ of the two at every corner, so a transition is never earlier than the core
 clock's mean, and never later than 2.5 ns after the fabric clock's. It is
 timed from the port into every scan flop's SE pin, every clock gate's test
 enable and the tiles' ``scan_en`` pins, for setup against the next shift edge
-and for hold against the same edge of the clock that takes it. A hold check
-from one clock's budget into the other clock's flops would time a transition
-that the budgets do not allow, and is not made. The flow and the flat timing
+and for hold against the same edge of the clock that takes it. A setup or hold
+check from one clock's budget into the other clock's flops would time a
+transition that the budgets do not allow, and is not made, so the AHB
+crossing's bound from the fabric clock does not reach the enable at the core
+side's request registers. The flow and the flat timing
 read these constraints with ``scan_en`` free, and the flow's hold repair
 covers the enable in every session after the clock tree. Sign-off holds
 ``scan_en`` at its value in each mode.

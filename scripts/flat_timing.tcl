@@ -196,7 +196,19 @@ if {$port_arcs} {
     dict set clock_pins [get_property $clock name] [get_full_name [lindex [get_property $clock sources] 0]]
   }
   set clock_ports [get_ports [dict values $clock_pins]]
-  set data_inputs [all_inputs -no_clocks]
+  # Inputs that drive no cell (the top's unused AHB burst and protection
+  # bits) get no arcs, as in the view writer, which leaves them out of the
+  # view.
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set iterator [[sta::get_port_pin_error port $port] connected_pin_iterator]
+    set loaded 0
+    while {!$loaded && [$iterator has_next]} {
+      set loaded [[$iterator next] is_load]
+    }
+    $iterator finish
+    if {$loaded} { lappend data_inputs $port }
+  }
 
   # The writer's own exception: paths between the clocks are cut while the
   # arcs are read, since a view can carry neither the bounds of the AHB

@@ -32,7 +32,9 @@
 # that clocks it later within the room. Where the capture side has no room
 # at all, the worst path's launching register moves so to a net that clocks
 # it earlier, where its own data pin's setup and the hold of the paths that
-# it launches leave room. Port registers are left to the first step.
+# it launches leave room, and then the next worst path's, up to four, while
+# the endpoint is short of the margin. Each delay aims 10 ps past the margin
+# within the room. Port registers are left to the first step.
 #
 # Each buffer is a BUFx2 beside the register, on a net of its own; the
 # detailed placement of eco.tcl legalises it, and eco_route.tcl routes it.
@@ -41,6 +43,12 @@
 # port_clocks.tcl.
 
 set ::eco_clock_buffers 0
+# A setup delay aims this far past the margin, within the room: on
+# top_route_11 the ECO route's extraction read an endpoint 6 ps worse than
+# the estimate that the step had used, and a buffer of about 13 ps that
+# would have fitted its room of 49.2 ps was refused because it passed a need
+# of 4.7 ps.
+set ::eco_setup_aim_extra 10
 set ::eco_clock_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
 # A buffer between a register's clock pin and its net, beside the register.
@@ -266,13 +274,14 @@ proc eco_setup_clock_delays {setup_margin hold_margin corner} {
       if {$room < 3} {
         puts [format "no clock delay at %s: setup %.1f ps, launch room %.1f ps, hold room %.1f ps" $name $slack \
           $launch_room $hold_room]
-        if {[eco_advance_launch $pin $need $setup_margin $hold_margin $corner $ports]} { incr changed }
+        if {[eco_advance_launches $pin $setup_margin $hold_margin $corner $ports]} { incr changed }
         continue
       }
       set arrival [clock_arrival $clock_pin $corner]
-      set added [eco_delay_clock_pin $clock_pin $corner [expr {$arrival + min($need, $room)}] [expr {$arrival + $room}]]
+      set aim [expr {min($need + $::eco_setup_aim_extra, $room)}]
+      set added [eco_delay_clock_pin $clock_pin $corner [expr {$arrival + $aim}] [expr {$arrival + $room}]]
       if {$added == 0} {
-        set shift [eco_move_clock_pin $clock_pin $corner [expr {min($need, $room)}] 3 $room]
+        set shift [eco_move_clock_pin $clock_pin $corner $aim 3 $room]
         if {$shift != 0} {
           set after [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
           puts [format "later net at %s: clock %+.1f ps, setup %.1f to %.1f ps (launch room %.1f, hold room %.1f ps)" \
@@ -282,7 +291,7 @@ proc eco_setup_clock_delays {setup_margin hold_margin corner} {
           continue
         }
         puts [format "no clock delay at %s: setup %.1f ps, room %.1f ps, which no buffer or net fits" $name $slack $room]
-        if {[eco_advance_launch $pin $need $setup_margin $hold_margin $corner $ports]} { incr changed }
+        if {[eco_advance_launches $pin $setup_margin $hold_margin $corner $ports]} { incr changed }
         continue
       }
       set after [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
@@ -295,6 +304,25 @@ proc eco_setup_clock_delays {setup_margin hold_margin corner} {
     if {$changed == 0} break
   }
   utl::info FLW 996 "ECO setup clock delays: $delayed registers, $buffers buffers"
+}
+
+# The launching registers of the worst paths to a data pin, one at a time
+# while the pin is short of the margin, up to four: advancing the worst
+# launch can leave the next as the limit (top_route_11: moment_pair[1][2]
+# was advanced for moment_full10[42], whose path from moment_pair[1][1] then
+# failed sign-off by 0.67 ps). Returns the number advanced.
+proc eco_advance_launches {pin setup_margin hold_margin corner ports} {
+  set advanced 0
+  for {set step 0} {$step < 4} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if {$path eq ""} break
+    set slack [get_property $path slack]
+    if {$slack >= $setup_margin} break
+    if {![eco_advance_launch $pin [expr {$setup_margin - $slack + $::eco_setup_aim_extra}] $setup_margin \
+            $hold_margin $corner $ports]} break
+    incr advanced
+  }
+  return $advanced
 }
 
 # The launching register of the worst path to a data pin, clocked earlier
