@@ -612,22 +612,27 @@ The ports, their budgets and the clocks are those of release 1.0.
 Open items
 ----------
 
-Release 1.1 is not signed off. Its open items are the rows of
-``signoff/pending``, which the README gives with their figures. The
-figures below are release 1.0's. Both levels sign off in top_route_8
-(release 1.0). Setup at SS is met by 7.3 ps and hold at FF by 0.07 ps only
-(a scan input of the M-step, ``update_seq.mstep.mean_pair[1][20]``, from a
-spine-stage register), by sign-off and flat timing alike; a chip-level
-change of the top's clock or of the tiles' views should recheck that
-path. Clock slew (40.0 ps at TT), the port-register skew (16.9 ps at SS),
+Release 1.1 is signed off at both levels, in tile_route_12 and
+top_route_12 (built at b0f6789), and ``signoff/pending`` is empty. Setup at
+SS is met by 5.7 ps (``update_seq.mstep.moment_pair[1][1]`` to
+``moment_full10[42]``) and hold at FF by 8.3 ps only, at the write address
+of an SRAM (``update_seq.clear_address[2]`` to
+``g_stats_sram[0].sram.macro/waddr_in[2]``), whose timing view is typical
+only; sign-off and flat timing read the same figures, and a chip-level
+change of the top's clock or of the tiles' views should recheck those
+paths. Clock slew (54.1 ps at TT), the port-register skew (33.5 ps at SS),
 routing, DRC, LVS, the equivalence check, the RTL comparison, slew, IR drop
-and the crossing check pass in top_route_8. The top's Vt recovery was
-undone by its guard in that run.
+(VDD 2.32%) and the crossing check pass in top_route_12. The top's views
+read no port arc better than flat timing at SS, TT and FF, and ``scan_en``
+meets setup and hold at every SE pin of both levels in shift. The top's Vt
+recovery was undone by its guard in that run. Release 1.0's figures are in
+``runs/release_1.0.rst``.
 
 These also bear on integration and are not closed by a run yet:
 
 - The top's feed points stand for bumps until the chip's bump map is known.
 - The SRAM figures are estimates from typical-only views.
-- The lengths of scan chains 16 to 19, the clocks' minimum pulse widths and
-  the mean clock arrivals of the signed-off top are given by the final run
-  record.
+
+The lengths of the top's scan chains, the clocks' pulse-width slack and the
+mean clock arrivals at the port registers of the signed-off top of release
+1.1 are given in ``runs/top_route_12.rst``.

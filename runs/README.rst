@@ -394,6 +394,24 @@ cell area without fill.
      - 0
      - 0 (router)
      - n/r
+   * - tile_route_12
+     - b0f6789
+     - release 1.1's tile from synthesis in an empty build folder; sign-off and release bars
+     - +15.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,510.7 (sign-off's cell area)
+   * - top_route_12
+     - b0f6789
+     - release 1.1's top from synthesis through its ECO and views, on tile_route_12's tile, with the ECO's clock-pin step aiming 10 ps past its margin; sign-off, flat timing and the view check
+     - +5.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,594.7 (sign-off's cell area)
 
 n/r: not read.
 
@@ -437,3 +455,10 @@ ECO ends with setup at -39.1 ps on three scan outputs
 half-columns' chains reversed, on tile_route_11's tile, which is release
 1.1's (``srq_top_route_11.png``). Every scan port meets; sign-off reads
 setup -0.67 ps at one M-step register.
+
+``tile_route_12`` and ``top_route_12`` (``top_route_12.rst``) are release
+1.1 built again at b0f6789 from an empty build folder. The tile repeated
+tile_route_11 exactly, and the top repeated top_route_11 up to its ECO, whose
+clock-pin step now aims past its margin; the top ends at setup +5.7 ps and
+hold +8.3 ps in sign-off (``srq_top_route_12.png``). Both levels sign off,
+and flat timing, the top's view check and the SE-pin timing pass on it.

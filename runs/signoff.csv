@@ -19,17 +19,17 @@ srq_top,bench_points_per_cycle,16
 srq_top,bench_refresh_cycles,955
 srq_top,bench_steady_from_ns,13432.9
 srq_top,bench_steady_to_ns,21816.7
-srq_top,cell_area_um2,9524.17
+srq_top,cell_area_um2,9594.66
 srq_top,core_area_um2,207634
 srq_top,die_area_um2,207771
 srq_top,excepted_endpoints,656
 srq_top,exceptions,13
-srq_top,hold_slack_ns,6.6e-05
-srq_top,max_delays_ns,3.84527
+srq_top,hold_slack_ns,0.008348
+srq_top,max_delays_ns,3.83314
 srq_top,period_ns,0.941
 srq_top,points_per_ns,17.0032
-srq_top,power_mw,407.757
-srq_top,setup_slack_ns,0.007336
-srq_top,synth_cells,52055
+srq_top,power_mw,408.44
+srq_top,setup_slack_ns,0.005736
+srq_top,synth_cells,52493
 srq_top,timed_endpoints,37608
-srq_top,wire_length_um,689262
+srq_top,wire_length_um,708661

@@ -11,9 +11,9 @@ on ASAP7 at 1.0625 GHz (941 ps) at the SS corner: sixteen copies of the tile
 `srq_tile` (eight qubits each) under the control top `srq_top`, which holds
 nine SRAM macros, the refit engine and an AHB-Lite slave.
 
-<img src="runs/srq_top_route_11.png" alt="srq_top after routing" width="160">
+<img src="runs/srq_top_route_12.png" alt="srq_top after routing" width="160">
 
-The top after routing (top_route_11, release 1.1): sixteen tiles in two columns, the
+The top after routing (top_route_12, release 1.1): sixteen tiles in two columns, the
 spine between them with the SRAMs and the refit engine, and the IQ and LLR
 ports on the die edges beside each tile.
 
@@ -22,87 +22,85 @@ ports on the die edges beside each tile.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 5ebb5fd | signed off at both levels; its table of targets and results is in `runs/release_1.0.rst` |
-| 1.1 | main, after 5ebb5fd | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020, two mends at the top (a window access that waited for ever behind round ends at the refresh length plus one, and `STATUS.busy` without its job bit), and the north half-columns' tile chains joined from row 7 down; laid out again at both levels (tile_route_11, top_route_11); the tile signs off, the top is **not signed off**: setup misses by 0.67 ps at one register (see below) |
+| 1.1 | b0f6789 (built); records and documents in the commits after it | LLR slices zero without `llr_valid`, a `REVISION` register at 0x0020, two mends at the top (a window access that waited for ever behind round ends at the refresh length plus one, and `STATUS.busy` without its job bit), and the north half-columns' tile chains joined from row 7 down; laid out again at both levels from an empty build folder at b0f6789 (tile_route_12, top_route_12); **signed off at both levels**: SIGNOFF PASS for the tile (28 checks) and the top (30 checks), release bars pass at both levels, and flat timing, the top's view check and the SE-pin timing pass on the same layout |
 
 ## Targets and results of release 1.1
 
-The figures come from the layout of release 1.1 at commit 0655837: the
-tile of run tile_route_11 and the top of run top_route_11, both built in
-one build folder (the tile's stage keys matched this commit's files, and
-the top's stages ran at 0ac431b, which differs only in the view writer), with sign-off and the project's checks run on those results
-(`runs/tile_route_10.rst`, `runs/top_route_11.rst`). This was not one
-clean `make signoff` from an empty folder. The tile signs off and passes
-its release bars. The top's sign-off is open on one setup endpoint, and
-its last checks had not ended when these figures were written.
+The figures come from one layout of release 1.1, built at commit b0f6789
+from an empty build folder: the tile of run tile_route_12 and the top of
+run top_route_12 on it, with sign-off and the project's checks run on those
+results in the same folder (`runs/top_route_12.rst`). The stages ran one
+`make` target at a time, not as one `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release bars pass (29 checks) | tile_route_11 |
-| core clock, tile | 941 ps at SS, hold at SS and FF | setup +15.0 ps, hold +7.4 ps (sign-off) | tile_route_11 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release bars pass (29 checks) | tile_route_12 |
+| core clock, tile | 941 ps at SS, hold at SS and FF | setup +15.0 ps, hold +7.4 ps (sign-off) | tile_route_12 |
 | throughput, tile | 1.0625 points/ns | 1 point a cycle, 1.0627 points/ns | tile bench |
-| throughput, block | 17.0 points/ns | 16 points a cycle; the bench check passes (sign-off) | top bench |
+| throughput, block | 17.0 points/ns | 16 points a cycle, 17.003 points/ns (sign-off) | top bench |
 | latency, IQ to LLR | 14 cycles | 13 cycles | both benches |
-| refresh after round end | 1,000 cycles | the bench check passes (sign-off) | top bench |
-| tile cells (synthesized, scan) | 81,000 | 34,940 | tile_route_11 |
-| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_11 |
-| tile clock-tree slew at TT | 60 ps | 43.9 ps; CLOCK TREE PASS | tile_route_11 |
-| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 13.6%, 79.6% before recovery; 10.8%, 85.5% after | tile_route_11 |
-| tile TT leakage | reported | 71.56 uW before recovery, 60.23 uW after | tile_route_11 |
-| tile DRC, LVS, IR drop, port skew | clean, 0.5%, 47.05 ps | pass (sign-off) | tile_route_11 |
-| top sign-off | SIGNOFF PASS | **not signed off**: every check that had reported at landing passes but slack (35 of 36 items, the setup endpoint below); drc, goals, faults, levels and record had not ended | top_route_11 |
-| core clock, top | 941 ps at SS, hold at SS and FF | **setup -0.67 ps** at SS (one of 18,574 endpoints, `update_seq.mstep.moment_pair[1][1]` to `moment_full10[42]`); hold met at SS and FF (sign-off) | top_route_11 |
-| top scan ports in func | budgets of the constraints | scan outputs +120 ps at least, scan inputs +40.5 ps at global route (flow); met in sign-off | top_route_11 |
-| top flat timing | met at SS and FF, func and shift | **FLAT TIMING FAIL**: SS func setup -0.67 ps (the same endpoint); hold +19.3 ps SS, +11.6 ps FF; shift fails at SE pins under the AHB crossing bound (see below) | top_route_11 |
-| top views against flat timing | at most 1.0 ps better at any port arc | **fail**: 32 arcs of unread inputs missing from the view; the other 12,112 arcs at SS read at least 1.78 ps worse than flat timing | top_route_11 |
-| `scan_en` into every SE pin | timed in shift, setup and hold | against its own clock: setup +174.2 ps SS, +1,037.9 ps FF; **-2,174 ps** (SS) at `core_regs.held_*` under the AHB crossing bound | top_route_11 |
-| top cells (own logic) | 54,000 | 52,518 (flow); the size check passes (sign-off) | top_route_11 |
-| top power | reported | the power check passes (sign-off) | top_route_11 |
-| top die area (goal) | at most 207,800 um2 | outline unchanged, 253.8 x 818.64 um; goals had not reported at landing | top_route_11 |
-| top routing, DRC, LVS, IR drop, clocks | clean, 2.5% | routing, LVS, grid, clocks and IR drop pass (VDD 2.32%); DRC had not ended at landing (sign-off) | top_route_11 |
-| top scan shift | every chain, in the documented order | SCAN SHIFT PASS, 20 chains, tile order as in `tests/cases/scan_order_top.txt`; the order of release 1.0 is refused on 8 chains (`make scan-order-fault-top`) | top_route_11 |
-| top clock tree | library and SDC limits | CLOCK TREE PASS | top_route_11 |
-| hand-off | every view, both levels | HANDOFF PASS at both levels | top_route_11 |
-| equivalence, RTL comparison (top) | pass | pass (sign-off) | top_route_11 |
+| refresh after round end | 1,000 cycles | 955 cycles (sign-off) | top bench |
+| tile cells (synthesized, scan) | 81,000 | 34,940 | tile_route_12 |
+| tile die area (goal) | at most 8,931 um2 | 8,930.2 um2 (sign-off) | tile_route_12 |
+| tile clock-tree slew at TT | 60 ps | 43.9 ps; CLOCK TREE PASS | tile_route_12 |
+| tile Vt mix (SLVT, RVT) | at most 28%, at least 30% | 13.6%, 79.6% before recovery; 10.8%, 85.5% after | tile_route_12 |
+| tile TT leakage | reported | 71.56 uW before recovery, 60.23 uW after | tile_route_12 |
+| tile DRC, LVS, IR drop, port skew | clean, 0.5%, 47.05 ps | pass (sign-off) | tile_route_12 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; release bars pass (`--release`, 31 checks) | top_route_12 |
+| core clock, top | 941 ps at SS, hold at SS and FF | setup +5.7 ps at SS, hold +8.3 ps (sign-off) | top_route_12 |
+| top flat timing | met at SS and FF, func and shift | **FLAT TIMING PASS**: setup +5.74 ps SS func, +185.43 ps SS shift, +244.69 ps FF func, +611.51 ps FF shift; hold +22.00 ps at SS, +8.35 ps at FF; the tile's views read at most 0.99 ps better than flat timing at any tile pin (limit 2.0 ps) | top_route_12 |
+| `scan_en` into every SE pin | timed in shift, setup and hold | timed at all 7,982 SE pins of the top's flops and all 74,400 of the tiles' (flat timing, shift, SE pins free): setup at the tiles' pins +185.4 ps SS, +1,051.0 ps FF, at the top's +1,493.4 ps SS, +1,805.7 ps FF; hold at the top's pins +79.0 ps SS, +65.2 ps FF, at the tiles' +272.1 ps SS, +155.9 ps FF | top_route_12 |
+| top views against flat timing | at most 1.0 ps better at any port arc | pass at SS, TT and FF (`make flat-timing`): 12,112 arcs of both clocks at 757 ports a corner, none better than flat timing; the closest reads 1.78 ps worse at SS and 2.00 ps worse at TT and FF | top_route_12 |
+| top cells (own logic) | 54,000 | 52,493 (sign-off) | top_route_12 |
+| top power | reported | 408.44 mW (sign-off, each tile at its own 20.15 mW) | top_route_12 |
+| top die area (goal) | at most 207,800 um2 | 207,770 um2 (sign-off) | top_route_12 |
+| top routing, DRC, LVS, IR drop, clocks | clean, 2.5% | pass (sign-off); IR drop VDD 2.32%, VSS 1.90%; clock slew 54.1 ps at TT | top_route_12 |
+| top Vt mix (SLVT, RVT) | at most 28%, at least 30% | 10.92%, 76.90% (recovery undone by its guard) | top_route_12 |
+| top scan shift | every chain, in the documented order | SCAN SHIFT PASS, 20 chains, tile order as in `tests/cases/scan_order_top.txt`; the order of release 1.0 is refused on 8 chains (`make scan-order-fault-top`) | top_route_12 |
+| top clock tree | library and SDC limits | CLOCK TREE PASS | top_route_12 |
+| hand-off | every view, both levels | HANDOFF PASS at both levels | top_route_12 |
+| equivalence, RTL comparison (top) | pass | pass (sign-off) | top_route_12 |
 
 ## Release 1.1
 
-Release 1.1 is built from its own RTL as a new layout of both levels by
-`make signoff`, with the release 1.0 flow. The earlier plan, an ECO on 1.0's
-routed databases, was not completed (`runs/tile_eco_3.rst`,
+Release 1.1 is built from its own RTL as a new layout of both levels, with
+the release 1.0 flow and the changes below. The earlier plan, an ECO on
+1.0's routed databases, was not completed (`runs/tile_eco_3.rst`,
 `runs/top_route_9.rst`); its patches and stage stay in `eco/` and
 `flow/eco/`, outside the build, and run at commit 58e5205.
 
 | Item | Result |
 |---|---|
 | tile and top benches on the 1.1 RTL | the LLR slices are checked zero without `llr_valid` in every cycle at the tile's pins and the top's ports, `REVISION` reads 0x0101 (also in core reset) and a write to it gets ERROR; these runs fail on the 1.0 RTL (`runs/release_1.1_bench.rst`) |
-| four-state, model | FOURSTATE PASS at both levels and the model's 36 tests pass on the 1.1 RTL (run here, not in a sign-off run) |
+| four-state, model | FOURSTATE PASS at both levels (tile_route_12's checks) and the model's 36 tests pass on the 1.1 RTL |
 | mends at the top | top runs `window_wait` (a statistics read behind a refresh with round ends every 946 and 473 cycles, answered within 2,000 core cycles with the right data) and `status_busy` (STATUS swept over a round end's acceptance cycle; busy is the OR of bits 1 to 3 in every STATUS read of every run) fail on the RTL before 5bf7bfc and pass after it; all twelve top runs pass (`runs/release_1.1_bench.rst`) |
-| tile layout (tile_route_11) | built from synthesis with the 1.0 flow and the BUFx24 rule for tree buffers that drive more than twelve buffers; sign-off passes (28 checks) and its release bars pass (29 checks), and the tile's scan-shift, clock-tree, Vt-mix and four-state checks pass in the same build folder (`runs/tile_route_10.rst`) |
-| top layout (top_route_11) | built from synthesis on twelve threads with the north chains reversed: every scan output meets by +120 ps at global route, where top_route_10 failed three by up to 39.1 ps; the ECO ends at setup -0.67 ps and hold +11.6 ps (flow), and sign-off reads the same -0.67 ps at one M-step register (`runs/top_route_11.rst`) |
-| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of 0655837 with an empty HOME; later commits change records, documents and `signoff/pending` only |
+| tile layout (tile_route_12) | built from synthesis with the 1.0 flow and the BUFx24 rule for tree buffers that drive more than twelve buffers; every sign-off figure equals tile_route_11's; sign-off passes (28 checks), its release bars pass (29 checks), and the tile's scan-shift, clock-tree, Vt-mix and four-state checks pass |
+| top layout (top_route_12) | built from synthesis on twelve threads; identical to top_route_11 up to the ECO, whose clock-pin step now aims 10 ps past its margin and advances further launching registers; setup +5.7 ps and hold +8.3 ps after the ECO (flow and sign-off) |
+| top views | written for both clocks at SS, TT and FF, one corner a session, as the tile's are, and held to flat timing at every port arc (`scripts/view_arcs.py`, 1.0 ps); the check passes at SS, TT and FF on top_route_12 |
+| `scan_en` timing | flat timing's shift sessions leave the SE pins free and time the enable into every one of them; the shift constraints give its cross-clock pairs no setup check, as they had no hold check |
+| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of b0f6789 with an empty HOME (25 min 27 s); later commits change records, documents and `signoff/pending` only |
 
-Open (`signoff/pending`):
+Open: nothing in `signoff/pending`. Thin or not done:
 
-- Setup at the top: -0.67 ps at SS in func, at
-  `update_seq.mstep.moment_full10[42]` from `moment_pair[1][1]`, whose
-  cells are SLVT already. The ECO's clock-pin step had moved the launch of
-  `moment_pair[1][2]` earlier for the same capture register; the same move
-  for `moment_pair[1][1]`, scripted on the routed database, is the next fix,
-  and has not run.
-- Flat timing fails (`make flat-timing` on top_route_11). Func setup at SS
-  is the same -0.67 ps; hold is met (+19.3 ps SS, +11.6 ps FF). In shift,
-  `scan_en` meets every SE pin against its own clock's budget (+174.2 ps
-  at SS), but its fabric-clock input delay reaches the SE pins of
-  `core_regs.held_*` under the AHB crossing's 941 ps `set_max_delay`
-  (-2,174 ps at SS). The constraints must keep that bound off the enable
-  before the SE figures can pass.
-- The top's views: at SS, apart from 32 arcs, no arc of the view reads
-  better than flat timing (the closest reads 1.78 ps worse). The 32 are
-  the arcs of the eight unread AHB burst and protection inputs, which the
-  view writer now leaves out and the port-arcs session still measures, so
-  the view check fails. The TT and FF comparisons had not ended at landing.
-- Release 1.1 has not been built by one clean `make signoff` from an empty
-  build folder; its figures come from the runs named above.
+- The top meets setup by 5.7 ps at SS and hold by 8.3 ps at FF, in
+  sign-off and flat timing alike; the swaps after the ECO route trade hold
+  for setup.
+- Vt recovery of the top ran and was undone by its guard (setup +5.5 ps
+  after it against +5.7 ps before); the top's mix meets the limits without
+  it.
+- The top's view check compares each input check at four points of the
+  views' grid (clock slew 20 and 40 ps, data slew 20 and 80 ps) and each
+  output arc at two loads (2.88 and 11.52 fF), not between or beyond them.
+  Paths between the two clocks are cut while the arcs are read, since a
+  view carries neither the AHB crossing's bounds nor `scan_en`'s budget of
+  the other clock. Flat timing and sign-off time the crossing's bounds;
+  a check from one clock's budget of `scan_en` into the other clock's
+  flops is made in no run, as the specification (Scan) states.
+- The figures come from `make` targets run one at a time in one build
+  folder, not from one `make signoff`; the checks that `make signoff` runs
+  all ran on these results.
+- The known gaps of release 1.0 below stand for release 1.1 too, but for
+  the doubled standard cells in the top's GDS, which 1.1 removes.
 
 ## Status of release 1.0
 
