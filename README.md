@@ -78,7 +78,7 @@ the release 1.0 flow and the changes below. The earlier plan, an ECO on
 | top layout (top_route_12) | built from synthesis on twelve threads; identical to top_route_11 up to the ECO, whose clock-pin step now aims 10 ps past its margin and advances further launching registers; setup +5.7 ps and hold +8.3 ps after the ECO (flow and sign-off) |
 | top views | written for both clocks at SS, TT and FF, one corner a session, as the tile's are, and held to flat timing at every port arc (`scripts/view_arcs.py`, 1.0 ps); the check passes at SS, TT and FF on top_route_12 |
 | `scan_en` timing | flat timing's shift sessions leave the SE pins free and time the enable into every one of them; the shift constraints give its cross-clock pairs no setup check, as they had no hold check |
-| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of b0f6789 with an empty HOME (25 min 27 s); later commits change records, documents and `signoff/pending` only |
+| `make ci` | `ci: 12 passed, 0 failed` on a clean clone of b1aac44 with an empty HOME (17 min 9 s on CPUs 0 to 7), which holds the records of these runs; b0f6789, which built them, passed the same 12 steps |
 
 Open: nothing in `signoff/pending`. Thin or not done:
 
